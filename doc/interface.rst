@@ -436,6 +436,8 @@ no reset of the port is in effect. The port takes the flits that start after
 that pair. ``crd<p>_link_up`` falls within 8 core cycles of a lock loss, a
 deskew error, an overflow, a reset of either lane or of the core, and a write
 of 0 to the enable bit.
+Once it has fallen, it stays low for at least 64 core cycles, so that the
+transmitter sees every fall before the link comes back.
 
 When the link goes down, the port discards every partial and stored flit
 without returning their credits, and the first flit stored after the next rise
@@ -614,8 +616,10 @@ A lost flit leaves its chunk short of 32 rows, so the slot never frees and the
 copy never completes. Software sees this in the error counts of PORT_STATUS or
 as a copy that is not done in time, and recovers the copy as follows.
 
-1. Stop the transmitter from sending the copy on every port.
-2. On every port, wait until the transmitter holds all 8 flit credits or the
+1. Stop the transmitter from sending the copy on every port, at the end of a
+   chunk. The last flit of a chunk ends with PAD, so no code of the copy is
+   then waiting for a flit that is never sent, and every flit credit returns.
+2. On every port, wait until the transmitter holds all 11 flit credits or the
    link is down (PORT_STATUS bit 3 reads 0). No flit of the copy then remains
    in any port.
 3. Write the copy ID to ABORT.
