@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# checks.mk
+# The project's own short checks beside sign-off
+# -----------------------------------------------------------------------------
+
+CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECK_WORK         ?= $(CHECKS_DIR)/build/checks
+CHECK_OPENROAD     := openroad -no_init -no_splash -threads 2 -exit
+
+LEVEL              ?= dce_port
+CHECK_RESULTS      ?= $(CHECKS_DIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base
+CHECK_PORT_RESULTS ?= $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base
+
+# Newest database of the level among the stages that a check can read
+newest    = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -1))
+latest_db = $(call newest,$(addprefix $(CHECK_RESULTS)/,$(1)))
+PLACED_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
+TREE_STAGES   := 6_final.odb 5_route.odb 4_cts.odb
+CELL_STAGES   := $(PLACED_STAGES) 2_floorplan.odb 1_synth.odb
+
+DB      ?= $(call latest_db,$(PLACED_STAGES))
+TREE_DB ?= $(call latest_db,$(TREE_STAGES))
+CELL_DB ?= $(call latest_db,$(CELL_STAGES))
+NETLIST ?=
+SPEF    ?=
+SDC     ?=
+CORNERS ?= slow fast
+
+# The top's cells are counted with those of the partition that it places
+CHECK_PORT_DB ?= $(call newest,$(addprefix $(CHECK_PORT_RESULTS)/,$(PLACED_STAGES)))
+CELL_PORT_DB  ?= $(call newest,$(addprefix $(CHECK_PORT_RESULTS)/,$(CELL_STAGES)))
+
+.PHONY: checks check-four-state check-gray check-clocks check-vt check-scan
+
+checks: check-four-state check-gray check-clocks check-vt check-scan
+
+# -----------------------------------------------------------------------------
+# Four-state reset run (RTL unless NETLIST is given)
+# -----------------------------------------------------------------------------
+
+FOUR_STATE_LEVEL ?= dce_top
+
+check-four-state:
+	LEVEL=$(FOUR_STATE_LEVEL) NETLIST='$(NETLIST)' CHECK_WORK=$(CHECK_WORK) \
+	  $(CHECKS_DIR)/scripts/four_state.sh
+
+# -----------------------------------------------------------------------------
+# Gray pointer buses and clock trees (database, or NETLIST with SPEF)
+# -----------------------------------------------------------------------------
+
+check-gray:
+	@mkdir -p $(CHECK_WORK)
+	@test -n "$(NETLIST)$(DB)" || { echo "error: no placed database of $(LEVEL)"; echo FAIL; exit 1; }
+	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(DB))' NETLIST='$(NETLIST)' SPEF='$(SPEF)' SDC='$(SDC)' \
+	  CORNERS='$(CORNERS)' CHECK_WORK=$(CHECK_WORK) $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/gray_bus.tcl
+
+check-clocks:
+	@mkdir -p $(CHECK_WORK)
+	@test -n "$(NETLIST)$(TREE_DB)" || { echo "error: no database of $(LEVEL) with a clock tree (4_cts.odb or later)"; echo FAIL; exit 1; }
+	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(TREE_DB))' NETLIST='$(NETLIST)' SPEF='$(SPEF)' SDC='$(SDC)' \
+	  CORNERS='$(CORNERS)' CHECK_WORK=$(CHECK_WORK) $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/clock_tree.tcl
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+VT_NETLISTS = $(if $(NETLIST),$(NETLIST),$(CHECK_WORK)/vt_$(LEVEL).v $(if $(filter dce_top,$(LEVEL)),$(CHECK_WORK)/vt_dce_port.v))
+
+check-vt:
+	@mkdir -p $(CHECK_WORK)
+	@test -n "$(NETLIST)" -o -f "$(CELL_DB)" || { echo "error: no database of $(LEVEL)"; echo FAIL; exit 1; }
+	$(if $(NETLIST),,DB=$(CELL_DB) NETLIST_OUT=$(CHECK_WORK)/vt_$(LEVEL).v \
+	  $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/write_netlist.tcl > $(CHECK_WORK)/vt_netlist.log)
+	$(if $(NETLIST),,$(if $(filter dce_top,$(LEVEL)),DB=$(CELL_PORT_DB) NETLIST_OUT=$(CHECK_WORK)/vt_dce_port.v \
+	  $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/write_netlist.tcl >> $(CHECK_WORK)/vt_netlist.log))
+	python3 $(CHECKS_DIR)/scripts/vt_share.py $(LEVEL) $(VT_NETLISTS)
+
+# -----------------------------------------------------------------------------
+# Scan shift (stitched from global placement on)
+# -----------------------------------------------------------------------------
+
+check-scan:
+	@test -n "$(NETLIST)$(DB)" || { echo "error: no stitched database of $(LEVEL) (3_3_place_gp.odb or later)"; echo FAIL; exit 1; }
+	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(DB))' NETLIST='$(NETLIST)' CHECK_WORK=$(CHECK_WORK) \
+	  BLOCK_DB='$(if $(filter dce_top,$(LEVEL)),$(CHECK_PORT_DB))' $(CHECKS_DIR)/scripts/scan_shift.sh
