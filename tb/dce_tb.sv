@@ -1,0 +1,1686 @@
+// -----------------------------------------------------------------------------
+// dce_tb.sv
+// Self-checking top-level testbench of dce_top
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dce_tb;
+
+  import dce_tb_pkg::*;
+  import dce_tb_env_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] IRQ_STATUS   = 12'h200;
+  localparam logic [11:0] IRQ_ENABLE   = 12'h204;
+  localparam logic [11:0] ABORT        = 12'h208;
+  localparam logic [11:0] ABORT_STATUS = 12'h20C;
+  localparam logic [11:0] SLOT_RELEASE = 12'h210;
+  localparam logic [11:0] PORT_STATUS  = 12'h300;
+  localparam logic [11:0] PORT_CONTROL = 12'h320;
+
+  localparam int BASE_LO = 0;
+  localparam int BASE_HI = 1;
+  localparam int LENGTH  = 2;
+  localparam int STATUS  = 3;
+
+  function automatic logic [11:0] copy_register(int copy, int field);
+    return 12'(16 * copy + 4 * field);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pins
+  // ---------------------------------------------------------------------------
+
+  logic         core_clk   = 1'b0;
+  logic         hclk       = 1'b0;
+  logic         scan_clk   = 1'b0;
+  logic [15:0]  lane_clk   = '0;
+  logic         core_rst_n = 1'b0;
+  logic         hresetn    = 1'b0;
+  logic [15:0]  lane_rst_n = '0;
+
+  logic [15:0]  lane_valid;
+  logic [15:0]  lane_ctrl;
+  logic [63:0]  lane_data [16];
+
+  logic [7:0]   crd_flit;
+  logic [3:0]   crd_slot [8];
+  logic [7:0]   crd_link_up;
+
+  logic [3:0]   fab_valid;
+  logic [42:0]  fab_addr [4];
+  logic [255:0] fab_data [4];
+  logic [3:0]   fab_ready;
+
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         irq;
+
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [35:0]  scan_in   = '0;
+  logic [35:0]  scan_out;
+
+  // Single slave on the bus
+  assign hready = hreadyout;
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  dce_top dut (
+    .lane0_clk    (lane_clk[0]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane0_valid  (lane_valid[0]),
+    .lane0_ctrl   (lane_ctrl[0]),
+    .lane0_data   (lane_data[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane1_valid  (lane_valid[1]),
+    .lane1_ctrl   (lane_ctrl[1]),
+    .lane1_data   (lane_data[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane2_valid  (lane_valid[2]),
+    .lane2_ctrl   (lane_ctrl[2]),
+    .lane2_data   (lane_data[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane3_valid  (lane_valid[3]),
+    .lane3_ctrl   (lane_ctrl[3]),
+    .lane3_data   (lane_data[3]),
+    .lane4_clk    (lane_clk[4]),
+    .lane4_rst_n  (lane_rst_n[4]),
+    .lane4_valid  (lane_valid[4]),
+    .lane4_ctrl   (lane_ctrl[4]),
+    .lane4_data   (lane_data[4]),
+    .lane5_clk    (lane_clk[5]),
+    .lane5_rst_n  (lane_rst_n[5]),
+    .lane5_valid  (lane_valid[5]),
+    .lane5_ctrl   (lane_ctrl[5]),
+    .lane5_data   (lane_data[5]),
+    .lane6_clk    (lane_clk[6]),
+    .lane6_rst_n  (lane_rst_n[6]),
+    .lane6_valid  (lane_valid[6]),
+    .lane6_ctrl   (lane_ctrl[6]),
+    .lane6_data   (lane_data[6]),
+    .lane7_clk    (lane_clk[7]),
+    .lane7_rst_n  (lane_rst_n[7]),
+    .lane7_valid  (lane_valid[7]),
+    .lane7_ctrl   (lane_ctrl[7]),
+    .lane7_data   (lane_data[7]),
+    .lane8_clk    (lane_clk[8]),
+    .lane8_rst_n  (lane_rst_n[8]),
+    .lane8_valid  (lane_valid[8]),
+    .lane8_ctrl   (lane_ctrl[8]),
+    .lane8_data   (lane_data[8]),
+    .lane9_clk    (lane_clk[9]),
+    .lane9_rst_n  (lane_rst_n[9]),
+    .lane9_valid  (lane_valid[9]),
+    .lane9_ctrl   (lane_ctrl[9]),
+    .lane9_data   (lane_data[9]),
+    .lane10_clk   (lane_clk[10]),
+    .lane10_rst_n (lane_rst_n[10]),
+    .lane10_valid (lane_valid[10]),
+    .lane10_ctrl  (lane_ctrl[10]),
+    .lane10_data  (lane_data[10]),
+    .lane11_clk   (lane_clk[11]),
+    .lane11_rst_n (lane_rst_n[11]),
+    .lane11_valid (lane_valid[11]),
+    .lane11_ctrl  (lane_ctrl[11]),
+    .lane11_data  (lane_data[11]),
+    .lane12_clk   (lane_clk[12]),
+    .lane12_rst_n (lane_rst_n[12]),
+    .lane12_valid (lane_valid[12]),
+    .lane12_ctrl  (lane_ctrl[12]),
+    .lane12_data  (lane_data[12]),
+    .lane13_clk   (lane_clk[13]),
+    .lane13_rst_n (lane_rst_n[13]),
+    .lane13_valid (lane_valid[13]),
+    .lane13_ctrl  (lane_ctrl[13]),
+    .lane13_data  (lane_data[13]),
+    .lane14_clk   (lane_clk[14]),
+    .lane14_rst_n (lane_rst_n[14]),
+    .lane14_valid (lane_valid[14]),
+    .lane14_ctrl  (lane_ctrl[14]),
+    .lane14_data  (lane_data[14]),
+    .lane15_clk   (lane_clk[15]),
+    .lane15_rst_n (lane_rst_n[15]),
+    .lane15_valid (lane_valid[15]),
+    .lane15_ctrl  (lane_ctrl[15]),
+    .lane15_data  (lane_data[15]),
+    .crd0_flit    (crd_flit[0]),
+    .crd0_slot    (crd_slot[0]),
+    .crd0_link_up (crd_link_up[0]),
+    .crd1_flit    (crd_flit[1]),
+    .crd1_slot    (crd_slot[1]),
+    .crd1_link_up (crd_link_up[1]),
+    .crd2_flit    (crd_flit[2]),
+    .crd2_slot    (crd_slot[2]),
+    .crd2_link_up (crd_link_up[2]),
+    .crd3_flit    (crd_flit[3]),
+    .crd3_slot    (crd_slot[3]),
+    .crd3_link_up (crd_link_up[3]),
+    .crd4_flit    (crd_flit[4]),
+    .crd4_slot    (crd_slot[4]),
+    .crd4_link_up (crd_link_up[4]),
+    .crd5_flit    (crd_flit[5]),
+    .crd5_slot    (crd_slot[5]),
+    .crd5_link_up (crd_link_up[5]),
+    .crd6_flit    (crd_flit[6]),
+    .crd6_slot    (crd_slot[6]),
+    .crd6_link_up (crd_link_up[6]),
+    .crd7_flit    (crd_flit[7]),
+    .crd7_slot    (crd_slot[7]),
+    .crd7_link_up (crd_link_up[7]),
+    .fab0_valid   (fab_valid[0]),
+    .fab0_addr    (fab_addr[0]),
+    .fab0_data    (fab_data[0]),
+    .fab0_ready   (fab_ready[0]),
+    .fab1_valid   (fab_valid[1]),
+    .fab1_addr    (fab_addr[1]),
+    .fab1_data    (fab_data[1]),
+    .fab1_ready   (fab_ready[1]),
+    .fab2_valid   (fab_valid[2]),
+    .fab2_addr    (fab_addr[2]),
+    .fab2_data    (fab_data[2]),
+    .fab2_ready   (fab_ready[2]),
+    .fab3_valid   (fab_valid[3]),
+    .fab3_addr    (fab_addr[3]),
+    .fab3_data    (fab_data[3]),
+    .fab3_ready   (fab_ready[3]),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .irq          (irq),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Senders, fabric and bus master
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_sender
+    dce_tb_sender u_sender (
+      .index        (p),
+      .core_clk     (core_clk),
+      .lane_a_clk   (lane_clk[2*p]),
+      .lane_b_clk   (lane_clk[2*p+1]),
+      .lane_a_valid (lane_valid[2*p]),
+      .lane_a_ctrl  (lane_ctrl[2*p]),
+      .lane_a_data  (lane_data[2*p]),
+      .lane_b_valid (lane_valid[2*p+1]),
+      .lane_b_ctrl  (lane_ctrl[2*p+1]),
+      .lane_b_data  (lane_data[2*p+1]),
+      .crd_flit     (crd_flit[p]),
+      .crd_slot     (crd_slot[p]),
+      .crd_link_up  (crd_link_up[p])
+    );
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_fabric
+    dce_tb_fabric u_fabric (
+      .index      (c),
+      .clk        (core_clk),
+      .core_rst_n (core_rst_n),
+      .valid      (fab_valid[c]),
+      .addr       (fab_addr[c]),
+      .data       (fab_data[c]),
+      .ready      (fab_ready[c])
+    );
+  end
+
+  dce_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  localparam real LANE_NS = 1.0 / 0.83008;
+  localparam real HCLK_NS = 1.6;
+
+  // Edges are placed on absolute times, so that a ppm offset below the time
+  // precision still holds on average.
+  initial begin
+    real    start;
+    longint edge_count;
+    wait (clocks_go);
+    start      = $realtime;
+    edge_count = 0;
+    forever begin
+      edge_count++;
+      #(start + edge_count * core_period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    real    start;
+    longint edge_count;
+    wait (clocks_go);
+    start      = $realtime + 0.3;
+    edge_count = 0;
+    forever begin
+      edge_count++;
+      #(start + edge_count * HCLK_NS / 2.0 - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : gen_lane_clock
+    initial begin
+      real    start;
+      longint edge_count;
+      wait (clocks_go);
+      start      = $realtime + lane_phase_ns[n];
+      edge_count = 0;
+      forever begin
+        edge_count++;
+        #(start + edge_count * lane_period_ns[n] / 2.0 - $realtime);
+        lane_clk[n] = ~lane_clk[n];
+      end
+    end
+  end
+
+  task automatic lane_offsets(int ppm_limit);
+    int ppm;
+    for (int n = 0; n < 16; n++) begin
+      ppm = $urandom_range(2 * ppm_limit) - ppm_limit;
+      lane_period_ns[n] = LANE_NS / (1.0 + real'(ppm) * 1.0e-6);
+      lane_phase_ns[n]  = real'($urandom_range(1000)) * LANE_NS / 1000.0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  string test;
+  int    seed;
+  real   watchdog_ns = 30000.0;
+
+  initial begin
+    wait (clocks_go);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test, $realtime));
+  end
+
+  initial begin
+    real period;
+    environment_new();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    void'($urandom(seed));
+    lane_offsets(300);
+    check_model_vectors();
+
+    watchdog_ns = (test == "workload") ? 30000.0 : 15000.0;
+    clocks_go   = 1;
+    reset_all();
+
+    case (test)
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "deskew":         run_deskew();
+      "lane_reset":     run_lane_reset();
+      "core_reset":     run_core_reset();
+      "hclk_reset":     run_hclk_reset();
+      "reset_min":      run_reset_min();
+      "crc_abort":      run_crc_abort();
+      "ready_random":   run_ready_random();
+      "incompressible": run_incompressible();
+      "registers":      run_registers();
+      default:          fail($sformatf("unknown run %s", test));
+    endcase
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  localparam int RESET_CYCLES = 16;
+
+  // All resets together, each for its minimum length in its own clock
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    lane_rst_n = '0;
+    fork
+      begin
+        repeat (5) @(posedge core_clk);
+        outputs_live = 1;
+        repeat (RESET_CYCLES - 5) @(posedge core_clk);
+        #(real'($urandom_range(900)) / 1000.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge hclk);
+        #(real'($urandom_range(1500)) / 1000.0);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES + 1) @(posedge lane_clk[15]);
+        #(real'($urandom_range(1100)) / 1000.0);
+        lane_rst_n = '1;
+      end
+    join
+    repeat (8) @(posedge hclk);
+  endtask
+
+  // Bench side of a core reset: transmitters restart with their credits, the
+  // copy table is gone and no earlier block may reach the fabric. Credits and
+  // beats may still come for 4 cycles after the fall, so slots and blocks are
+  // written off after 5.
+  task automatic model_core_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].reset_all();
+    end
+    for (int i = 0; i < COPIES; i++) begin
+      score.length[i]   = 0;
+      score.accepted[i] = 0;
+    end
+    fork
+      begin
+        repeat (5) @(posedge core_clk);
+        score.all_forbidden();
+        for (int p = 0; p < PORTS; p++) begin
+          senders[p].reset_slots();
+        end
+      end
+    join_none
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    #(real'($urandom_range(900)) / 1000.0);
+    core_rst_n = 1'b0;
+    model_core_reset();
+    repeat (cycles) @(posedge core_clk);
+    #(real'($urandom_range(900)) / 1000.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(int lane, int cycles);
+    #(real'($urandom_range(1100)) / 1000.0);
+    lane_rst_n[lane] = 1'b0;
+    repeat (cycles) @(posedge lane_clk[lane]);
+    #(real'($urandom_range(1100)) / 1000.0);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_hclk_reset(int cycles);
+    #(real'($urandom_range(1500)) / 1000.0);
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #(real'($urandom_range(1500)) / 1000.0);
+    hresetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bus access
+  // ---------------------------------------------------------------------------
+
+  task automatic bus(input bit write, input logic [11:0] address, input logic [2:0] size,
+                     input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    @(posedge hclk);
+    u_ahb.transfer(write, address, size, wdata, rdata, error);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    bus(1, address, 3'd2, value, unused, error);
+    if (error) begin
+      fail($sformatf("AHB: write of %h to %h got ERROR", value, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bus(0, address, 3'd2, '0, value, error);
+    if (error) begin
+      fail($sformatf("AHB: read of %h got ERROR", address));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size);
+    logic [31:0] unused;
+    bit          error;
+    bus(write, address, size, $urandom(), unused, error);
+    if (!error) begin
+      fail($sformatf("AHB: %s at %h size %0d got OKAY, expected ERROR", write ? "write" : "read", address, size));
+    end
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Copies and traffic
+  // ---------------------------------------------------------------------------
+
+  function automatic addr_t random_base(int copy);
+    return {6'($urandom()), 5'(copy), 22'($urandom()), 10'd0};
+  endfunction
+
+  bit readback = 0;
+
+  task automatic program_copy(int copy, int chunks);
+    addr_t base;
+    base = random_base(copy);
+    score.base[copy]     = base;
+    score.length[copy]   = chunks;
+    score.accepted[copy] = 0;
+    reg_write(copy_register(copy, BASE_LO), {base[31:10], 10'd0});
+    reg_write(copy_register(copy, BASE_HI), {21'd0, base[42:32]});
+    reg_write(copy_register(copy, LENGTH), 32'(chunks));
+    if (readback) begin
+      expect_read(copy_register(copy, BASE_LO), {base[31:10], 10'd0}, '1);
+      expect_read(copy_register(copy, BASE_HI), {21'd0, base[42:32]}, '1);
+      expect_read(copy_register(copy, LENGTH), 32'(chunks), '1);
+      expect_read(copy_register(copy, STATUS), '0, '1);
+    end
+  endtask
+
+  task automatic queue_chunk(dce_tb_chunk chunk);
+    score.expect_chunk(chunk);
+    senders[chunk.port].jobs.push_back(chunk);
+  endtask
+
+  task automatic start_senders(logic [7:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        senders[p].hold = 0;
+      end
+    end
+  endtask
+
+  // Links come up while the copies are programmed, flits held back
+  task automatic bring_up(logic [7:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        senders[p].enable = 0;
+        senders[p].hold   = 0;
+      end
+    end
+  endtask
+
+  task automatic enable_senders(logic [7:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        senders[p].enable = 1;
+      end
+    end
+  endtask
+
+  task automatic wait_links(logic [7:0] ports, real timeout_ns);
+    real limit;
+    bit  up;
+    limit = $realtime + timeout_ns;
+    do begin
+      @(posedge core_clk);
+      up = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && !senders[p].link_up) begin
+          up = 0;
+        end
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("links %b not up after %0.0f ns", ports, timeout_ns));
+      end
+    end while (!up);
+  endtask
+
+  function automatic bit senders_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!senders[p].idle()) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // All queued chunks sent and every expected block accepted
+  task automatic wait_drained(real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (!senders_idle() || score.pending != 0) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        for (int p = 0; p < PORTS; p++) begin
+          $display("port %0d: link %0d, %0d chunks queued, %0d flit credits, %0d free slots", p,
+                   senders[p].link_up, senders[p].jobs.size() + (senders[p].current != null),
+                   senders[p].credits, senders[p].free_slots());
+        end
+        fail($sformatf("%0d blocks not accepted after %0.0f ns", score.pending, timeout_ns));
+      end
+    end
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  task automatic wait_credits_home(int port, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (senders[port].link_up && senders[port].outstanding != 0) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("port %0d: %0d flit credits not back", port, senders[port].outstanding));
+      end
+    end
+  endtask
+
+  task automatic wait_abort_done(real timeout_ns);
+    logic [31:0] value;
+    real         limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      reg_read(ABORT_STATUS, value);
+      if ($realtime > limit) begin
+        fail("ABORT_STATUS busy does not clear");
+      end
+    end while (value[0]);
+  endtask
+
+  // Recovery of a copy: stop its senders, wait for their credits, abort,
+  // then free the slots that no staging write of the copy reached
+  task automatic recover_copy(int copy);
+    logic [3:0] leftover;
+    for (int p = 0; p < PORTS; p++) begin
+      if (senders[p].current != null && senders[p].current.copy == copy) begin
+        senders[p].current = null;
+      end
+      for (int k = senders[p].jobs.size() - 1; k >= 0; k--) begin
+        if (senders[p].jobs[k].copy == copy) begin
+          senders[p].jobs.delete(k);
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_credits_home(p, 2000.0);
+    end
+    score.copy_optional(copy);
+    reg_write(ABORT, 32'(copy));
+    wait_abort_done(2000.0);
+    score.copy_forbidden(copy);
+    repeat (8) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      leftover = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (senders[p].slot_busy[s] && senders[p].slot_copy[s] == copy &&
+            !(senders[p].current != null && senders[p].current_slot == s)) begin
+          leftover[s] = 1'b1;
+        end
+      end
+      if (leftover != '0) begin
+        reg_write(SLOT_RELEASE + 12'(4 * p), {28'd0, leftover});
+        repeat (8) @(posedge core_clk);
+        for (int s = 0; s < SLOTS; s++) begin
+          if (leftover[s] && senders[p].slot_busy[s]) begin
+            fail($sformatf("port %0d: released slot %0d not returned", p, s));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic int total_slot_credits(int port);
+    return senders[port].slot_credits;
+  endfunction
+
+  // Copy status against the accepted beats
+  task automatic check_copy(int copy);
+    logic [31:0] value;
+    bit          done;
+    reg_read(copy_register(copy, STATUS), value);
+    done = (score.accepted[copy] == 32 * score.length[copy]);
+    if (value[21:0] != 22'(score.accepted[copy]) || value[31] != done) begin
+      fail($sformatf("copy %0d status %h, expected %0d blocks, done %0d",
+                     copy, value, score.accepted[copy], done));
+    end
+  endtask
+
+  task automatic check_interrupts(logic [31:0] enabled);
+    logic [31:0] expected;
+    logic [31:0] value;
+    expected = '0;
+    for (int i = 0; i < COPIES; i++) begin
+      if (score.length[i] != 0 && score.accepted[i] == 32 * score.length[i]) begin
+        expected[i] = 1'b1;
+      end
+    end
+    reg_read(IRQ_STATUS, value);
+    if (value !== expected) begin
+      fail($sformatf("IRQ_STATUS %h, expected %h", value, expected));
+    end
+    repeat (8) @(posedge hclk);
+    if (irq !== ((expected & enabled) != 0)) begin
+      fail($sformatf("irq is %b with status %h and enable %h", irq, expected, enabled));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Model vectors
+  // ---------------------------------------------------------------------------
+
+  localparam int BLOCK_VECTORS = 64;
+  localparam int CRC_VECTORS   = 16;
+
+  word_t block_vectors [BLOCK_VECTORS * 17];
+  word_t crc_vectors [CRC_VECTORS * 16];
+
+  // The encoder and CRC of the bench against the reference model
+  task automatic check_model_vectors();
+    row_t  block;
+    word_t words [9];
+    word_t flit [16];
+    int    length;
+    $readmemh("tests/cases/block_codes.hex", block_vectors);
+    $readmemh("tests/cases/flit_crc.hex", crc_vectors);
+    for (int v = 0; v < BLOCK_VECTORS; v++) begin
+      for (int j = 0; j < 8; j++) begin
+        block[32*j +: 32] = block_vectors[17 * v + j];
+      end
+      encode_block(block, words, length);
+      for (int j = 0; j < 9; j++) begin
+        if (words[j] !== block_vectors[17 * v + 8 + j]) begin
+          fail($sformatf("bench: block vector %0d code word %0d is %h, model %h",
+                         v, j, words[j], block_vectors[17 * v + 8 + j]));
+        end
+      end
+      if (decode_code(words) !== block) begin
+        fail($sformatf("bench: block vector %0d does not decode", v));
+      end
+    end
+    for (int v = 0; v < CRC_VECTORS; v++) begin
+      for (int i = 0; i < 16; i++) begin
+        flit[i] = crc_vectors[16 * v + i];
+      end
+      if (flit_crc(flit) !== flit[15]) begin
+        fail($sformatf("bench: CRC vector %0d gives %h, model %h", v, flit_crc(flit), flit[15]));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  localparam int  WORKLOAD_CHUNKS = 180;
+  localparam real WINDOW_NS       = 10000.0;
+
+  task automatic run_workload();
+    int          copy [PORTS];
+    int          pattern [5] = '{13, 13, 13, 13, 12};
+    int          phase;
+    logic [31:0] enabled;
+    dce_tb_chunk chunk;
+    real         lowest;
+    real         first_empty;
+
+    // Copies, one per port
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skew = $urandom_range(6) - 3;
+    end
+    bring_up('1);
+    enabled = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      copy[p] = 3 * p + 1;
+      program_copy(copy[p], WORKLOAD_CHUNKS);
+      enabled[copy[p]] = 1'b1;
+    end
+    reg_write(IRQ_ENABLE, enabled);
+
+    // Mean expansion 1024 / (12.8 * 64) = 1.25 on every port
+    for (int p = 0; p < PORTS; p++) begin
+      phase = $urandom_range(4);
+      for (int k = 0; k < WORKLOAD_CHUNKS; k++) begin
+        chunk = mixed_chunk(p, copy[p], k, pattern[(k + phase) % 5]);
+        if (chunk.flits != pattern[(k + phase) % 5]) begin
+          fail($sformatf("bench: chunk of %0d flits, wanted %0d", chunk.flits, pattern[(k + phase) % 5]));
+        end
+        queue_chunk(chunk);
+      end
+    end
+
+    score.window_length = WINDOW_NS;
+    enable_senders('1);
+    wait_links('1, 4000.0);
+
+    // Senders must stay busy over the whole window
+    first_empty = -1.0;
+    while (!senders_idle() || score.pending != 0) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (first_empty < 0.0 && senders[p].jobs.size() == 0) begin
+          first_empty = $realtime;
+        end
+      end
+      if ($realtime > 30000.0) begin
+        fail($sformatf("workload: %0d blocks not accepted", score.pending));
+      end
+    end
+    if (score.window_start < 0.0 || first_empty < score.window_end) begin
+      fail($sformatf("bench: a sender ran dry at %0.0f ns, inside the window", first_empty));
+    end
+
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d flits in the window, %0.3f Gb/s (fit %0.3f), lanes %0.1f and %0.1f ppm, idles for credit %0d, slot %0d",
+               p, score.window_flits[p], score.port_gbps_count(p), score.port_gbps(p),
+               (LANE_NS / lane_period_ns[2 * p] - 1.0) * 1.0e6, (LANE_NS / lane_period_ns[2 * p + 1] - 1.0) * 1.0e6,
+               senders[p].idle_credit, senders[p].idle_slot);
+      if (score.port_gbps_count(p) < lowest) begin
+        lowest = score.port_gbps_count(p);
+      end
+    end
+    $display("window %0.1f to %0.1f ns", score.window_start, score.window_end);
+    $display("FIGURE port_gbps %0.3f", lowest);
+
+    repeat (20) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(copy[p]);
+    end
+    check_interrupts(enabled);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: latency
+  // ---------------------------------------------------------------------------
+
+  localparam int LATENCY_ROUNDS = 12;
+
+  task automatic run_latency();
+    logic [2:0]  kinds [6] = '{ZERO, ZRUN, B8D1, B8D2, B8D4, RAW};
+    dce_tb_chunk chunk;
+    int          port;
+
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skew          = $urandom_range(6) - 3;
+      senders[p].track_latency = 1;
+    end
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, LATENCY_ROUNDS / 2);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+
+    // One port of each channel at a time, each flit after the last has drained
+    for (int round = 0; round < LATENCY_ROUNDS; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        port  = 2 * c + round % 2;
+        chunk = single_flit_chunk(port, port, round / 2, kinds[(round + c) % 6]);
+        queue_chunk(chunk);
+      end
+      wait_drained(2000.0);
+      repeat ($urandom_range(20)) @(posedge core_clk);
+    end
+
+    if (score.latency_samples != LATENCY_ROUNDS * CHANNELS) begin
+      fail($sformatf("latency: %0d samples, expected %0d", score.latency_samples, LATENCY_ROUNDS * CHANNELS));
+    end
+    $display("FIGURE latency_cycles %0.2f", score.latency_worst);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed streams from the model
+  // ---------------------------------------------------------------------------
+
+  localparam int STREAM_WORDS = 4096;
+
+  word_t stream_words [STREAM_WORDS];
+  int    stream_crc_errors;
+  int    stream_code_errors;
+
+  // Flits go to the port as directed chunks, grouped by copy and chunk
+  task automatic load_stream(string file, int port);
+    int          flits;
+    int          records;
+    int          base;
+    word_t       key;
+    row_t        value;
+    dce_tb_chunk chunk;
+    logic [20:0] tag;
+    for (int i = 0; i < STREAM_WORDS; i++) begin
+      stream_words[i] = 'x;
+    end
+    $readmemh(file, stream_words);
+    flits              = int'(stream_words[0]);
+    records            = int'(stream_words[1]);
+    stream_crc_errors  = int'(stream_words[2]);
+    stream_code_errors = int'(stream_words[3]);
+    if ($isunknown(stream_words[3]) || 4 + 16 * flits + 9 * records > STREAM_WORDS) begin
+      fail($sformatf("bench: %s is not a stream file", file));
+    end
+    chunk = null;
+    for (int f = 0; f < flits; f++) begin
+      base = 4 + 16 * f;
+      if (chunk == null || tag != stream_words[base][20:0]) begin
+        tag   = stream_words[base][20:0];
+        chunk = new(port, int'(tag[4:0]), int'(tag[20:5]));
+        chunk.directed = 1;
+        chunk.flits    = 0;
+        senders[port].jobs.push_back(chunk);
+      end
+      for (int i = 0; i < 16; i++) begin
+        chunk.flit_words.push_back(stream_words[base + i]);
+      end
+      chunk.flits++;
+    end
+    for (int r = 0; r < records; r++) begin
+      base = 4 + 16 * flits + 9 * r;
+      key  = stream_words[base];
+      for (int j = 0; j < 8; j++) begin
+        value[32*j +: 32] = stream_words[base + 1 + j];
+      end
+      score.expect_block(port, int'(key[25:21]), int'(key[20:5]), int'(key[4:0]), value,
+                         (key[31:28] == 4'd1) ? PENDING : (key[31:28] == 4'd2) ? OPTIONAL : FORBIDDEN);
+    end
+  endtask
+
+  // Random chunks of a copy on a port
+  task automatic queue_copy(int port, int copy, int chunks, int zero, int d1, int d2, int d4, int raw);
+    for (int k = 0; k < chunks; k++) begin
+      queue_chunk(weighted_chunk(port, copy, k, zero, d1, d2, d4, raw));
+    end
+  endtask
+
+  task automatic check_port_status(int port, logic [31:0] expected, logic [31:0] mask);
+    expect_read(PORT_STATUS + 12'(4 * port), expected, mask);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: deskew
+  // ---------------------------------------------------------------------------
+
+  task automatic run_deskew();
+    localparam int SKEW = EB_DEPTH - 4;
+
+    // Lane b trails on ports 0 to 3, lane a on ports 4 to 7
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skew = (p < 4) ? SKEW : -SKEW;
+    end
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p + 8, 40);
+      queue_copy(p, p + 8, 40, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    wait_drained(8000.0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p + 8);
+      check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: lane_reset
+  // ---------------------------------------------------------------------------
+
+  // Lane 6 (port 3, lane a) is reset alone while port 3 holds flits
+  task automatic run_lane_reset();
+    localparam int PORT = 3;
+    localparam int LANE = 6;
+    logic [31:0] value;
+    bit          error;
+    real         rise;
+    int          rises;
+
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 24);
+      queue_copy(p, p, 24, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (400 + $urandom_range(100)) @(posedge core_clk);
+    if (senders[PORT].outstanding == 0) begin
+      fail("lane_reset: port 3 holds no flit at the reset");
+    end
+
+    // Reset at its minimum length, the transmitter sending until it sees the fall
+    rises = senders[PORT].link_rises;
+    fork
+      pulse_lane_reset(LANE, RESET_CYCLES);
+      begin
+        repeat (9) @(posedge core_clk);
+        if (crd_link_up[PORT]) begin
+          fail("lane_reset: crd3_link_up still high 8 cycles into the lane reset");
+        end
+      end
+    join
+    rise = $realtime;
+
+    // Register access at the first hclk edge after the release
+    @(posedge hclk);
+    u_ahb.transfer(0, PORT_STATUS + 12'(4 * PORT), 3'd2, '0, value, error);
+    if (error || value[3]) begin
+      fail($sformatf("lane_reset: PORT_STATUS reads %h (error %0d) right after the lane reset", value, error));
+    end
+    if (senders[PORT].link_rises != rises) begin
+      fail("lane_reset: link rose during the lane reset");
+    end
+
+    // Relock within 2,100 word times, then recover and resend copy 3
+    while (!senders[PORT].link_up) begin
+      @(posedge core_clk);
+      if ($realtime > rise + 2100.0 * LANE_NS * 1.001) begin
+        fail("lane_reset: port 3 did not relock");
+      end
+    end
+    recover_copy(PORT);
+    program_copy(PORT, 6);
+    queue_copy(PORT, PORT, 6, 2, 3, 3, 2, 3);
+    enable_senders(8'(1 << PORT));
+    wait_drained(6000.0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+    check_port_status(PORT, 32'h0000000F, 32'h0000000F);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: core_reset
+  // ---------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit          error;
+    real         release_time;
+
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 30);
+      queue_copy(p, p, 30, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (300) @(posedge core_clk);
+
+    // Fabric stops, beats back up, then the core reset
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_LOW;
+    end
+    repeat (60) @(posedge core_clk);
+    if (fab_valid != '1) begin
+      fail($sformatf("core_reset: channels %b hold no beat before the reset", ~fab_valid));
+    end
+    fork
+      pulse_core_reset(4 * RESET_CYCLES);
+      begin
+        repeat (8) @(posedge hclk);
+        expect_error(0, copy_register(0, BASE_LO), 3'd2);
+        expect_error(1, copy_register(0, BASE_LO), 3'd2);
+        if (u_ahb.last_cycles != 2) begin
+          fail($sformatf("core_reset: ERROR took %0d cycles", u_ahb.last_cycles));
+        end
+      end
+    join
+    if (crd_link_up != '0) begin
+      fail("core_reset: a link is up during the core reset");
+    end
+
+    // Access at the first hclk edge after the release: ERROR and no effect
+    @(posedge hclk);
+    u_ahb.transfer(1, copy_register(1, BASE_LO), 3'd2, 32'hFFFFFC00, value, error);
+    if (!error) begin
+      fail("core_reset: write at the first edge after the release got OKAY");
+    end
+    repeat (8) @(posedge hclk);
+    expect_read(copy_register(1, BASE_LO), '0, '1);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(copy_register(p, STATUS), '0, '1);
+    end
+
+    // No old beat with ready still low, nor after it rises
+    repeat (100) @(posedge core_clk);
+    if (fab_valid != '0) begin
+      fail("core_reset: a beat is presented after the release");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_HIGH;
+    end
+    repeat (100) @(posedge core_clk);
+    if (score.beats_channel[0] + score.beats_channel[1] + score.beats_channel[2] + score.beats_channel[3] != score.beats) begin
+      fail("bench: beat counts differ");
+    end
+
+    // Transmitters restart, copies again
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 4);
+      queue_copy(p, p, 4, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    wait_drained(6000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: hclk_reset
+  // ---------------------------------------------------------------------------
+
+  task automatic run_hclk_reset();
+    logic [31:0] value;
+    logic [31:0] enabled;
+    bit          error;
+    int          offset;
+
+    bring_up('1);
+    enabled = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(2 * p, 16);
+      queue_copy(p, 2 * p, 16, 2, 3, 3, 2, 3);
+      enabled[2 * p] = 1'b1;
+    end
+    reg_write(IRQ_ENABLE, enabled);
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (200) @(posedge core_clk);
+
+    // Reset during a write of IRQ_ENABLE, which may or may not take effect
+    offset = $urandom_range(5);
+    fork
+      bus(1, IRQ_ENABLE, 3'd2, enabled, value, error);
+      begin
+        repeat (offset + 1) @(posedge hclk);
+        pulse_hclk_reset(RESET_CYCLES);
+      end
+    join
+
+    // Transfers at the first two edges after the release are ignored
+    @(posedge hclk);
+    u_ahb.transfer(1, copy_register(1, BASE_LO), 3'd2, 32'hFFFFFC00, value, error);
+    if (error) begin
+      fail("hclk_reset: transfer at the first edge after the release got ERROR");
+    end
+    repeat (4) @(posedge hclk);
+    expect_read(copy_register(1, BASE_LO), '0, '1);
+
+    // Registers of the core domain kept their values
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(copy_register(2 * p, BASE_HI), {21'd0, score.base[2 * p][42:32]}, '1);
+    end
+    reg_write(IRQ_ENABLE, enabled);
+    wait_drained(6000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(2 * p);
+    end
+    check_interrupts(enabled);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_min
+  // ---------------------------------------------------------------------------
+
+  task automatic step(string what);
+    $display("%0.1f ns: %s", $realtime, what);
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] value;
+    bit          error;
+    int          lane;
+    int          port;
+
+    // Started from random register contents and reset_all at the minimum
+    // lengths; a short copy per port shows the design came out clean
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 2);
+      queue_copy(p, p, 2, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    wait_drained(4000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+
+    step("hresetn sweep");
+    // hresetn alone, its start swept over the cycles of a register read
+    for (int k = 0; k < 10; k++) begin
+      fork
+        bus(0, copy_register(3, BASE_HI), 3'd2, '0, value, error);
+        begin
+          repeat (k + 1) @(posedge hclk);
+          pulse_hclk_reset(RESET_CYCLES);
+        end
+      join
+      repeat (3) @(posedge hclk);
+      expect_read(copy_register(3, BASE_HI), {21'd0, score.base[3][42:32]}, '1);
+    end
+
+    step("core reset sweep");
+    // Core reset alone, its start swept over the cycles of a register read
+    for (int k = 0; k < 10; k++) begin
+      fork
+        bus(0, copy_register(4, BASE_HI), 3'd2, '0, value, error);
+        begin
+          repeat (k + 1) @(posedge hclk);
+          pulse_core_reset(RESET_CYCLES);
+        end
+      join
+      repeat (9) @(posedge hclk);
+      expect_read(copy_register(4, BASE_HI), '0, '1);
+      program_copy(4, 1);
+    end
+
+    step("lane reset sweep");
+    // Lane reset alone, its start swept over the four words of a flit
+    bring_up('1);
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    for (int k = 0; k < 4; k++) begin
+      port = $urandom_range(PORTS - 1);
+      lane = 2 * port + $urandom_range(1);
+      program_copy(port, 1);
+      queue_copy(port, port, 1, 0, 1, 1, 2, 6);
+      while (senders[port].outstanding <= 2) begin
+        @(posedge core_clk);
+      end
+      repeat (k) @(posedge lane_clk[lane]);
+      senders[port].hold = 1;
+      pulse_lane_reset(lane, RESET_CYCLES);
+      repeat (4) @(posedge lane_clk[lane]);
+      senders[port].hold = 0;
+      wait_links(8'(1 << port), 3000.0);
+      recover_copy(port);
+      program_copy(port, 1);
+      queue_copy(port, port, 1, 2, 3, 3, 2, 3);
+      enable_senders(8'(1 << port));
+      wait_drained(3000.0);
+      check_copy(port);
+    end
+
+    step("all resets together");
+    // Every reset together at its minimum length in mid-traffic
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p + 16, 8);
+      queue_copy(p, p + 16, 8, 2, 3, 3, 2, 3);
+    end
+    repeat (200) @(posedge core_clk);
+    // One lane clock more than the minimum covers the phases of the others
+    fork
+      pulse_core_reset(RESET_CYCLES);
+      pulse_hclk_reset(RESET_CYCLES);
+      begin
+        lane_rst_n = '0;
+        repeat (RESET_CYCLES + 1) @(posedge lane_clk[0]);
+        lane_rst_n = '1;
+      end
+    join
+    repeat (8) @(posedge hclk);
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 2);
+      queue_copy(p, p, 2, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    wait_drained(4000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: crc_abort
+  // ---------------------------------------------------------------------------
+
+  task automatic run_crc_abort();
+    localparam int PORT = 2;
+    dce_tb_chunk chunk;
+    logic [31:0] value;
+    int          credits;
+    int          held;
+    int          slot;
+    int          cut;
+
+    bring_up('1);
+    program_copy(20, 1);
+    program_copy(21, 2);
+    program_copy(22, 1);
+    load_stream("tests/cases/crc_abort.hex", PORT);
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    wait_drained(4000.0);
+    wait_credits_home(PORT, 2000.0);
+    repeat (50) @(posedge core_clk);
+
+    // Errors counted, then cleared by a write
+    check_port_status(PORT, {8'd0, 8'(stream_code_errors), 8'(stream_crc_errors), 8'h0F}, '1);
+    reg_write(PORT_STATUS + 12'(4 * PORT), '1);
+    check_port_status(PORT, 32'h0000000F, '1);
+
+    // Copies 20 and 21 by ABORT, copy 22 by SLOT_RELEASE of slot 3 unless
+    // its zero run wrote the last rows of the slot before the error
+    credits = total_slot_credits(PORT);
+    held    = SLOTS - senders[PORT].free_slots();
+    recover_copy(20);
+    expect_read(copy_register(20, STATUS), {1'b0, 1'b1, 8'd0, 22'(score.accepted[20])}, '1);
+    recover_copy(21);
+    if (senders[PORT].slot_busy[3]) begin
+      reg_write(SLOT_RELEASE + 12'(4 * PORT), 32'h8);
+      repeat (8) @(posedge core_clk);
+    end
+    score.copy_forbidden(22);
+    if (total_slot_credits(PORT) != credits + held || senders[PORT].free_slots() != SLOTS) begin
+      fail($sformatf("crc_abort: %0d slot credits for %0d slots", total_slot_credits(PORT) - credits, held));
+    end
+
+    // Freed slots reused
+    program_copy(23, 4);
+    queue_copy(PORT, 23, 4, 2, 3, 3, 2, 3);
+    wait_drained(4000.0);
+    check_copy(23);
+
+    // Every flit of a chunk corrupted: no row is written, so only a release
+    // frees its slot
+    program_copy(3, 1);
+    chunk = weighted_chunk(4, 3, 0, 1, 1, 1, 1, 1);
+    chunk.corrupt = 1;
+    senders[4].jobs.push_back(chunk);
+    for (int b = 0; b < CHUNK_BLOCKS; b++) begin
+      score.expect_block(4, 3, 0, b, chunk.blocks[b], FORBIDDEN);
+    end
+    repeat (20) @(posedge core_clk);
+    wait_drained(2000.0);
+    wait_credits_home(4, 2000.0);
+    credits = total_slot_credits(4);
+    recover_copy(3);
+    if (total_slot_credits(4) != credits + 1 || senders[4].free_slots() != SLOTS) begin
+      fail("crc_abort: slot of the corrupted chunk not freed once");
+    end
+
+    // Abort right after the last credit of a chunk cut short at a flit that
+    // ends on a code boundary
+    program_copy(1, 1);
+    do begin
+      chunk = weighted_chunk(0, 1, 0, 4, 2, 1, 1, 1);
+      cut   = 0;
+      for (int f = chunk.flits - 1; f > 0 && cut == 0; f--) begin
+        if (chunk.continuation[f] == 0) begin
+          cut = f;
+        end
+      end
+    end while (cut == 0);
+    queue_chunk(chunk);
+    senders[0].flit_budget = cut;
+    while (senders[0].flit_budget != 0) begin
+      @(posedge core_clk);
+    end
+    wait_credits_home(0, 2000.0);
+    credits = total_slot_credits(0);
+    senders[0].current     = null;
+    senders[0].flit_budget = -1;
+    score.copy_optional(1);
+    reg_write(ABORT, 32'd1);
+    wait_abort_done(2000.0);
+    score.copy_forbidden(1);
+    repeat (40) @(posedge core_clk);
+    if (total_slot_credits(0) != credits + 1 || senders[0].free_slots() != SLOTS) begin
+      fail("crc_abort: slot of the cut chunk not freed once by ABORT");
+    end
+
+    // ABORT swept over the drain of a chunk, from the credit of its last flit
+    // on, so that it meets the last rows in each stage of the drain
+    for (int k = 0; k < 8; k++) begin
+      program_copy(2, 1);
+      chunk = weighted_chunk(2, 2, 0, 6, 1, 1, 0, 0);
+      queue_chunk(chunk);
+      wait_drained_sent(2, 2000.0);
+      credits = total_slot_credits(2);
+      repeat (k) @(posedge core_clk);
+      score.copy_optional(2);
+      reg_write(ABORT, 32'd2);
+      wait_abort_done(2000.0);
+      score.copy_forbidden(2);
+      wait_credits_home(2, 2000.0);
+      repeat (40) @(posedge core_clk);
+      if (senders[2].free_slots() != SLOTS) begin
+        reg_write(SLOT_RELEASE + 12'(4 * 2), {28'd0, senders[2].slot_busy[3], senders[2].slot_busy[2],
+                                              senders[2].slot_busy[1], senders[2].slot_busy[0]});
+        repeat (8) @(posedge core_clk);
+      end
+      if (total_slot_credits(2) != credits + 1) begin
+        fail($sformatf("crc_abort: abort %0d cycles after the last flit gave %0d slot credits",
+                       k, total_slot_credits(2) - credits));
+      end
+    end
+
+    // Abort of copy 4 while one of its beats is presented on channel 1
+    ready_policy[1] = READY_LOW;
+    program_copy(4, 1);
+    queue_chunk(weighted_chunk(3, 4, 0, 1, 1, 1, 1, 1));
+    wait_drained_sent(3, 2000.0);
+    repeat (40) @(posedge core_clk);
+    if (!fab_valid[1]) begin
+      fail("crc_abort: no beat of copy 4 presented");
+    end
+    score.copy_optional(4);
+    reg_write(ABORT, 32'd4);
+    repeat (20) @(posedge core_clk);
+    ready_policy[1] = READY_HIGH;
+    wait_abort_done(2000.0);
+    score.copy_forbidden(4);
+    repeat (20) @(posedge core_clk);
+    if (score.accepted[4] != 1) begin
+      fail($sformatf("crc_abort: %0d beats of copy 4 accepted after its abort, expected the presented one", score.accepted[4]));
+    end
+    expect_read(copy_register(4, STATUS), {1'b0, 1'b1, 8'd0, 22'd1}, '1);
+
+    // Release of a tagged slot that is still draining on port 5
+    ready_policy[2] = READY_LOW;
+    program_copy(5, 1);
+    queue_chunk(weighted_chunk(5, 5, 0, 1, 1, 1, 1, 1));
+    wait_drained_sent(5, 2000.0);
+    repeat (40) @(posedge core_clk);
+    slot    = senders[5].slot_copy[0] == 5 && senders[5].slot_busy[0] ? 0 : -1;
+    credits = total_slot_credits(5);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (senders[5].slot_busy[s] && senders[5].slot_copy[s] == 5) begin
+        slot = s;
+      end
+    end
+    if (slot < 0) begin
+      fail("crc_abort: the slot of copy 5 is already free");
+    end
+    score.copy_optional(5);
+    reg_write(SLOT_RELEASE + 12'(4 * 5), 32'(1 << slot));
+    repeat (20) @(posedge core_clk);
+    ready_policy[2] = READY_HIGH;
+    repeat (40) @(posedge core_clk);
+    score.copy_forbidden(5);
+    if (total_slot_credits(5) != credits + 1 || score.accepted[5] > 1) begin
+      fail($sformatf("crc_abort: release gave %0d slot credits and %0d beats",
+                     total_slot_credits(5) - credits, score.accepted[5]));
+    end
+  endtask
+
+  // The sender of a port has sent everything and holds all its credits
+  task automatic wait_drained_sent(int port, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (!senders[port].idle()) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("port %0d: sender still busy", port));
+      end
+    end
+    wait_credits_home(port, timeout_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: ready_random
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ready_random();
+    int credits;
+
+    // All channels held low for 64 cycles at the start of the traffic
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_LOW;
+    end
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 16);
+      queue_copy(p, p, 16, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (64) @(posedge core_clk);
+    ready_policy[0]  = READY_RANDOM;
+    ready_percent[0] = 50;
+    ready_policy[1]  = READY_RANDOM;
+    ready_percent[1] = 80;
+    ready_policy[2]  = READY_AFTER_VALID;
+    ready_percent[2] = 70;
+    ready_policy[3]  = READY_RANDOM;
+    ready_percent[3] = 25;
+
+    // Counts seen with the fabric stopped match the accepted beats exactly
+    repeat (800) @(posedge core_clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_LOW;
+    end
+    repeat (10) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+    ready_policy[0] = READY_RANDOM;
+    ready_policy[1] = READY_AFTER_VALID;
+    ready_policy[2] = READY_RANDOM;
+    ready_policy[3] = READY_AFTER_VALID;
+    wait_drained(10000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+
+    // A slot refilled right after its credit, its old rows still in the drain
+    ready_policy[0] = READY_LOW;
+    program_copy(9, 1);
+    program_copy(10, 1);
+    queue_chunk(weighted_chunk(0, 9, 0, 1, 1, 1, 1, 1));
+    wait_drained_sent(0, 2000.0);
+    credits = total_slot_credits(0);
+    ready_policy[0] = READY_HIGH;
+    while (total_slot_credits(0) == credits) begin
+      @(posedge core_clk);
+    end
+    queue_chunk(weighted_chunk(0, 10, 0, 1, 1, 1, 1, 1));
+    wait_drained(3000.0);
+    check_copy(9);
+    check_copy(10);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: incompressible
+  // ---------------------------------------------------------------------------
+
+  task automatic run_incompressible();
+    for (int i = 24; i < 28; i++) begin
+      program_copy(i, 1);
+    end
+    bring_up('1);
+    load_stream("tests/cases/incompressible.hex", 1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 6);
+      queue_copy(p, p, 6, 0, 0, 0, 1, 9);
+    end
+
+    // Rows pile up on channel 0, then drain while RAW rows keep arriving
+    ready_policy[0] = READY_LOW;
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (150) @(posedge core_clk);
+    ready_policy[0] = READY_HIGH;
+    wait_drained(6000.0);
+    for (int i = 24; i < 28; i++) begin
+      check_copy(i);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] pattern;
+    logic [11:0] unmapped [5] = '{12'h230, 12'h2FC, 12'h340, 12'h800, 12'hFFC};
+    int          sample [6] = '{0, 1, 7, 18, 30, 31};
+
+    // Reset values, before any link is up
+    foreach (sample[k]) begin
+      for (int field = 0; field < 4; field++) begin
+        expect_read(copy_register(sample[k], field), '0, '1);
+      end
+    end
+    expect_read(IRQ_STATUS, '0, '1);
+    expect_read(IRQ_ENABLE, '0, '1);
+    expect_read(ABORT, '0, '1);
+    expect_read(ABORT_STATUS, '0, '1);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(SLOT_RELEASE + 12'(4 * p), '0, '1);
+      expect_read(PORT_STATUS + 12'(4 * p), '0, '1);
+      expect_read(PORT_CONTROL + 12'(4 * p), 32'h1, '1);
+    end
+
+    // Read-write fields and their reserved bits
+    foreach (sample[k]) begin
+      pattern = $urandom();
+      reg_write(copy_register(sample[k], BASE_LO), pattern);
+      expect_read(copy_register(sample[k], BASE_LO), pattern & 32'hFFFFFC00, '1);
+      pattern = $urandom();
+      reg_write(copy_register(sample[k], BASE_HI), pattern);
+      expect_read(copy_register(sample[k], BASE_HI), pattern & 32'h000007FF, '1);
+      pattern = $urandom();
+      reg_write(copy_register(sample[k], LENGTH), pattern);
+      expect_read(copy_register(sample[k], LENGTH), pattern & 32'h0001FFFF, '1);
+      reg_write(copy_register(sample[k], STATUS), '1);
+      expect_read(copy_register(sample[k], STATUS), '0, '1);
+    end
+    pattern = $urandom();
+    reg_write(IRQ_ENABLE, pattern);
+    expect_read(IRQ_ENABLE, pattern, '1);
+    reg_write(IRQ_ENABLE, '0);
+    reg_write(ABORT_STATUS, '1);
+    expect_read(ABORT_STATUS, '0, '1);
+    reg_write(PORT_CONTROL + 12'(4 * 5), 32'hFFFFFFFE);
+    expect_read(PORT_CONTROL + 12'(4 * 5), '0, '1);
+    reg_write(PORT_CONTROL + 12'(4 * 5), 32'h1);
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], '1);
+      expect_read(unmapped[k], '0, '1);
+    end
+
+    // Illegal sizes and misaligned words get ERROR and change nothing
+    pattern = 32'h12345C00;
+    reg_write(copy_register(7, BASE_LO), pattern);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1, copy_register(7, BASE_LO), 3'(size));
+        expect_error(0, copy_register(7, BASE_LO), 3'(size));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1, copy_register(7, BASE_LO) + 12'(offset), 3'd2);
+      expect_error(0, copy_register(7, BASE_LO) + 12'(offset), 3'd2);
+    end
+    if (u_ahb.last_cycles != 2) begin
+      fail($sformatf("registers: ERROR took %0d cycles", u_ahb.last_cycles));
+    end
+    expect_read(copy_register(7, BASE_LO), pattern, '1);
+
+    // Interrupt of copy 5 (enabled) and copy 6 (not enabled) on port 0
+    bring_up(8'h01);
+    program_copy(5, 1);
+    program_copy(6, 1);
+    reg_write(IRQ_ENABLE, 32'(1 << 5));
+    queue_copy(0, 5, 1, 2, 3, 3, 2, 3);
+    enable_senders(8'h01);
+    wait_links(8'h01, 4000.0);
+    wait_drained(3000.0);
+    check_copy(5);
+    check_interrupts(32'(1 << 5));
+    queue_copy(0, 6, 1, 2, 3, 3, 2, 3);
+    wait_drained(3000.0);
+    check_interrupts(32'(1 << 5));
+    reg_write(IRQ_STATUS, 32'(1 << 6));
+    expect_read(IRQ_STATUS, 32'(1 << 5), '1);
+    reg_write(IRQ_STATUS, 32'(1 << 5));
+    repeat (6) @(posedge hclk);
+    if (irq !== 1'b0) begin
+      fail("registers: irq high after IRQ_STATUS clear");
+    end
+    reg_write(IRQ_ENABLE, 32'(1 << 6));
+    expect_read(IRQ_STATUS, '0, '1);
+    repeat (6) @(posedge hclk);
+    if (irq !== 1'b0) begin
+      fail("registers: irq high with no status bit");
+    end
+
+    // COPY_LEN write clears count and done
+    reg_write(copy_register(5, LENGTH), 32'd1);
+    expect_read(copy_register(5, STATUS), '0, '1);
+
+    // Enable bit of PORT_CONTROL takes the link down and up again
+    reg_write(PORT_CONTROL, 32'h0);
+    repeat (9) @(posedge core_clk);
+    if (crd_link_up[0]) begin
+      fail("registers: link of port 0 still up with enable 0");
+    end
+    check_port_status(0, 32'h0, 32'h8);
+    reg_write(PORT_CONTROL, 32'h1);
+    wait_links(8'h01, 2100.0 * LANE_NS * 1.001);
+  endtask
+
+endmodule

@@ -1,0 +1,361 @@
+// -----------------------------------------------------------------------------
+// dce_tb_sender.sv
+// Link transmitter model of one port
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dce_tb_sender (
+  input  int          index,
+  input  logic        core_clk,
+  input  logic        lane_a_clk,
+  input  logic        lane_b_clk,
+  output logic        lane_a_valid,
+  output logic        lane_a_ctrl,
+  output logic [63:0] lane_a_data,
+  output logic        lane_b_valid,
+  output logic        lane_b_ctrl,
+  output logic [63:0] lane_b_data,
+  input  logic        crd_flit,
+  input  logic [3:0]  crd_slot,
+  input  logic        crd_link_up
+);
+
+  import dce_tb_pkg::*;
+  import dce_tb_env_pkg::*;
+
+  typedef struct packed {
+    logic        ctrl;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic        last;
+    int          flit;
+  } position_t;
+
+  // ---------------------------------------------------------------------------
+  // Stream shared by both lanes
+  // ---------------------------------------------------------------------------
+
+  position_t stream [$];
+  longint    stream_base  = 0;
+  longint    sent_a       = 0;
+  longint    sent_b       = 0;
+  int        since_marker = MARKER_GAP;
+  int        beat         = 0;
+  int        flit_id      = -1;
+  word_t     words [16];
+
+  dce_tb_sender_state state;
+
+  function automatic position_t beat_position(int k);
+    position_t position;
+    position.ctrl = 1'b0;
+    position.a    = {words[4*k+1], words[4*k]};
+    position.b    = {words[4*k+3], words[4*k+2]};
+    position.last = (k == 3);
+    position.flit = flit_id;
+    return position;
+  endfunction
+
+  function automatic position_t control_position(logic [7:0] code);
+    position_t position;
+    position.ctrl = 1'b1;
+    position.a    = {56'd0, code};
+    position.b    = {56'd0, code};
+    position.last = 1'b0;
+    position.flit = -1;
+    return position;
+  endfunction
+
+  function automatic int directed_slot(dce_tb_chunk chunk);
+    return int'(chunk.flit_words[0][27:26]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flit start
+  // ---------------------------------------------------------------------------
+
+  function automatic bit start_flit();
+    dce_tb_chunk chunk;
+    int          slot;
+    while (state.credit_due.size() > 0 && state.credit_due[0] <= $realtime) begin
+      void'(state.credit_due.pop_front());
+      state.credits++;
+    end
+    if (!state.link_up || !state.enable || state.credits == 0 || state.flit_budget == 0) begin
+      return 0;
+    end
+
+    // Next chunk into a free slot
+    if (state.current == null) begin
+      if (state.jobs.size() == 0) begin
+        return 0;
+      end
+      chunk = state.jobs[0];
+      slot  = -1;
+      if (chunk.directed) begin
+        if (!state.slot_busy[directed_slot(chunk)]) begin
+          slot = directed_slot(chunk);
+        end
+      end else begin
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+          if (!state.slot_busy[s]) begin
+            slot = s;
+          end
+        end
+      end
+      if (slot < 0) begin
+        return 0;
+      end
+      void'(state.jobs.pop_front());
+      state.current         = chunk;
+      state.current_slot    = slot;
+      state.next_flit       = 0;
+      state.slot_busy[slot] = 1;
+      state.slot_copy[slot] = chunk.copy;
+    end
+
+    // Flit words and bookkeeping
+    chunk = state.current;
+    chunk.flit(state.next_flit, state.current_slot, words);
+    flit_id = score.flit_sent(chunk, state.next_flit);
+    if (state.track_latency && !chunk.directed && chunk.continuation[state.next_flit] == 0) begin
+      score.track_latency(chunk, state.next_flit, flit_id);
+    end
+    state.recent.push_back(chunk);
+    if (state.recent.size() > 2 * FLIT_CREDITS) begin
+      void'(state.recent.pop_front());
+    end
+    state.next_flit++;
+    if (state.next_flit == chunk.flits) begin
+      state.current = null;
+    end
+    state.credits--;
+    if (state.flit_budget > 0) begin
+      state.flit_budget--;
+    end
+    state.outstanding++;
+    state.flits_sent++;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Next stream position
+  // ---------------------------------------------------------------------------
+
+  // Markers go only between flits, at a spacing of MARKER_GAP to
+  // MARKER_GAP + 3 words counting the marker, and once more before the first
+  // flit after each rise of the link
+  function automatic position_t next_position();
+    position_t position;
+    if (beat != 0) begin
+      position = beat_position(beat);
+      beat     = (beat + 1) % 4;
+    end else if (since_marker >= MARKER_GAP - 1 || state.marker_due) begin
+      position         = control_position(MARKER);
+      since_marker     = -1;
+      state.marker_due = 0;
+    end else if (start_flit()) begin
+      position = beat_position(0);
+      beat     = 1;
+    end else begin
+      position = control_position(IDLE);
+      if (state.jobs.size() > 0 || state.current != null) begin
+        if (state.link_up && state.enable && state.credits == 0) begin
+          state.idle_credit++;
+        end else if (state.link_up && state.enable) begin
+          state.idle_slot++;
+        end
+      end
+    end
+    since_marker++;
+    return position;
+  endfunction
+
+  function automatic position_t position_at(longint where);
+    int        offset;
+    position_t position;
+    offset = int'(where - stream_base);
+    while (stream.size() <= offset) begin
+      position = next_position();
+      stream.push_back(position);
+    end
+    position = stream[offset];
+    return position;
+  endfunction
+
+  function automatic void trim();
+    while (stream.size() > 0 && stream_base < sent_a && stream_base < sent_b) begin
+      void'(stream.pop_front());
+      stream_base++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane skew
+  // ---------------------------------------------------------------------------
+
+  // Lane b trails lane a by lag = sent_a - sent_b words, held within one word
+  // of the set skew. The faster lane sends gaps (lane_valid low) to keep pace.
+  function automatic longint lag_low();
+    return (state.skew > 0) ? longint'(state.skew - 1) : longint'(state.skew);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  position_t lane_a_word;
+  position_t lane_b_word;
+
+  initial begin
+    lane_a_valid = 1'b0;
+    lane_a_ctrl  = 1'b0;
+    lane_a_data  = '0;
+    lane_b_valid = 1'b0;
+    lane_b_ctrl  = 1'b0;
+    lane_b_data  = '0;
+  end
+
+  // A held transmitter sends gaps and restarts with a marker pair
+  function automatic void restart();
+    stream.delete();
+    stream_base  = 0;
+    sent_a       = 0;
+    sent_b       = 0;
+    since_marker = MARKER_GAP;
+    beat         = 0;
+  endfunction
+
+  // Pins change DRIVE_NS after the edge, clear of the design's muxed clocks
+  localparam real DRIVE_NS = 0.1;
+
+  logic        a_valid;
+  logic        a_ctrl;
+  logic [63:0] a_data;
+  logic        b_valid;
+  logic        b_ctrl;
+  logic [63:0] b_data;
+
+  always @(posedge lane_a_clk) begin
+    if (clocks_go) begin
+      state       = senders[index];
+      lane_a_word = '0;
+      if (state.hold) begin
+        restart();
+        a_valid = 1'b0;
+        a_ctrl  = 1'b0;
+        a_data  = '0;
+      end else if (sent_a - sent_b + 1 <= lag_low() + 1) begin
+        lane_a_word = position_at(sent_a);
+        a_valid = 1'b1;
+        a_ctrl  = lane_a_word.ctrl;
+        a_data  = lane_a_word.a;
+        sent_a++;
+        trim();
+      end else begin
+        a_valid = 1'b0;
+        a_ctrl  = 1'($urandom());
+        a_data  = random64();
+      end
+      #(DRIVE_NS);
+      lane_a_valid = a_valid;
+      lane_a_ctrl  = a_ctrl;
+      lane_a_data  = a_data;
+      if (lane_a_word.last) begin
+        score.flit_last(lane_a_word.flit, $realtime - DRIVE_NS + lane_period_ns[2 * index]);
+      end
+    end
+  end
+
+  always @(posedge lane_b_clk) begin
+    if (clocks_go) begin
+      state       = senders[index];
+      lane_b_word = '0;
+      if (state.hold) begin
+        restart();
+        b_valid = 1'b0;
+        b_ctrl  = 1'b0;
+        b_data  = '0;
+      end else if (sent_a - sent_b - 1 >= lag_low()) begin
+        lane_b_word = position_at(sent_b);
+        b_valid = 1'b1;
+        b_ctrl  = lane_b_word.ctrl;
+        b_data  = lane_b_word.b;
+        sent_b++;
+        trim();
+      end else begin
+        b_valid = 1'b0;
+        b_ctrl  = 1'($urandom());
+        b_data  = random64();
+      end
+      #(DRIVE_NS);
+      lane_b_valid = b_valid;
+      lane_b_ctrl  = b_ctrl;
+      lane_b_data  = b_data;
+      if (lane_b_word.last) begin
+        score.flit_last(lane_b_word.flit, $realtime - DRIVE_NS + lane_period_ns[2 * index + 1]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credit return
+  // ---------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (outputs_live) begin
+      state = senders[index];
+
+      // Link up and down
+      if (crd_link_up && !state.link_up) begin
+        state.link_up     = 1;
+        state.marker_due  = 1;
+        state.credits     = FLIT_CREDITS;
+        state.outstanding = 0;
+        state.credit_due.delete();
+        state.link_rises++;
+      end else if (!crd_link_up && state.link_up) begin
+        state.link_up = 0;
+        state.credits = 0;
+        state.credit_due.delete();
+        state.link_falls++;
+
+        // Flits in the port are discarded, so their copies may stay short
+        if (state.current != null) begin
+          score.copy_optional(state.current.copy);
+          state.current = null;
+        end
+        foreach (state.recent[i]) begin
+          score.copy_optional(state.recent[i].copy);
+        end
+        state.recent.delete();
+      end
+
+      // Flit credits
+      if (crd_flit) begin
+        if (!crd_link_up) begin
+          fail($sformatf("port %0d: flit credit while the link is down", index));
+        end
+        state.outstanding--;
+        state.credits_returned++;
+        if (state.outstanding < 0) begin
+          fail($sformatf("port %0d: more flit credits than flits sent", index));
+        end
+        state.credit_due.push_back($realtime + state.turnaround_ns);
+      end
+
+      // Slot credits
+      for (int s = 0; s < SLOTS; s++) begin
+        if (crd_slot[s]) begin
+          if (!state.slot_busy[s]) begin
+            fail($sformatf("port %0d: slot credit for free slot %0d", index, s));
+          end
+          state.slot_busy[s] = 0;
+          state.slot_credits++;
+        end
+      end
+    end
+  end
+
+endmodule
