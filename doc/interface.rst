@@ -424,8 +424,10 @@ in every cycle in which ``crd<p>_link_up`` is low.
 
 The flit storage is sized for a transmitter that sends a flit, against a credit
 seen at the pins, within 4 word times. When the transmitter stops with the
-link up, the credits of all flits it sent are back within 300 core cycles of
-the last word of the last flit.
+link up at the end of a chunk, the credits of all flits it sent are back
+within 300 core cycles of the last word of the last flit. A flit whose last
+code continues into a flit that is never sent keeps its credit until the link
+goes down.
 
 8.2 Link state
 --------------
