@@ -1,0 +1,161 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placement within each clock tree
+# -----------------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set end_avoid    $::env(SCAN_CHAIN_END_AVOID)
+
+# Chain k runs from scan_in[first + k] to scan_out[first + k]
+set first_port 0
+if {[info exists ::env(SCAN_CHAIN_FIRST)]} {
+  set first_port $::env(SCAN_CHAIN_FIRST)
+}
+
+# Driver iterm of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Remove a tie cell whose output net has no load left
+proc remove_idle_tie {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops by clock tree
+# -----------------------------------------------------------------------------
+
+set scan_total 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_total
+  }
+}
+
+set assigned 0
+foreach clock [lsort -unique $chain_clocks] {
+  set members($clock) {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend members($clock) $inst
+    }
+  }
+  incr assigned [llength $members($clock)]
+}
+
+# A flop on two trees, or on none, would break shift, so the stitch stops.
+if {$assigned != $scan_total} {
+  error "scan_stitch.tcl: $scan_total scan flops, $assigned assigned to the clocks $chain_clocks"
+}
+
+# -----------------------------------------------------------------------------
+# Chain groups
+# -----------------------------------------------------------------------------
+
+# Chains that share a clock split its flops into bands from the south.
+set chain_count [llength $chain_clocks]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set sharing [lsearch -all $chain_clocks $clock]
+  set part [lsearch $sharing $chain]
+
+  set by_y [lsort -integer -index 1 [lmap inst $members($clock) {
+    list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }]]
+  set size [expr {int(ceil([llength $by_y] / double([llength $sharing])))}]
+  set group($chain) [lrange $by_y [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+}
+
+# -----------------------------------------------------------------------------
+# Order and stitch
+# -----------------------------------------------------------------------------
+
+# Each group is walked in an even number of horizontal bands, east to west
+# and back, so that both chain ends lie near the test pins on the east edge.
+set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops $group($chain)
+  set bands [expr {2 * max(1, round(sqrt([llength $flops]) / 4.0))}]
+  set band_size [expr {int(ceil([llength $flops] / double($bands)))}]
+
+  set order {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set slice [lrange $flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    if {$band % 2 == 0} {
+      set slice [lsort -integer -decreasing -index 2 $slice]
+    } else {
+      set slice [lsort -integer -index 2 $slice]
+    }
+    lappend order {*}[lmap entry $slice {lindex $entry 0}]
+  }
+
+  # A chain must not end on a synchronizer's first stage, so such a flop is
+  # moved ahead of the last flop that is not one.
+  set last [expr {[llength $order] - 1}]
+  if {[string match $end_avoid [[lindex $order $last] getName]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match $end_avoid [[lindex $order $index] getName]]} {
+        set moved [lindex $order $index]
+        set order [lreplace $order $index $index]
+        lappend order $moved
+        break
+      }
+    }
+  }
+
+  # Chain head, behind the input buffer where buffer_ports placed one
+  set port_index [expr {$first_port + $chain}]
+  set head [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+  if {[llength [$head getITerms]] == 1} {
+    set load [lindex [$head getITerms] 0]
+    if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set head [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+
+  foreach flop $order {
+    [$flop findITerm SI] connect $head
+    set head [[$flop findITerm QN] getNet]
+    if {$head eq "NULL"} {
+      set head [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
+      [$flop findITerm QN] connect $head
+    }
+  }
+
+  # Chain tail, into the output buffer where buffer_ports placed one
+  set port [$block findBTerm "scan_out\[$port_index\]"]
+  set tail_net [$port getNet]
+  set driver [net_driver $tail_net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $head
+    remove_idle_tie $tied
+  } else {
+    $port disconnect
+    $port connect $head
+    remove_idle_tie $tail_net
+  }
+
+  set first [[lindex $order 0] getName]
+  set final [[lindex $order end] getName]
+  puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order] flops, $first to $final"
+  puts "scan_stitch: chain $chain on [lindex $chain_clocks $chain], [llength $order] flops"
+}
+close $report

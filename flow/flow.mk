@@ -1,0 +1,205 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets of the partition and the top
+# -----------------------------------------------------------------------------
+
+FLOW_MK_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+
+# Run one stage unless the hash of its inputs matches the saved one and its
+# database is still there. Dates are not used, so a checkout or a touch
+# never forces a rerun. $(1) stamp, $(2) inputs, $(3) database, $(4) command
+define run_stage
+	@mkdir -p $(dir $(1))
+	@cat $(2) > /dev/null || exit 1; \
+	hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged, keeping $(notdir $(3))"; \
+	else \
+	  rm -f $(1) && $(4) && test -f $(3) && echo $$hash > $(1); \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Partition dce_port
+# -----------------------------------------------------------------------------
+
+PORT_WORK     := $(PROJECT_ROOT)/build/dce_port
+PORT_RESULTS  := $(PORT_WORK)/results/asap7/dce_port/base
+PORT_STAMPS   := $(PORT_WORK)/stamps
+PORT_THREADS  ?= $(or $(THREADS),8)
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list
+# is given here. DFFHQx4 has no scan twin and must not be mapped.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/config.mk \
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) \
+  DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+# ORFS's run target pipes the tool into tee, so pipefail is needed there to
+# let a failing script stop make.
+PORT_ORFS_RUN = $(PORT_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+PORT_RTL_DIR  ?= $(PROJECT_ROOT)/rtl/port
+PORT_SETTINGS := $(PORT_WORK)/stamps/settings.txt
+
+PORT_SYNTH_INPUTS = $(PORT_SETTINGS) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(PORT_RTL_DIR)/*.sv)) \
+  $(PROJECT_ROOT)/flow/dce_port/config.mk \
+  $(PROJECT_ROOT)/flow/dce_port/flow.sdc \
+  $(PROJECT_ROOT)/flow/dce_port/func.sdc
+
+PORT_FLOORPLAN_INPUTS = $(PORT_STAMPS)/synth \
+  $(PROJECT_ROOT)/flow/dce_port/outline.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/pins.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/pdn.tcl \
+  $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
+PORT_GPL_INPUTS = $(PORT_STAMPS)/floorplan \
+  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
+  $(PROJECT_ROOT)/flow/common/post_global_place.tcl
+
+PORT_PLACE_INPUTS = $(PORT_STAMPS)/gpl
+
+.PHONY: port-synth port-floorplan port-gpl port-place port-views port-report port-check port-early
+
+# Make's command line and the tool versions go into the first hash
+.PHONY: $(PORT_SETTINGS)
+$(PORT_SETTINGS):
+	@mkdir -p $(dir $@)
+	@{ echo "$(PORT_DONT_USE) $(PORT_RTL_DIR)"; yosys -V; openroad -version; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+port-synth: $(PORT_SETTINGS)
+	$(call run_stage,$(PORT_STAMPS)/synth,$(PORT_SYNTH_INPUTS),$(PORT_RESULTS)/1_synth.odb,\
+	  $(PORT_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+port-floorplan: port-synth
+	$(call run_stage,$(PORT_STAMPS)/floorplan,$(PORT_FLOORPLAN_INPUTS),$(PORT_RESULTS)/2_floorplan.odb,\
+	  $(PORT_ORFS) do-floorplan)
+
+port-gpl: port-floorplan
+	$(call run_stage,$(PORT_STAMPS)/gpl,$(PORT_GPL_INPUTS),$(PORT_RESULTS)/3_3_place_gp.odb,\
+	  $(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+port-place: port-gpl
+	$(call run_stage,$(PORT_STAMPS)/place,$(PORT_PLACE_INPUTS),$(PORT_RESULTS)/3_place.odb,\
+	  $(PORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Abstract for the top, one corner per session, from the latest database
+PORT_VIEWS    := $(PORT_WORK)/views
+PORT_LATEST    = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+port-views:
+	@test -n "$(PORT_LATEST)" || { echo "port-views: no placed database under $(PORT_RESULTS)"; exit 1; }
+	@mkdir -p $(PORT_VIEWS)
+	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow VIEW_DB=$(PORT_LATEST) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
+	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast VIEW_DB=$(PORT_LATEST) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
+
+# Cell classes, SLVT share and slow-corner timing of the latest database
+PORT_SLVT_LIMIT ?= 28
+
+port-report:
+	@test -n "$(PORT_LATEST)" || { echo "port-report: no placed database under $(PORT_RESULTS)"; exit 1; }
+	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  CORNERS=slow REPORT_DB=$(PORT_LATEST) REPORT_SDC=$(PROJECT_ROOT)/flow/dce_port/func.sdc \
+	  REPORT_FILE=$(PORT_WORK)/placed_report.txt REPORT_SLVT_LIMIT=$(PORT_SLVT_LIMIT)
+	@cat $(PORT_WORK)/placed_report.txt
+
+# The checks read the globally placed database by default, which CI builds
+PORT_CHECK_DB ?= 3_3_place_gp.odb
+
+port-check:
+	cd $(PROJECT_ROOT) && CHECK_LEVEL=dce_port CHECK_RESULTS=$(PORT_RESULTS) CHECK_DB=$(PORT_CHECK_DB) \
+	  CHECK_CONFIG=flow/dce_port/config.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Constraints and taps before routing, on the globally placed database
+port-early:
+	cd $(PROJECT_ROOT) && signoff run signoff/dce_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
+
+# -----------------------------------------------------------------------------
+# Top dce_top
+# -----------------------------------------------------------------------------
+
+TOP_WORK     := $(PROJECT_ROOT)/build/dce_top
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/dce_top/base
+TOP_STAMPS   := $(TOP_WORK)/stamps
+TOP_THREADS  ?= 4
+TOP_DONT_USE := $(PORT_DONT_USE)
+
+# The partition's abstract; another one can be named for early work
+TOP_PORT_VIEWS ?= $(PORT_WORK)/views
+TOP_PORT_FILES  = $(TOP_PORT_VIEWS)/dce_port.lef \
+                  $(TOP_PORT_VIEWS)/dce_port_slow.lib \
+                  $(TOP_PORT_VIEWS)/dce_port_fast.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' PORT_VIEWS=$(TOP_PORT_VIEWS)
+
+TOP_SETTINGS := $(TOP_STAMPS)/settings.txt
+
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_PORT_FILES) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(PROJECT_ROOT)/flow/dce_top/config.mk \
+  $(PROJECT_ROOT)/flow/dce_top/flow.sdc \
+  $(PROJECT_ROOT)/flow/dce_top/func.sdc
+
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth \
+  $(PROJECT_ROOT)/flow/dce_top/floorplan.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/macro_place.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/pin_place.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/corridor.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/pdn.tcl \
+  $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
+TOP_GPL_INPUTS = $(TOP_STAMPS)/floorplan \
+  $(PROJECT_ROOT)/flow/common/post_global_place.tcl \
+  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/gpl \
+  $(PROJECT_ROOT)/flow/dce_top/notch_clamp.tcl
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-report top-check
+
+.PHONY: $(TOP_SETTINGS)
+$(TOP_SETTINGS):
+	@mkdir -p $(dir $@)
+	@{ echo "$(TOP_DONT_USE) $(TOP_PORT_VIEWS)"; yosys -V; openroad -version; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+top-synth: $(TOP_SETTINGS)
+	$(call run_stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,\
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	$(call run_stage,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS)/2_floorplan.odb,\
+	  $(TOP_ORFS) do-floorplan)
+
+top-gpl: top-floorplan
+	$(call run_stage,$(TOP_STAMPS)/gpl,$(TOP_GPL_INPUTS),$(TOP_RESULTS)/3_3_place_gp.odb,\
+	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+top-place: top-gpl
+	$(call run_stage,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/3_place.odb,\
+	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Cell classes, SLVT share and slow-corner timing of the placed top
+top-report:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-report: no placed database under $(TOP_RESULTS)"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  CORNERS=slow REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(PROJECT_ROOT)/flow/dce_top/func.sdc \
+	  REPORT_FILE=$(TOP_WORK)/placed_report.txt REPORT_SLVT_LIMIT=28
+	@cat $(TOP_WORK)/placed_report.txt
+
+top-check:
+	cd $(PROJECT_ROOT) && CHECK_LEVEL=dce_top CHECK_RESULTS=$(TOP_RESULTS) \
+	  CHECK_CONFIG=flow/dce_top/config.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

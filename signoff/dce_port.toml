@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# dce_port.toml
+# Sign-off configuration of the port partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/dce_port.limits.toml"
+design  = "designs/dce_port.json"
+
+[files]
+synth = "build/dce_port/results/asap7/dce_port/base/1_2_yosys.v"
+odb   = "build/dce_port/results/asap7/dce_port/base/6_final.odb"
+gds   = "build/dce_port/results/asap7/dce_port/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/dce_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/dce_port/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the specification
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["lane_a_valid", "lane_a_ctrl", "lane_a_data", "lane_b_valid", "lane_b_ctrl", "lane_b_data"]
+modes    = ["func"]
+input_ns = [0.0, 0.64]
+against  = "pin"
+
+[[timing.port]]
+name     = ["slot_free", "cfg_enable"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+# The reset also crosses into both lane domains within the 600 ps bound
+[[timing.port]]
+name     = ["core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+
+# The staging outputs drive the SRAM pins, so their hold budget is the SRAM's
+[[timing.port]]
+name      = ["stg_wr_en", "stg_wr_row", "stg_wr_copy", "stg_wr_chunk", "stg_wr_data"]
+modes     = ["func"]
+output_ns = [-0.06, 0.3]
+
+[[timing.port]]
+name      = ["crd_flit", "crd_slot", "crd_link_up"]
+modes     = ["func"]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# Shift mode, all ports against the scan clock
+[[timing.port]]
+name      = ["stg_wr_en", "stg_wr_row", "stg_wr_copy", "stg_wr_chunk", "stg_wr_data"]
+modes     = ["shift"]
+output_ns = [-0.06, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in the flow after synthesis"

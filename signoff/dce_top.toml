@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# dce_top.toml
+# Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+
+include  = "signoff/dce_top.limits.toml"
+design   = "designs/dce_top.json"
+patience = 4
+
+[files]
+synth = "build/dce_top/results/asap7/dce_top/base/1_2_yosys.v"
+odb   = "build/dce_top/results/asap7/dce_top/base/6_final.odb"
+gds   = "build/dce_top/results/asap7/dce_top/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dce_port"
+lef  = "build/dce_port/views/dce_port.lef"
+gds  = "build/dce_port/results/asap7/dce_port/base/6_final.gds"
+lib  = { slow = "build/dce_port/views/dce_port_slow.lib", fast = "build/dce_port/views/dce_port_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/dce_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/dce_top/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# -----------------------------------------------------------------------------
+
+# Link state returns with the credits
+[[timing.port]]
+name      = ["crd*_link_up"]
+modes     = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in the flow after synthesis"
