@@ -83,3 +83,16 @@ check-scan:
 	@test -n "$(NETLIST)$(DB)" || { echo "error: no stitched database of $(LEVEL) (3_3_place_gp.odb or later)"; echo FAIL; exit 1; }
 	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(DB))' NETLIST='$(NETLIST)' CHECK_WORK=$(CHECK_WORK) \
 	  BLOCK_DB='$(if $(filter dce_top,$(LEVEL)),$(CHECK_PORT_DB))' $(CHECKS_DIR)/scripts/scan_shift.sh
+
+# -----------------------------------------------------------------------------
+# Layout picture for run records
+# -----------------------------------------------------------------------------
+
+IMAGE_DB   ?= $(DB)
+IMAGE_FILE ?= $(CHECK_WORK)/$(LEVEL).png
+
+.PHONY: picture
+picture:
+	@mkdir -p $(CHECK_WORK)
+	IMAGE_DB=$(IMAGE_DB) IMAGE_DUMP=$(CHECK_WORK)/$(LEVEL).dump $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/layout_dump.tcl
+	IMAGE_DUMP=$(CHECK_WORK)/$(LEVEL).dump IMAGE_FILE=$(IMAGE_FILE) python3 $(CHECKS_DIR)/scripts/layout_picture.py

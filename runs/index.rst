@@ -1,0 +1,19 @@
+===================
+Dassie-CE run table
+===================
+
+1 Runs
+======
+
+Each run that decided something is listed below, with the stage it reached
+and its figures at the slow corner in func mode. Slack and TNS are in ps. Area
+is the standard-cell area in um\ :sup:`2` (taps and fill left out). A dash
+means that the stage did not produce the figure.
+
+.. table::
+
+   =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
+   Run                Level     Stage      core_clk WNS    TNS         Hold WNS   GR overflow  DRC    Area       Record
+   =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
+   port-place-1       dce_port  place      −623.6          −59,623     −16.5      −            −      5,727      port-place-1.rst
+   =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
