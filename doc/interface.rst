@@ -219,7 +219,7 @@ The lock state of both lanes is reported in PORT_STATUS (section 11.2).
 The skew of a port is the difference in arrival time at the pins between the
 two words of one beat, or between the two markers of a pair. The port
 tolerates a skew of up to EB_DEPTH − 4 word times at each marker pair, which
-is 12 word times (14.46 ns) at the default elastic buffer depth of 16. Between
+is 8 word times (9.63 ns) at the elastic buffer depth of 12 that is built. Between
 two marker pairs the skew may drift by a further 742 ps, which is 1027 words
 at 600 ppm. Either lane may lead.
 

@@ -70,7 +70,8 @@ on it at SS or FF is an estimate, and its setup and hold are derated by 10%.
 
 The port pipeline is shown below. The lane stages exist once per lane and run
 on that lane's clock. The sizing parameters are the elastic buffer depth
-EB_DEPTH (16, accepted from 12 to 24) and FLIT_CREDITS (11).
+EB_DEPTH (12, from the accepted 12 to 24, section 8.2) and FLIT_CREDITS
+(11).
 
 ======  ==========  ===================================================================
 Stage   Clock       Function
@@ -81,7 +82,8 @@ L3      lane        elastic buffer write, EB_DEPTH entries of 65 bits, Gray writ
 C1      core        synchronized pointers, read of both lanes, deskew on the marker tags
 C2      core        128-bit beat register, lane status
 C3      core        CRC term of the beat, beat assembly
-C4      core        CRC state and check, flit written into the flit FIFO
+C4      core        CRC state, beat copies for assembly
+C5      core        CRC residue check, flit written into the flit FIFO
 F       core        flit FIFO of FLIT_CREDITS − 2 = 9 entries of 512 bits
 U1      core        one-cycle unpack loop, with the code header select over the 28 code
                     words of the two-flit window, the length decode and the offset add
@@ -118,7 +120,7 @@ Module                    Function
 ``dce_marker_lock``       L1, L2 and the elastic buffer write request
 ``dce_elastic_buffer``    storage, Gray pointers and overflow flag of one lane
 ``dce_deskew``            lane status crossing, marker search, lockstep read, C2
-``dce_flit_check``        C3 and C4
+``dce_flit_check``        C3 to C5
 ``dce_flit_fifo``         flit FIFO with the lost flags
 ``dce_link_control``      link state, credit counting and return, status outputs
 ``dce_block_path``        unpack window, loop, shifter, decoder and W stage
@@ -534,6 +536,13 @@ The margin also covers the skew inside the lane tree (80 ps) and the core tree
 the failing case of E4. The margin does not depend on EB_DEPTH, because the
 spare is always four entries, so depths from 12 to 24 tolerate 8 to 20 words.
 
+The depth is the parameter that moves the partition's size most. The first
+placement at a depth of 16 held 28,737 cells (run port-place-1). One elastic
+buffer synthesizes to 2,499, 3,283 and 4,938 generic cells at depths 12, 16
+and 24, so the partition holds about 27,200 cells at 12 and about 32,000 at 24.
+No depth in the accepted range comes near the estimate of 24,000 cells. The
+nearest, 12, is built, and the port tolerates a skew of 8 words.
+
 The write side sees the read pointer through the reverse Gray bus and its own
 two synchronizer stages, up to 600 + 3 × 1204.3 = 4213 ps after a read. At the
 largest skew and drift it sees an occupancy of up to 18.96 entries although only
@@ -552,33 +561,34 @@ lanes at +300 ppm.
 Term                                                                   Core cycles
 =====================================================================  ============
 first to last word of the flit, 3 × 1204.3 ps                          3.84
-last word to the flit written into the FIFO, 2 lane cycles, 600 ps     9.20
-and 6 core edges
+last word to the flit written into the FIFO, 2 lane cycles, 600 ps     10.20
+and 7 core edges
 FIFO to the unpack window                                              1.00
-release to ``crd_flit`` at the pins                                    2.00
+release to ``crd_flit`` with the last write                            6.00
 transmitter turnaround, 4 × 1204.3 ps                                  5.12
-fixed part of the loop                                                 21.15
+fixed part of the loop                                                 26.15
 =====================================================================  ============
 
 The flit time is 5.118 core cycles. A flit released r cycles after it reaches
-the window needs (21.15 + r) / 5.118 credits to keep the link busy. The table
+the window needs (26.15 + r) / 5.118 credits to keep the link busy. The table
 below gives the credits for some flits.
 
 ==============================================  =====  =======
 Flit                                            r      Credits
 ==============================================  =====  =======
-one or two short codes                          2      5
-steady stream at the 1.28 bound                 5      6
-ZRUN of 16 blocks                               17     8
-ZRUN of 32 blocks                               33     11
+one or two short codes                          2      6
+steady stream at the 1.28 bound                 5      7
+ZRUN of 16 blocks                               17     9
+ZRUN of 32 blocks                               33     12
 ==============================================  =====  =======
 
 The longest hold is a ZRUN of 32 blocks, which keeps its flit in the window
 for about 33 cycles, so FLIT_CREDITS is set to 11 (a flit FIFO of 9 entries
-and the two-flit window). Eleven credits cover 56.3 cycles, which is the fixed
-loop plus one such flit, and the steady stream at the bound needs only six.
-Two ZRUN codes of 32 in successive flits still stall the transmitter for about
-one flit time, while the decoder is busy with 64 blocks from two words.
+and the two-flit window). Eleven credits cover 56.3 cycles, the fixed loop
+plus a hold of 30 cycles, and the steady stream at the bound needs only seven.
+A ZRUN of 32 stalls the transmitter for about 3 cycles, and two in successive
+flits for about one flit time, while the decoder is busy with the 32 or 64
+blocks of those words.
 
 8.4 Latency
 -----------
@@ -594,16 +604,16 @@ L1 to the buffer write at L3, 2 lane cycles             2.56
 Gray bus, 600 ps                                        0.64
 two synchronizer stages and the read cycle (C1)         3
 beat register (C2)                                      1
-CRC and flit assembly (C3, C4)                          2
+CRC, flit assembly and check (C3 to C5)                 3
 flit FIFO to the unpack window                          1
 unpack loop and shifter (U1, U2)                        2
 decoder (D1, D2)                                        2
 W register and SRAM write                               2
-total, against 22                                       16.20
+total, against 22                                       17.20
 ======================================================  ============
 
 Counted from the arrival of the word at the pins, one lane cycle earlier at
-worst, the total is 17.48 cycles. Later blocks of the flit follow at one per
+worst, the total is 18.48 cycles. The latency run measures 15.55 cycles. Later blocks of the flit follow at one per
 cycle, and the latency is defined at the first (O3).
 
 8.5 Partition port budgets
@@ -674,10 +684,21 @@ top utilization                        set at RTL freeze
 The two Murphi models of ``model/murphi`` cover the protocol at the smallest
 sizes at which requests collide. One models the messages between the
 transmitter, the ports, the top and software, and the other the row-valid and
-drain pipeline cycle by cycle. Together they check flit and slot credits
-across CRC drops, lane resets, abort and slot release for ownership, data,
-order and deadlock. Their results are entered here once the models have run,
-and the models themselves are described in Dassie-CE Protocol Model Checking.
+drain pipeline cycle by cycle. Both pass (1,661,331 and 237,182 states). The
+models, their sizes and what they leave out are described in Dassie-CE
+Protocol Model Checking. Three counterexamples found on the way set the rules
+below, which the RTL follows.
+
+==========================================  =============================================
+Counterexample                              Rule
+==========================================  =============================================
+credit returned before the staging write    A flit's credit leaves with its last staging
+                                            write (W stage), never at unpack.
+link up again before the sender saw the     ``crd<p>_link_up`` stays low at least 64 core
+fall                                        cycles after it falls.
+beat tag read at the output stage           Every beat carries the copy ID and chunk index
+                                            captured at issue.
+==========================================  =============================================
 
 10 Verification plan
 ====================

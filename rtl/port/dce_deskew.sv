@@ -68,21 +68,97 @@ module dce_deskew (
   assign overflow_event = |overflow_edge;
 
   // ---------------------------------------------------------------------------
-  // Overrun and stall
+  // C1 head decisions
   // ---------------------------------------------------------------------------
 
-  // A lane that overruns is no longer read, so that its write side reaches
-  // its own limit, flags the overflow and drops lock. The stall ends with
-  // that overflow or with the loss of lock, and the lane is then drained.
   logic [1:0] held;
-  logic [1:0] overrun;
   logic [1:0] stalled;
-  logic       open_a;
-  logic       open_b;
+  logic       both_locked;
 
-  // A marker left waiting at the head and then gone was rewritten in place
-  assign overrun[0] = lane_lock[0] & (lane_a_overrun | (held[0] & ~(lane_a_valid & lane_a_entry[64])));
-  assign overrun[1] = lane_lock[1] & (lane_b_overrun | (held[1] & ~(lane_b_valid & lane_b_entry[64])));
+  assign both_locked = lane_lock[0] & lane_lock[1];
+
+  // The marker bits arrive last, from the lane storage through the head
+  // select, so each decision is formed for all four marker pairs and the
+  // heads' marker bits pick one just ahead of the pops.
+  logic [3:0] case_pop_a;
+  logic [3:0] case_pop_b;
+  logic [3:0] case_overrun_a;
+  logic [3:0] case_overrun_b;
+  logic [3:0] case_aligned;
+  logic [3:0] case_search_pair;
+  logic [3:0] case_run_pair;
+  logic [3:0] case_run_beat;
+  logic [3:0] case_run_error;
+
+  for (genvar markers = 0; markers < 4; markers++) begin : g_markers
+    localparam logic MARKER_A = (markers % 2) == 1;
+    localparam logic MARKER_B = markers >= 2;
+
+    logic [1:0] overrun;
+    logic       open_a;
+    logic       open_b;
+    logic       both_valid;
+    logic       search_pair;
+    logic       search_drop_a;
+    logic       search_drop_b;
+    logic       running;
+    logic       run_pair;
+    logic       run_beat;
+    logic       run_error;
+
+    // A lane that overruns is no longer read, so that its write side reaches
+    // its own limit, flags the overflow and drops lock. The stall ends with
+    // that overflow or with the loss of lock, and the lane is then drained.
+    // A marker left waiting at the head and then gone was rewritten in place.
+    assign overrun[0] = lane_lock[0] & (lane_a_overrun | (held[0] & ~(lane_a_valid & MARKER_A)));
+    assign overrun[1] = lane_lock[1] & (lane_b_overrun | (held[1] & ~(lane_b_valid & MARKER_B)));
+
+    assign open_a     = lane_a_valid & ~stalled[0] & ~overrun[0];
+    assign open_b     = lane_b_valid & ~stalled[1] & ~overrun[1];
+    assign both_valid = open_a & open_b;
+
+    // The search drops words ahead of a marker, and every word of an unlocked
+    // lane, so that no marker from before a lock loss is paired later
+    assign search_pair   = ~aligned & both_locked & both_valid & MARKER_A & MARKER_B;
+    assign search_drop_a = ~aligned & open_a & (~lane_lock[0] | ~MARKER_A);
+    assign search_drop_b = ~aligned & open_b & (~lane_lock[1] | ~MARKER_B);
+
+    // Lockstep reads
+    assign running   = aligned & both_locked & ~overflow_event & ~|overrun;
+    assign run_pair  = running & both_valid & MARKER_A & MARKER_B;
+    assign run_beat  = running & both_valid & ~MARKER_A & ~MARKER_B;
+    assign run_error = running & both_valid & (MARKER_A ^ MARKER_B);
+
+    assign case_pop_a[markers]       = search_pair | search_drop_a | run_pair | run_beat;
+    assign case_pop_b[markers]       = search_pair | search_drop_b | run_pair | run_beat;
+    assign case_overrun_a[markers]   = overrun[0];
+    assign case_overrun_b[markers]   = overrun[1];
+    assign case_aligned[markers]     = search_pair | (running & ~run_error);
+    assign case_search_pair[markers] = search_pair;
+    assign case_run_pair[markers]    = run_pair;
+    assign case_run_beat[markers]    = run_beat;
+    assign case_run_error[markers]   = run_error;
+  end
+
+  // Late select on the marker bits
+  logic [1:0] markers;
+  logic [1:0] overrun;
+  logic       search_pair;
+  logic       run_pair;
+  logic       run_beat;
+  logic       run_error;
+  logic       aligned_next;
+  logic [1:0] index;
+
+  assign markers      = {lane_b_entry[64], lane_a_entry[64]};
+  assign lane_a_pop   = case_pop_a[markers];
+  assign lane_b_pop   = case_pop_b[markers];
+  assign overrun      = {case_overrun_b[markers], case_overrun_a[markers]};
+  assign aligned_next = case_aligned[markers];
+  assign search_pair  = case_search_pair[markers];
+  assign run_pair     = case_run_pair[markers];
+  assign run_beat     = case_run_beat[markers];
+  assign run_error    = case_run_error[markers];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,52 +166,10 @@ module dce_deskew (
       held    <= '0;
     end else begin
       stalled <= lane_lock & ~overflow_edge & (stalled | overrun);
-      held    <= {lane_b_valid & lane_b_entry[64] & ~lane_b_pop,
-                  lane_a_valid & lane_a_entry[64] & ~lane_a_pop};
+      held    <= {lane_b_valid & markers[1] & ~lane_b_pop,
+                  lane_a_valid & markers[0] & ~lane_a_pop};
     end
   end
-
-  assign open_a = lane_a_valid & ~stalled[0] & ~overrun[0];
-  assign open_b = lane_b_valid & ~stalled[1] & ~overrun[1];
-
-  // ---------------------------------------------------------------------------
-  // C1 head decisions
-  // ---------------------------------------------------------------------------
-
-  logic       marker_a;
-  logic       marker_b;
-  logic       both_valid;
-  logic       both_locked;
-  logic       search_pair;
-  logic       search_drop_a;
-  logic       search_drop_b;
-  logic       running;
-  logic       run_pair;
-  logic       run_beat;
-  logic       run_error;
-  logic       aligned_next;
-  logic [1:0] index;
-
-  assign marker_a    = lane_a_entry[64];
-  assign marker_b    = lane_b_entry[64];
-  assign both_valid  = open_a & open_b;
-  assign both_locked = lane_lock[0] & lane_lock[1];
-
-  // The search drops words ahead of a marker, and every word of an unlocked
-  // lane, so that no marker from before a lock loss is paired later
-  assign search_pair   = ~aligned & both_locked & both_valid & marker_a & marker_b;
-  assign search_drop_a = ~aligned & open_a & (~lane_lock[0] | ~marker_a);
-  assign search_drop_b = ~aligned & open_b & (~lane_lock[1] | ~marker_b);
-
-  // Lockstep reads
-  assign running   = aligned & both_locked & ~overflow_event & ~|overrun;
-  assign run_pair  = running & both_valid & marker_a & marker_b;
-  assign run_beat  = running & both_valid & ~marker_a & ~marker_b;
-  assign run_error = running & both_valid & (marker_a ^ marker_b);
-
-  assign lane_a_pop   = search_pair | search_drop_a | run_pair | run_beat;
-  assign lane_b_pop   = search_pair | search_drop_b | run_pair | run_beat;
-  assign aligned_next = search_pair | (running & ~run_error);
 
   // ---------------------------------------------------------------------------
   // Alignment state

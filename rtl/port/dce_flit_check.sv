@@ -29,8 +29,9 @@ module dce_flit_check (
   // this constant in the register of a good flit, so no final XOR is needed.
   localparam logic [31:0] RESIDUE    = 32'hC704_DD7B;
 
-  // Words go in order, each most significant bit first
-  function automatic logic [31:0] crc_advance(input logic [31:0] state, input logic [127:0] beat);
+  // Words go in order, each most significant bit first. This serial form is
+  // only evaluated at elaboration, to build the masks below.
+  function automatic logic [31:0] crc_serial(input logic [31:0] state, input logic [127:0] beat);
     logic feedback;
     for (int word = 0; word < 4; word++) begin
       for (int bit_index = 31; bit_index >= 0; bit_index--) begin
@@ -41,17 +42,48 @@ module dce_flit_check (
     return state;
   endfunction
 
-  localparam logic [31:0] SEED_ADVANCED = crc_advance(SEED, 128'h0);
+  // Column j holds the response to bit j of {beat, state} alone
+  function automatic logic [31:0][159:0] crc_masks();
+    logic [31:0][159:0] masks;
+    logic [159:0]       unit;
+    logic [31:0]        column;
+    masks = '0;
+    for (int j = 0; j < 160; j++) begin
+      unit   = 160'(1) << j;
+      column = crc_serial(unit[31:0], unit[159:32]);
+      for (int i = 0; i < 32; i++) begin
+        masks[i][j] = column[i];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][159:0] CRC_MASKS = crc_masks();
+
+  // Each state bit is one XOR over a masked input, which synthesis builds as
+  // a balanced tree and not as the long gate chain of the serial form.
+  function automatic logic [31:0] crc_advance(input logic [31:0] state, input logic [127:0] beat);
+    logic [31:0] next;
+    for (int i = 0; i < 32; i++) begin
+      next[i] = ^({beat, state} & CRC_MASKS[i]);
+    end
+    return next;
+  endfunction
+
+  localparam logic [31:0] SEED_ADVANCED = crc_serial(SEED, 128'h0);
 
   // ---------------------------------------------------------------------------
-  // C3 beat contribution and assembly
+  // C3 beat term
   // ---------------------------------------------------------------------------
 
-  logic [31:0] beat_term;
-  logic        term_valid;
-  logic        term_first;
-  logic        term_last;
-  logic        live;
+  logic [31:0]  beat_term;
+  logic         term_valid;
+  logic [1:0]   term_index;
+  logic         term_first;
+  logic         term_last;
+  logic [127:0] term_data;
+  logic         term_clk;
+  logic         live;
 
   // The CRC is linear, so the beat's own term is taken here and the state
   // is folded in at C4, splitting the XOR tree over two cycles.
@@ -62,13 +94,27 @@ module dce_flit_check (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
+      term_index <= '0;
       term_first <= 1'b0;
       term_last  <= 1'b0;
     end else begin
       term_valid <= beat_valid;
+      term_index <= beat_index;
       term_first <= beat_valid & (beat_index == 2'd0);
       term_last  <= beat_valid & (beat_index == 2'd3);
     end
+  end
+
+  dce_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_data <= beat_data;
   end
 
   // A flit counts only if its first beat came after the link went up
@@ -80,32 +126,13 @@ module dce_flit_check (
     end
   end
 
-  logic [3:0] slot_clk;
-
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic [127:0] beat;
-
-    dce_clock_gate u_slot_gate (
-      .clk       (clk),
-      .enable    (beat_valid & (beat_index == 2'(slot))),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[slot])
-    );
-
-    always_ff @(posedge slot_clk[slot]) begin
-      beat <= beat_data;
-    end
-
-    assign flit_data[128 * slot +: 128] = beat;
-  end
-
   // ---------------------------------------------------------------------------
-  // C4 state and check
+  // C4 state and assembly
   // ---------------------------------------------------------------------------
 
   logic [31:0] crc_state;
   logic [31:0] crc_next;
+  logic        check_due;
 
   assign crc_next = crc_advance(crc_state, 128'h0) ^ beat_term;
 
@@ -115,7 +142,41 @@ module dce_flit_check (
     end
   end
 
-  assign flit_done = term_valid & term_last & live & link_up;
-  assign flit_good = (crc_next == RESIDUE);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_due <= 1'b0;
+    end else begin
+      check_due <= term_valid & term_last & live & link_up;
+    end
+  end
+
+  // The beats are assembled a cycle after they arrive, so that the flit is
+  // still whole in the check cycle when the next flit follows at once.
+  logic [3:0] slot_clk;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [127:0] beat;
+
+    dce_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (term_valid & (term_index == 2'(slot))),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      beat <= term_data;
+    end
+
+    assign flit_data[128 * slot +: 128] = beat;
+  end
+
+  // ---------------------------------------------------------------------------
+  // C5 check
+  // ---------------------------------------------------------------------------
+
+  assign flit_done = check_due;
+  assign flit_good = (crc_state == RESIDUE);
 
 endmodule

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module dce_port #(
-  parameter int EB_DEPTH     = 16,
+  parameter int EB_DEPTH     = 12,
   parameter int FLIT_CREDITS = 11
 ) (
   input  logic         lane_a_clk,
