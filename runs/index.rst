@@ -16,4 +16,5 @@ means that the stage did not produce the figure.
    Run                Level     Stage      core_clk WNS    TNS         Hold WNS   GR overflow  DRC    Area       Record
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
    port-place-1       dce_port  place      −623.6          −59,623     −16.5      −            −      5,727      port-place-1.rst
+   port-place-2       dce_port  place      +55.1           0           −          −            −      4,628      port-place-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
