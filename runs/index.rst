@@ -7,7 +7,8 @@ Dassie-CE run table
 
 Each run that decided something is listed below, with the stage it reached
 and its figures at the slow corner in func mode. Slack and TNS are in ps. Area
-is the standard-cell area in um\ :sup:`2` (taps and fill left out). A dash
+is the standard-cell area in um\ :sup:`2` after the scan swap, as the outline
+script counts it (taps and fill left out). A dash
 means that the stage did not produce the figure.
 
 .. table::
@@ -16,5 +17,5 @@ means that the stage did not produce the figure.
    Run                Level     Stage      core_clk WNS    TNS         Hold WNS   GR overflow  DRC    Area       Record
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
    port-place-1       dce_port  place      −623.6          −59,623     −16.5      −            −      5,727      port-place-1.rst
-   port-place-2       dce_port  place      +55.1           0           −          −            −      4,628      port-place-2.rst
+   port-place-2       dce_port  place      +55.1           0           −          −            −      5,371      port-place-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
