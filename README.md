@@ -1,0 +1,73 @@
+# Dassie-CE
+
+Dassie-CE is the receive half of a link-compressed bulk copy engine for a
+GPU's scale-up endpoint, built in ASAP7 at 1.0625 GHz. Eight port partitions
+(`dce_port`) each align and deskew two 64-bit PHY lanes, check CRC-protected
+flits, unpack and decode one 32-byte block per core cycle into staging, and
+return credits to the link transmitter. The top (`dce_top`) holds the eight
+partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
+per-copy completion and the AHB-Lite registers.
+
+![dce_port placed, coloured by unit (run port-place-2)](runs/img/port-place-2.png)
+
+## Status
+
+The RTL, the testbench, the protocol models and both levels' constraints and
+flows through placement exist at full size. The partition meets timing at
+placement. No level has been through clock tree, routing or sign-off yet, so
+**the design is not signed off**. The figures below come from commit
+`TBD` and the runs named beside them.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.09 Gb/s | bench `workload` |
+| Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` |
+| Setup, dce_port, slow corner, func | slack at least 0 | core +55.1 ps, lanes +437 ps, crossings +9.6 ps (placed, estimated wires) | port-place-2 |
+| Setup, dce_top, slow corner, func | slack at least 0 | TBD | TBD |
+| Hold, both levels, fast corner | slack at least 0 | not measured (no clock tree) | |
+| Starting utilization, dce_port | 58% | 58.0% at floorplan, 58.1% placed | port-place-2 |
+| Starting utilization, dce_top (over the L) | 52% | TBD | TBD |
+| Channels between partitions | at most 12 um | TBD | TBD |
+| SLVT share of cells | at most 28% | dce_port 4.6% | port-place-2 |
+| Clock skew, lane / core_clk | 80 / 100 ps | not measured (no clock tree) | |
+| Insertion delay, lane / core_clk | 350 / 600 ps | not measured (no clock tree) | |
+| Gray bus delay and spread, every corner | 600 / 150 ps | 99.1 / 6.1 ps at the slow corner, estimated wires | port-place-2, `make check-gray` |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | not measured | |
+| Cells, dce_port (estimate 24,000) | | 25,845 and 1,139 taps at EB_DEPTH 12 | port-place-2 |
+| Cells, dce_top's own (estimate 15,000) | | TBD | TBD |
+
+Open items are listed in `signoff/pending`.
+
+## Using it
+
+The project needs the machine's `signoff` command (the sign-off tool), the
+OpenROAD flow scripts in `$FLOW_HOME` with OpenROAD, Yosys (with `read_slang`),
+Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
+`rumur`.
+
+| Command | What it does |
+|---|---|
+| `make test` | lock, design, bench and mutant checks at both levels (CI's test command) |
+| `bash .ci/run` | the whole CI sequence |
+| `make port-place`, `make top-place` | each level through detailed placement |
+| `make port-gpl`, `make early` | the partition through global placement, and `signoff --early` on both levels |
+| `make port-check` | floorplan and scan targets of the placed partition |
+| `make check-gray`, `check-vt`, `check-scan`, `check-four-state`, `check-clocks` | the project's own checks |
+| `make model` | the Murphi protocol models |
+
+`build/` is the working folder of every stage. A stage runs again only when
+the content of its inputs changes.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/common`, `rtl/port`, `rtl/top` | RTL: wrappers, the partition, the top |
+| `models/` | two-port simulation model of the staging SRAM |
+| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated test inputs |
+| `model/murphi/` | protocol models |
+| `flow/` | ORFS settings, SDC by mode and hook scripts of both levels |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, design review, integration notes, protocol model results |
+| `runs/` | run table, run records and layout pictures |
