@@ -376,7 +376,7 @@ proc check_chains {block chain_clocks end_avoid {first 0}} {
     while {1} {
       set flops {}
       set ports {}
-      foreach load [chain_loads $net 8] {
+      foreach load [chain_loads $net 64] {
         if {[lindex $load 0] eq "flop"} {
           lappend flops [lindex $load 1]
         } else {

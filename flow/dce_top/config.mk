@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# ORFS configuration of the top level dce_top
+# -----------------------------------------------------------------------------
+
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = dce_top
+export DESIGN_NICKNAME = dce_top
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Sources and views
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE      = $(TOP_FLOW_DIR)/flow.sdc
+export FLOW_SDC      = $(TOP_FLOW_DIR)/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# The partition's views come from its own flow; override PORT_VIEWS to use another abstract
+PORT_VIEWS   ?= $(PROJECT_DIR)/build/dce_port/views
+PORT_LEF      = $(PORT_VIEWS)/dce_port.lef
+PORT_SLOW_LIB = $(PORT_VIEWS)/dce_port_slow.lib
+PORT_FAST_LIB = $(PORT_VIEWS)/dce_port_fast.lib
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_SLOW_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# The fakeregfile has a typical view only, so both corners read it and the SDC derates it
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_FAST_LIB)
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_HIERARCHICAL     = 0
+
+# The stock full-adder map gives a ripple chain of about 40 levels in the
+# 43-bit fabric address, so adders are left to ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The L in um. The long leg holds the partition stack and its SRAM pairs, and
+# the short leg's reach east sets the starting utilization to 52%.
+export LONG_LEG_WIDTH        = 200.016
+export SHORT_LEG_HEIGHT      = 200.07
+export TOP_START_UTILIZATION = 0.52
+
+export DIE_AREA  = 0 0  347.004 0  347.004 200.07  200.016 200.07  200.016 580.23  0 580.23
+export CORE_AREA = 2.16 2.16  344.844 2.16  344.844 197.91  197.856 197.91  197.856 578.07  2.16 578.07
+
+# Macros and pins are placed in the floorplan step, so the macro placer and pin placer find nothing to do
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_TAPCELL_TCL    = $(TOP_FLOW_DIR)/corridor.tcl
+
+export PARTITION_CHANNEL_UM = 12.0
+export SRAM_PAIR_CHANNEL_UM = 10.8
+export SRAM_GAP_UM          = 5.4
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/notch_clamp.tcl
+
+# The top's own chains are scan_in[35:32] to scan_out[35:32]
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+export SCAN_CHAIN_FIRST      = 32
+export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk hclk
+export SCAN_CHAIN_END_AVOID  = *_sync.meta*
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

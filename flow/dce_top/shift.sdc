@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# shift.sdc
+# Scan shift mode constraints of dce_top
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set scan_period 10000.0
+set hold_margin 8.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold $hold_margin [get_clocks scan_clk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# scan_clk at every mux of the top and the partitions
+set_case_analysis 1 [get_ports scan_mode]
+
+# =============================================================================
+# Drivers, loads and derates
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The fakeregfile has a typical view only, so it gets twice the derate, and its
+# setup and hold times are both raised
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# =============================================================================
+# Test ports
+# =============================================================================
+
+set outside [at_mean_arrival scan_clk]
+
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 2000.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0    $scan_inputs
+
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 2000.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0    $scan_outputs
+
+# =============================================================================
+# Functional ports
+# =============================================================================
+
+# Every top register runs on scan_clk here, so the functional ports take the scan budget
+set data_inputs [get_ports {lane*_valid lane*_ctrl lane*_data* lane*_rst_n fab*_ready
+                            hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}$outside -max 2000.0 $data_inputs
+set_input_delay {*}$outside -min 0.0    $data_inputs
+
+set data_outputs [get_ports {fab*_valid fab*_addr* fab*_data* crd*_flit crd*_slot* crd*_link_up
+                             hrdata* hreadyout hresp irq}]
+set_output_delay {*}$outside -max 2000.0 $data_outputs
+set_output_delay {*}$outside -min 0.0    $data_outputs
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# Resets are asserted asynchronously and released through a synchronizer, so the pin path gets a bound and no hold check
+set reset_inputs [get_ports {core_rst_n hresetn}]
+set_input_delay {*}$outside 0.0 $reset_inputs
+set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
