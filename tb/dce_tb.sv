@@ -320,6 +320,19 @@ module dce_tb;
     end
   end
 
+  // scan_clk runs in every run, and must not reach the functional clocks
+  // while scan_mode is 0
+  localparam real SCAN_NS = 10.0;
+
+  initial begin
+    wait (clocks_go);
+    #(0.37);
+    forever begin
+      #(SCAN_NS / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
   task automatic lane_offsets(int ppm_limit);
     int ppm;
     for (int n = 0; n < 16; n++) begin
@@ -443,6 +456,7 @@ module dce_tb;
   task automatic pulse_core_reset(int cycles);
     #(real'($urandom_range(900)) / 1000.0);
     core_rst_n = 1'b0;
+    core_resets++;
     model_core_reset();
     repeat (cycles) @(posedge core_clk);
     #(real'($urandom_range(900)) / 1000.0);
@@ -469,10 +483,18 @@ module dce_tb;
   // Bus access
   // ---------------------------------------------------------------------------
 
+  // Runs with a second thread on the bus take turns here
+  bit bus_taken = 0;
+
   task automatic bus(input bit write, input logic [11:0] address, input logic [2:0] size,
                      input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    while (bus_taken) begin
+      @(posedge hclk);
+    end
+    bus_taken = 1;
     @(posedge hclk);
     u_ahb.transfer(write, address, size, wdata, rdata, error);
+    bus_taken = 0;
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -970,6 +992,35 @@ module dce_tb;
       check_copy(p + 8);
       check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
     end
+    lane_overflow(0);
+  endtask
+
+  // Lane b of a port falls silent after alignment while lane a keeps
+  // sending flits, so the buffer of lane a overflows
+  task automatic lane_overflow(int port);
+    logic [31:0] value;
+    int          falls;
+    real         limit;
+
+    program_copy(30, 2);
+    queue_copy(port, 30, 2, 0, 0, 0, 0, 1);
+    falls = senders[port].link_falls;
+    senders[port].silent_b = 1;
+    limit = $realtime + 1000.0;
+    while (senders[port].link_falls == falls) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("overflow: link of port %0d still up with lane b silent", port));
+      end
+    end
+
+    // Transmitter silent too, so that lane a cannot relock
+    senders[port].hold = 1;
+    reg_read(PORT_STATUS + 12'(4 * port), value);
+    if (value[0] || !value[1] || value[3] || value[31:24] == 8'd0) begin
+      fail($sformatf("overflow: PORT_STATUS of port %0d reads %h, expected lane a unlocked, lane b locked, link down and a deskew error",
+                     port, value));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1047,6 +1098,7 @@ module dce_tb;
     logic [31:0] value;
     bit          error;
     real         release_time;
+    int          falls [PORTS];
 
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
@@ -1057,6 +1109,9 @@ module dce_tb;
     wait_links('1, 4000.0);
     repeat (300) @(posedge core_clk);
 
+    // Enable of port 7 written to 0, to be restored by the reset
+    reg_write(PORT_CONTROL + 12'(4 * 7), 32'h0);
+
     // Fabric stops, beats back up, then the core reset
     for (int c = 0; c < CHANNELS; c++) begin
       ready_policy[c] = READY_LOW;
@@ -1065,6 +1120,7 @@ module dce_tb;
     if (fab_valid != '1) begin
       fail($sformatf("core_reset: channels %b hold no beat before the reset", ~fab_valid));
     end
+    wait_fresh_marker(3000.0);
     fork
       pulse_core_reset(4 * RESET_CYCLES);
       begin
@@ -1092,6 +1148,12 @@ module dce_tb;
       expect_read(copy_register(p, STATUS), '0, '1);
     end
 
+    // Locks and counts cleared, enable back at 1, transmitters still silent
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_status(p, '0, '1);
+    end
+    expect_read(PORT_CONTROL + 12'(4 * 7), 32'h1, '1);
+
     // No old beat with ready still low, nor after it rises
     repeat (100) @(posedge core_clk);
     if (fab_valid != '0) begin
@@ -1105,9 +1167,10 @@ module dce_tb;
       fail("bench: beat counts differ");
     end
 
-    // Transmitters restart, copies again
+    // Transmitters restart, copies again, with no error and no link loss
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
+      falls[p] = senders[p].link_falls;
       program_copy(p, 4);
       queue_copy(p, p, 4, 2, 3, 3, 2, 3);
     end
@@ -1116,6 +1179,37 @@ module dce_tb;
     wait_drained(6000.0);
     for (int p = 0; p < PORTS; p++) begin
       check_copy(p);
+      check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
+      if (senders[p].link_falls != falls[p]) begin
+        fail($sformatf("core_reset: link of port %0d fell %0d times after the reset",
+                       p, senders[p].link_falls - falls[p]));
+      end
+    end
+  endtask
+
+  // Waits until a marker pair was the last entry written on both lanes of
+  // some port, with 4 to 12 entries modulo 32 since the lanes locked. A core
+  // reset then leaves that marker in both buffers a few entries behind pointers
+  // that are well apart from their reset value, so any pointer that the reset
+  // misses brings the stale marker back.
+  task automatic wait_fresh_marker(real timeout_ns);
+    real limit;
+    bit  found;
+    limit = $realtime + timeout_ns;
+    found = 0;
+    while (!found) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS - 1; p++) begin
+        if (senders[p].marker_entry_a == senders[p].marker_entry_b &&
+            senders[p].entries_a - senders[p].marker_entry_a <= 1 &&
+            senders[p].entries_b - senders[p].marker_entry_b <= 1 &&
+            senders[p].marker_entry_a % 32 >= 4 && senders[p].marker_entry_a % 32 <= 12) begin
+          found = 1;
+        end
+      end
+      if (!found && $realtime > limit) begin
+        fail("core_reset: no port came to a marker with its pointers in range");
+      end
     end
   endtask
 
@@ -1571,12 +1665,20 @@ module dce_tb;
   // Run: registers
   // ---------------------------------------------------------------------------
 
+  bit misses_done = 0;
+
   task automatic run_registers();
     logic [31:0] pattern;
     logic [11:0] unmapped [5] = '{12'h230, 12'h2FC, 12'h340, 12'h800, 12'hFFC};
     int          sample [6] = '{0, 1, 7, 18, 30, 31};
 
     // Reset values, before any link is up
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(PORT_STATUS + 12'(4 * p), '0, '1);
+    end
+    fork
+      marker_misses(1);
+    join_none
     foreach (sample[k]) begin
       for (int field = 0; field < 4; field++) begin
         expect_read(copy_register(sample[k], field), '0, '1);
@@ -1588,7 +1690,6 @@ module dce_tb;
     expect_read(ABORT_STATUS, '0, '1);
     for (int p = 0; p < PORTS; p++) begin
       expect_read(SLOT_RELEASE + 12'(4 * p), '0, '1);
-      expect_read(PORT_STATUS + 12'(4 * p), '0, '1);
       expect_read(PORT_CONTROL + 12'(4 * p), 32'h1, '1);
     end
 
@@ -1645,9 +1746,17 @@ module dce_tb;
     program_copy(5, 1);
     program_copy(6, 1);
     reg_write(IRQ_ENABLE, 32'(1 << 5));
+    wait_links(8'h01, 4000.0);
+
+    // Nothing done before a beat is accepted
+    expect_read(copy_register(5, STATUS), '0, '1);
+    expect_read(copy_register(6, STATUS), '0, '1);
+    expect_read(IRQ_STATUS, '0, '1);
+    if (irq !== 1'b0) begin
+      fail("registers: irq high before any copy is done");
+    end
     queue_copy(0, 5, 1, 2, 3, 3, 2, 3);
     enable_senders(8'h01);
-    wait_links(8'h01, 4000.0);
     wait_drained(3000.0);
     check_copy(5);
     check_interrupts(32'(1 << 5));
@@ -1672,15 +1781,56 @@ module dce_tb;
     reg_write(copy_register(5, LENGTH), 32'd1);
     expect_read(copy_register(5, STATUS), '0, '1);
 
-    // Enable bit of PORT_CONTROL takes the link down and up again
+    // Enable bit of PORT_CONTROL takes the link down and up again. The
+    // transmitter restarts while the enable is 0, so its marker pair comes
+    // back within 64 cycles of the fall, where the link must stay down.
     reg_write(PORT_CONTROL, 32'h0);
     repeat (9) @(posedge core_clk);
     if (crd_link_up[0]) begin
       fail("registers: link of port 0 still up with enable 0");
     end
-    check_port_status(0, 32'h0, 32'h8);
+    senders[0].hold = 1;
     reg_write(PORT_CONTROL, 32'h1);
+    senders[0].hold = 0;
+    check_port_status(0, 32'h0, 32'h8);
     wait_links(8'h01, 2100.0 * LANE_NS * 1.001);
+    while (!misses_done) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Markers left out on both lanes of a port: two misses in a row keep the
+  // lock, the third drops it
+  task automatic marker_misses(int port);
+    int  falls;
+    real limit;
+
+    bring_up(8'(1 << port));
+    wait_links(8'(1 << port), 4000.0);
+
+    // A regular marker first, because the pair after the rise counts as a miss
+    while (senders[port].marker_entry_b < 3) begin
+      @(posedge core_clk);
+    end
+
+    falls = senders[port].link_falls;
+    senders[port].skip_markers = 3;
+    while (senders[port].skip_markers != 0) begin
+      @(posedge core_clk);
+    end
+    if (senders[port].link_falls != falls || !crd_link_up[port]) begin
+      fail($sformatf("markers: link of port %0d lost after two missed markers", port));
+    end
+
+    limit = $realtime + 100.0;
+    while (senders[port].link_falls == falls) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("markers: link of port %0d still up after three missed markers", port));
+      end
+    end
+    check_port_status(port, 32'h0, 32'h0000000B);
+    misses_done = 1;
   endtask
 
 endmodule

@@ -33,6 +33,16 @@ package dce_tb_env_pkg;
     int          skew;
     real         turnaround_ns;
 
+    // Stream faults
+    int          skip_markers;
+    bit          silent_b;
+
+    // Buffer entries (data words and markers) since the last restart
+    longint      entries_a;
+    longint      entries_b;
+    longint      marker_entry_a;
+    longint      marker_entry_b;
+
     // Credits as the transmitter sees them
     bit          link_up;
     int          credits;
@@ -66,6 +76,8 @@ package dce_tb_env_pkg;
       this.skew          = 0;
       this.turnaround_ns = 3.0 * 1.2047;
       this.flit_budget   = -1;
+      this.skip_markers  = 0;
+      this.silent_b      = 0;
       reset_slots();
     endfunction
 
@@ -134,6 +146,9 @@ package dce_tb_env_pkg;
 
   // Outputs are judged only once a reset has acted on them
   bit  outputs_live = 0;
+
+  // Core resets so far, to tell a link fall of a core reset from others
+  int  core_resets = 0;
 
   // ---------------------------------------------------------------------------
   // Scoreboard

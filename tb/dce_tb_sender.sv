@@ -148,10 +148,20 @@ module dce_tb_sender (
   // flit after each rise of the link
   function automatic position_t next_position();
     position_t position;
+    bit        marker;
+    marker = state.marker_due || (since_marker >= MARKER_GAP - 1 && state.skip_markers == 0);
+
+    // A skipped marker makes the receiver restart its count at word
+    // MARKER_GAP + 3, so the next marker is spaced from there
+    if (beat == 0 && !marker && since_marker >= MARKER_GAP - 1) begin
+      state.skip_markers--;
+      since_marker -= MARKER_GAP + 3;
+    end
+
     if (beat != 0) begin
       position = beat_position(beat);
       beat     = (beat + 1) % 4;
-    end else if (since_marker >= MARKER_GAP - 1 || state.marker_due) begin
+    end else if (marker) begin
       position         = control_position(MARKER);
       since_marker     = -1;
       state.marker_due = 0;
@@ -225,6 +235,14 @@ module dce_tb_sender (
     sent_b       = 0;
     since_marker = MARKER_GAP;
     beat         = 0;
+    state.entries_a      = 0;
+    state.entries_b      = 0;
+    state.marker_entry_a = -1;
+    state.marker_entry_b = -1;
+  endfunction
+
+  function automatic bit buffer_entry(logic valid, logic ctrl, logic [63:0] data);
+    return valid && (!ctrl || data[7:0] == MARKER);
   endfunction
 
   // Pins change DRIVE_NS after the edge, clear of the design's muxed clocks
@@ -246,7 +264,7 @@ module dce_tb_sender (
         a_valid = 1'b0;
         a_ctrl  = 1'b0;
         a_data  = '0;
-      end else if (sent_a - sent_b + 1 <= lag_low() + 1) begin
+      end else if (state.silent_b || sent_a - sent_b + 1 <= lag_low() + 1) begin
         lane_a_word = position_at(sent_a);
         a_valid = 1'b1;
         a_ctrl  = lane_a_word.ctrl;
@@ -257,6 +275,12 @@ module dce_tb_sender (
         a_valid = 1'b0;
         a_ctrl  = 1'($urandom());
         a_data  = random64();
+      end
+      if (buffer_entry(a_valid, a_ctrl, a_data)) begin
+        state.entries_a++;
+        if (a_ctrl) begin
+          state.marker_entry_a = state.entries_a;
+        end
       end
       #(DRIVE_NS);
       lane_a_valid = a_valid;
@@ -277,7 +301,7 @@ module dce_tb_sender (
         b_valid = 1'b0;
         b_ctrl  = 1'b0;
         b_data  = '0;
-      end else if (sent_a - sent_b - 1 >= lag_low()) begin
+      end else if (!state.silent_b && sent_a - sent_b - 1 >= lag_low()) begin
         lane_b_word = position_at(sent_b);
         b_valid = 1'b1;
         b_ctrl  = lane_b_word.ctrl;
@@ -288,6 +312,12 @@ module dce_tb_sender (
         b_valid = 1'b0;
         b_ctrl  = 1'($urandom());
         b_data  = random64();
+      end
+      if (buffer_entry(b_valid, b_ctrl, b_data)) begin
+        state.entries_b++;
+        if (b_ctrl) begin
+          state.marker_entry_b = state.entries_b;
+        end
       end
       #(DRIVE_NS);
       lane_b_valid = b_valid;
@@ -303,9 +333,22 @@ module dce_tb_sender (
   // Credit return
   // ---------------------------------------------------------------------------
 
+  localparam int LINK_DOWN_CYCLES = 64;
+
+  int low_cycles  = 0;
+  int fall_resets = -1;
+
   always @(posedge core_clk) begin
     if (outputs_live) begin
       state = senders[index];
+
+      // Link stays down 64 cycles after a fall, unless a core reset came between
+      if (!crd_link_up) begin
+        low_cycles++;
+      end
+      if (crd_link_up && !state.link_up && fall_resets == core_resets && low_cycles < LINK_DOWN_CYCLES) begin
+        fail($sformatf("port %0d: link up again %0d cycles after it fell", index, low_cycles));
+      end
 
       // Link up and down
       if (crd_link_up && !state.link_up) begin
@@ -316,6 +359,8 @@ module dce_tb_sender (
         state.credit_due.delete();
         state.link_rises++;
       end else if (!crd_link_up && state.link_up) begin
+        low_cycles    = 1;
+        fall_resets   = core_resets;
         state.link_up = 0;
         state.credits = 0;
         state.credit_due.delete();
