@@ -630,18 +630,19 @@ Ports                                Clock       Max ps   Min ps   Derivation
 ``stg_wr_*``                         core        out 300  out −60  drive the SRAM pins directly, setup and hold 50 ps
                                                                    plus 10% derate of the typical-only view, plus 8 ps
                                                                    of hold uncertainty
-``crd_flit``, ``crd_slot``,          core        out 620  out 0    top's 520 plus 100 of top wiring to the notch pins
-``crd_link_up``
+``core_rst_n``                       core        in 300   in 0     from the top's reset pipeline, leaving room for its
+                                                                   600 ps crossing into both lane domains (S6)
+``crd_flit``, ``crd_slot``,          core        out 720  out 0    top's 520 plus 200 of top wiring to the notch pins
+``crd_link_up``                                                    of ports 0 to 2, the farthest (S7)
 ``sts_*``                            core        out 500  out 0    registered at the top
 ``scan_in``, ``scan_out``            scan        2000     0        ``shift`` only
 ===================================  ==========  =======  =======  =====================================================
 
 The lane budgets hold against the lane clock pin of the partition, like the
-top's, and not against the mean register arrival. The Dassie-CE Design Review
-shows four places where these budgets fall short and gives the changes. They
-are the lane input hold (S3), the SRAM input hold under skew (S4), the missing
-budget of the synchronous ``core_rst_n`` (S6) and the credit wiring of ports 0
-and 1 (S7).
+top's, and not against the mean register arrival (S3 of the Dassie-CE Design
+Review). The SRAM input hold under skew (S4) is met by clocking the 64 SRAM
+clock pins no later than the W registers and at most 50 ps earlier, which the
+top's clock tree must keep.
 
 8.6 IR drop
 -----------
