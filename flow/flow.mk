@@ -90,17 +90,81 @@ port-place: port-gpl
 	$(call run_stage,$(PORT_STAMPS)/place,$(PORT_PLACE_INPUTS),$(PORT_RESULTS)/3_place.odb,\
 	  $(PORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# Abstract for the top, one corner per session, from the latest database
-PORT_VIEWS    := $(PORT_WORK)/views
-PORT_LATEST    = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# Stages after placement read backend.mk, which includes config.mk, so
+# that their settings never force synthesis to run again.
+PORT_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) \
+  DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+PORT_CTS_INPUTS = $(PORT_STAMPS)/place \
+  $(PROJECT_ROOT)/flow/dce_port/backend.mk \
+  $(PROJECT_ROOT)/flow/dce_port/pre_cts.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/post_cts.tcl
+
+PORT_GRT_INPUTS = $(PORT_STAMPS)/cts \
+  $(PROJECT_ROOT)/flow/dce_port/pre_global_route.tcl
+
+PORT_ROUTE_INPUTS = $(PORT_STAMPS)/grt
+PORT_FINAL_INPUTS = $(PORT_STAMPS)/route
+
+# Setup and hold per clock at both corners, once for each new database
+PORT_TIMING := $(PORT_WORK)/timing
+
+define port_timing
+	@test $(PORT_TIMING)/$(1).rpt -nt $(PORT_RESULTS)/$(1).odb || \
+	$(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) \
+	  REPORT_DB=$(PORT_RESULTS)/$(1).odb REPORT_SDC=$(PROJECT_ROOT)/flow/dce_port/func.sdc \
+	  REPORT_DIR=$(PORT_TIMING) REPORT_NAME=$(1)
+endef
+
+.PHONY: port-cts port-grt port-route port-final
+
+port-cts: port-place
+	$(call run_stage,$(PORT_STAMPS)/cts,$(PORT_CTS_INPUTS),$(PORT_RESULTS)/4_cts.odb,\
+	  $(PORT_BACKEND) do-4_1_cts do-4_cts)
+	$(call port_timing,4_cts)
+
+port-grt: port-cts
+	$(call run_stage,$(PORT_STAMPS)/grt,$(PORT_GRT_INPUTS),$(PORT_RESULTS)/5_1_grt.odb,\
+	  $(PORT_BACKEND) do-5_1_grt)
+	$(call port_timing,5_1_grt)
+
+port-route: port-grt
+	$(call run_stage,$(PORT_STAMPS)/route,$(PORT_ROUTE_INPUTS),$(PORT_RESULTS)/5_route.odb,\
+	  $(PORT_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call port_timing,5_route)
+
+# The final report saves layout images through the GUI, which needs a
+# display unless Qt draws off screen.
+port-final: port-route
+	$(call run_stage,$(PORT_STAMPS)/final,$(PORT_FINAL_INPUTS),$(PORT_RESULTS)/6_final.gds,\
+	  QT_QPA_PLATFORM=offscreen $(PORT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call port_timing,6_final)
+
+# Abstract for the top, one corner per session, from the latest database.
+# CI places the partition only through global placement, so the views fall
+# back to 3_3_place_gp.odb when no later database exists.
+PORT_VIEWS   := $(PORT_WORK)/views
+PORT_LATEST   = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+PORT_VIEW_DB  = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+# The platform has no list for the typical corner under the name that
+# read_liberty.tcl looks up, so it is passed as TYPICAL_LIB_FILES.
+define port_view
+	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+	  VIEW_DB=$(PORT_VIEW_DB) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
+endef
 
 port-views:
-	@test -n "$(PORT_LATEST)" || { echo "port-views: no placed database under $(PORT_RESULTS)"; exit 1; }
+	@test -n "$(PORT_VIEW_DB)" || { echo "port-views: no placed database under $(PORT_RESULTS)"; exit 1; }
 	@mkdir -p $(PORT_VIEWS)
-	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow VIEW_DB=$(PORT_LATEST) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
-	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast VIEW_DB=$(PORT_LATEST) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
+	@echo "port-views: from $(notdir $(PORT_VIEW_DB))"
+	$(call port_view,slow)
+	$(call port_view,typical)
+	$(call port_view,fast)
 
 # Cell classes, SLVT share and slow-corner timing of the latest database
 PORT_SLVT_LIMIT ?= 28
@@ -166,6 +230,7 @@ TOP_GPL_INPUTS = $(TOP_STAMPS)/floorplan \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/gpl \
+  $(PROJECT_ROOT)/flow/dce_top/output_stage.tcl \
   $(PROJECT_ROOT)/flow/dce_top/notch_clamp.tcl
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-report top-check

@@ -24,7 +24,11 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "dce_port"
 lef  = "build/dce_port/views/dce_port.lef"
 gds  = "build/dce_port/results/asap7/dce_port/base/6_final.gds"
-lib  = { slow = "build/dce_port/views/dce_port_slow.lib", fast = "build/dce_port/views/dce_port_fast.lib" }
+
+[macro.lib]
+slow    = "build/dce_port/views/dce_port_slow.lib"
+typical = "build/dce_port/views/dce_port_typical.lib"
+fast    = "build/dce_port/views/dce_port_fast.lib"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -48,8 +52,17 @@ name      = ["crd*_link_up"]
 modes     = ["func"]
 output_ns = [0.0, 0.52]
 
+# Scan data is static in func mode, because scan_en is held low and the SI
+# pins are not selected. The ports keep the shift budget.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Shift mode, all ports against the scan clock
+[[timing.port]]
+name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]

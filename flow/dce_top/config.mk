@@ -60,14 +60,15 @@ export SYNTH_ARGS     = -noabc
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The L in um. The long leg holds the partition stack and its SRAM pairs, and
-# the short leg's reach east sets the starting utilization to 52%.
-export LONG_LEG_WIDTH        = 200.016
+# The L in um, derived in the specification's floorplan section. The long leg
+# holds the partition stack and its SRAM pairs, and the short leg's reach east
+# sets the starting utilization to 52%.
+export LONG_LEG_WIDTH        = 220.536
 export SHORT_LEG_HEIGHT      = 200.07
 export TOP_START_UTILIZATION = 0.52
 
-export DIE_AREA  = 0 0  347.004 0  347.004 200.07  200.016 200.07  200.016 580.23  0 580.23
-export CORE_AREA = 2.16 2.16  344.844 2.16  344.844 197.91  197.856 197.91  197.856 578.07  2.16 578.07
+export DIE_AREA  = 0 0  430.056 0  430.056 200.07  220.536 200.07  220.536 648.0  0 648.0
+export CORE_AREA = 2.16 2.16  427.896 2.16  427.896 197.91  218.376 197.91  218.376 645.84  2.16 645.84
 
 # Macros and pins are placed in the floorplan step, so the macro placer and pin placer find nothing to do
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -86,6 +87,7 @@ export MACRO_ROWS_HALO_Y    = 1.08
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/output_stage.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/notch_clamp.tcl
 
 # The top's own chains are scan_in[35:32] to scan_out[35:32]

@@ -3,8 +3,9 @@
 # Sparse band for the credit routes at the inner corner
 # -----------------------------------------------------------------------------
 
-# Global placement keeps cells out of a band south of the inner corner, so that
-# the credit routes of ports 0 to 2 pass the spine's turn to their pins. The
+# Global placement keeps cells out of a band south of the inner corner, from
+# the partitions' east edge to the last corner credit pin, so that the credit
+# routes of ports 0 to 2 pass the SRAMs and the spine's turn to their pins. The
 # band is soft, because the legalizer rejects the taps under a hard or partial
 # blockage, and it is made after the taps, which would cut the rows under it.
 set block     [ord::get_db_block]
@@ -12,7 +13,13 @@ set dbu       [$block getDbUnitsPerMicron]
 set corner_x  [expr {round($::env(LONG_LEG_WIDTH) * $dbu)}]
 set corner_y  [expr {round($::env(SHORT_LEG_HEIGHT) * $dbu)}]
 set depth     [expr {round(10.8 * $dbu)}]
-set reach     [expr {round(40.0 * $dbu)}]
+
+set west $corner_x
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dce_port"} {
+    set west [expr {min($west, [[$inst getBBox] xMax])}]
+  }
+}
 
 set east $corner_x
 foreach bterm [$block getBTerms] {
@@ -24,6 +31,6 @@ foreach bterm [$block getBTerms] {
 }
 
 set core [$block getCoreArea]
-set corridor [odb::dbBlockage_create $block [expr {$corner_x - $reach}] [expr {$corner_y - $depth}] \
+set corridor [odb::dbBlockage_create $block $west [expr {$corner_y - $depth}] \
   [expr {$east + 2 * $dbu}] [expr {min($corner_y, [$core yMax])}]]
 $corridor setSoft

@@ -126,8 +126,10 @@ set_output_delay -clock scan_clk -min 0.0    $scan_outputs
 
 # With scan_en held low the top's own chains carry no data, yet the SI checks
 # of the flops do not follow scan_en. The flow and the shift mode time these
-# chain ends against scan_clk.
-if {![info exists ::scan_controls_free]} {
+# chain ends against scan_clk. The chains exist only once the scan flops are
+# in, so the synthesized netlist gets no exception here.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {![info exists ::scan_controls_free] && [llength $scan_flops] > 0} {
   # Chain heads feed SI pins only
   set_false_path -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
   # Chain tails come from QN pins that shift only

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# backend.mk
+# ORFS settings of dce_port from clock tree to GDS
+# -----------------------------------------------------------------------------
+
+# The stages up to placement keep config.mk alone, so that a change here
+# never forces synthesis and placement to run again.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# The clock mux selects its clock ahead of the reference pins that the SDC
+# sets after the tree, and report_checks -from then never ends. The stock
+# metrics are skipped and report_timing.tcl reports each stage instead.
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(PORT_FLOW_DIR)/pre_cts.tcl
+
+# Port budgets count from the mean register arrival, which exists only once
+# the tree is built, so repair waits for the SDC to be read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PORT_FLOW_DIR)/post_cts.tcl
+export PORT_TREE_SDC          = $(PORT_FLOW_DIR)/flow.sdc
+
+# Hold inside the partition reads a few ps worse in flat timing of the top
+# than alone, so hold is repaired with this margin (ps).
+export HOLD_SLACK_MARGIN = 5
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PORT_FLOW_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
