@@ -73,7 +73,26 @@ reset into the partitions as a bounded crossing, and a check of the clock of
 the credit and status paths. The lane-word budget is judged again once the
 partition has a clock tree and its view carries the real insertion delay.
 
-5 Not checked
+5 Constraints corrected
+=======================
+
+The func SDC was then corrected as planned (scan inputs and outputs bounded by
+half a scan period and not held, the reset pipeline's path into the
+partitions' lane domains bounded at 600 ps and not held), and the same placed
+database was timed again. The scan groups are gone. Two groups remain::
+
+    -895.8   9 levels  core_reset_stage[1]/QN -> u_port0/core_rst_n      (core_clk)
+    -152.7   2 levels  lane1_valid -> u_port0/lane_b_valid               (lane1_clk)
+
+One flop of the reset pipeline drives the synchronous reset of about 10,000
+top registers and the eight partitions, so its buffer tree is 9 levels deep
+across the whole L. Synthesis merges equal registers, so a copy of the last
+stage for each partition needs its own structure in the RTL or a cloned driver
+in the flow. The lane-word misses of 75 to 153 ps on every lane need the
+partition's view with its clock tree to be judged. The worst core_clk slack
+is −895.8 ps and the TNS −288.8 ns.
+
+6 Not checked
 =============
 
 No clock tree, routing or hold repair was run at the top. The register file's

@@ -124,17 +124,11 @@ set scan_outputs [get_ports scan_out*]
 set_output_delay -clock scan_clk -max 2000.0 $scan_outputs
 set_output_delay -clock scan_clk -min 0.0    $scan_outputs
 
-# With scan_en held low the top's own chains carry no data, yet the SI checks
-# of the flops do not follow scan_en. The flow and the shift mode time these
-# chain ends against scan_clk. The chains exist only once the scan flops are
-# in, so the synthesized netlist gets no exception here.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
-if {![info exists ::scan_controls_free] && [llength $scan_flops] > 0} {
-  # Chain heads feed SI pins only
-  set_false_path -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-  # Chain tails come from QN pins that shift only
-  set_false_path -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-}
+# scan_en is held low in func, so the chain ends carry no data; they are bounded by half a scan period and not held, as the partition does for its own
+set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
 
 # =============================================================================
 # Resets
@@ -146,6 +140,12 @@ set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock hclk     0.0 [get_ports hresetn]
 set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The partitions synchronize the core reset into their lane domains, so the reset pipeline's path into them is bounded as that crossing is there and not held
+set partition_resets [get_pins u_port*/core_rst_n]
+set lane_clocks [get_clocks lane*_clk]
+set_max_delay 600.0 -ignore_clock_latency -through $partition_resets -to $lane_clocks
+set_false_path -hold -through $partition_resets -to $lane_clocks
 
 # Lane resets go straight to the partitions' synchronizers, so the bound is set at the partition pins
 set lane_reset_pins [get_pins u_port*/lane_*_rst_n]
