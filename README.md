@@ -8,35 +8,43 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_port placed, coloured by unit (run port-place-2)](runs/img/port-place-2.png)
+![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-2)](runs/img/top-place-2.png)
 
 ## Status
 
 The RTL, the testbench, the protocol models and both levels' constraints and
 flows through placement exist at full size. The partition meets timing at
-placement. No level has been through clock tree, routing or sign-off yet, so
-**the design is not signed off**. The figures below come from commit
-`TBD` and the runs named beside them.
+placement. The top is placed on the partition's abstract on the L-shaped die,
+and misses timing on the core reset into the partitions and on the lane words
+(run top-place-2). No level has been through clock tree, routing or sign-off
+yet, so **the design is not signed off**. The bench catches 24 of the 30
+mutants that the mutant check draws at the top, where 26 are needed. The
+figures below come from commit `1b68a91` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.09 Gb/s | bench `workload` |
 | Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` |
-| Setup, dce_port, slow corner, func | slack at least 0 | core +55.1 ps, lanes +437 ps, crossings +9.6 ps (placed, estimated wires) | port-place-2 |
-| Setup, dce_top, slow corner, func | slack at least 0 | TBD | TBD |
+| Setup, dce_port, slow corner, func | slack at least 0 | core_clk +55.1 ps, lane clocks +437 ps, crossings +9.6 ps (placed, estimated wires) | port-place-2 |
+| Setup, dce_top, slow corner, func | slack at least 0 | core_clk −895.8 ps (reset into the partitions), lane clocks −75 to −153 ps, fabric outputs +247 ps, hclk +528 ps (placed) | top-place-2 |
 | Hold, both levels, fast corner | slack at least 0 | not measured (no clock tree) | |
-| Starting utilization, dce_port | 58% | 58.0% at floorplan, 58.1% placed | port-place-2 |
-| Starting utilization, dce_top (over the L) | 52% | TBD | TBD |
-| Channels between partitions | at most 12 um | TBD | TBD |
-| SLVT share of cells | at most 28% | dce_port 4.6% | port-place-2 |
+| Starting utilization, dce_port | 58% | 58.0% | port-place-2 |
+| Starting utilization, dce_top over the L | 52% | 52.0% | top-place-2 |
+| Channels between partitions | at most 12 um | 11.61 to 11.64 um | top-place-2 |
+| SLVT share of cells | at most 28% | dce_port 4.6%, dce_top 7.0% | port-place-2, top-place-2 |
 | Clock skew, lane / core_clk | 80 / 100 ps | not measured (no clock tree) | |
 | Insertion delay, lane / core_clk | 350 / 600 ps | not measured (no clock tree) | |
 | Gray bus delay and spread, every corner | 600 / 150 ps | 99.1 / 6.1 ps at the slow corner, estimated wires | port-place-2, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | not measured | |
-| Cells, dce_port (estimate 24,000) | | 25,845 and 1,139 taps at EB_DEPTH 12 | port-place-2 |
-| Cells, dce_top's own (estimate 15,000) | | TBD | TBD |
+| Cells, dce_port (estimate 24,000) | | 25,845 and 1,139 taps, at EB_DEPTH 12 | port-place-2 |
+| Cells, dce_top's own (estimate 15,000) | | 56,266 placed (19,160 of them buffers and inverters) | top-place-2 |
 
-Open items are listed in `signoff/pending`.
+The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
+vertices (0, 0), (430.056, 0), (430.056, 200.07), (220.536, 200.07),
+(220.536, 648.0) and (0, 648.0) um. The elastic buffer depth is 12, the
+nearest in the accepted range to the partition's size estimate (the
+specification, section 8.2, gives the counts). Open items are listed in
+`signoff/pending`, and the run records in `runs/` give each cause.
 
 ## Using it
 
