@@ -992,35 +992,91 @@ module dce_tb;
       check_copy(p + 8);
       check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
     end
-    lane_overflow(0);
+    toggle_enables();
+    lane_overflow(0, 16);
   endtask
 
-  // Lane b of a port falls silent after alignment while lane a keeps
-  // sending flits, so the buffer of lane a overflows
-  task automatic lane_overflow(int port);
+  // Enable of each port written to 0 and back to 1. The transmitter restarts
+  // while the enable is 0, so its marker pair comes back well within the 64
+  // cycles in which the link must stay down.
+  task automatic toggle_enables();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(PORT_CONTROL + 12'(4 * p), 32'h0);
+      repeat (9) @(posedge core_clk);
+      if (crd_link_up[p]) begin
+        fail($sformatf("enable: link of port %0d still up with enable 0", p));
+      end
+      senders[p].hold = 1;
+      reg_write(PORT_CONTROL + 12'(4 * p), 32'h1);
+      senders[p].hold = 0;
+    end
+    wait_links('1, 2100.0 * LANE_NS * 1.001);
+  endtask
+
+  // One lane of every port falls silent after alignment while the other keeps
+  // sending flits, so the buffer of the sending lane overflows. A marker due
+  // in the meantime is left out, because it would lock the lane again.
+  task automatic lane_overflow(bit silent_lane_a, int first_copy);
     logic [31:0] value;
-    int          falls;
+    int          falls [PORTS];
+    bit          down [PORTS];
+    bit          all_down;
     real         limit;
 
-    program_copy(30, 2);
-    queue_copy(port, 30, 2, 0, 0, 0, 0, 1);
-    falls = senders[port].link_falls;
-    senders[port].silent_b = 1;
+    // Counts cleared once the links are up, since the relink may count errors
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(PORT_STATUS + 12'(4 * p), '1);
+      program_copy(first_copy + p, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skew = silent_lane_a ? -(EB_DEPTH - 4) : EB_DEPTH - 4;
+      queue_copy(p, first_copy + p, 1, 0, 0, 0, 0, 1);
+      falls[p] = senders[p].link_falls;
+      down[p]  = 0;
+    end
+
+    // The sending lane leads by the largest skew before the other stops, so
+    // that its buffer passes the overflow level before the link falls
+    repeat (60) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skip_markers = 1;
+      senders[p].silent_a     = silent_lane_a;
+      senders[p].silent_b     = !silent_lane_a;
+    end
+
+    // Transmitter silent too once its link is down
     limit = $realtime + 1000.0;
-    while (senders[port].link_falls == falls) begin
+    do begin
       @(posedge core_clk);
+      all_down = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!down[p] && senders[p].link_falls != falls[p]) begin
+          down[p]         = 1;
+          senders[p].hold = 1;
+        end
+        all_down &= down[p];
+      end
       if ($realtime > limit) begin
-        fail($sformatf("overflow: link of port %0d still up with lane b silent", port));
+        fail($sformatf("overflow: a link is still up with lane %s silent", silent_lane_a ? "a" : "b"));
+      end
+    end while (!all_down);
+
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(PORT_STATUS + 12'(4 * p), value);
+      if (value[silent_lane_a ? 1 : 0] || !value[silent_lane_a ? 0 : 1] || value[3] || value[31:24] == 8'd0) begin
+        fail($sformatf("overflow: PORT_STATUS of port %0d reads %h, expected lane %s unlocked, the other locked, link down and a deskew error",
+                       p, value, silent_lane_a ? "b" : "a"));
       end
     end
 
-    // Transmitter silent too, so that lane a cannot relock
-    senders[port].hold = 1;
-    reg_read(PORT_STATUS + 12'(4 * port), value);
-    if (value[0] || !value[1] || value[3] || value[31:24] == 8'd0) begin
-      fail($sformatf("overflow: PORT_STATUS of port %0d reads %h, expected lane a unlocked, lane b locked, link down and a deskew error",
-                     port, value));
+    // Both lanes back, then the links
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skip_markers = 0;
+      senders[p].silent_a     = 0;
+      senders[p].silent_b     = 0;
+      senders[p].hold         = 0;
     end
+    wait_links('1, 2100.0 * LANE_NS * 1.001);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1309,6 +1365,11 @@ module dce_tb;
     end
 
     step("core reset sweep");
+    // Every enable written to 0 before the first reset, which sets it back
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(PORT_CONTROL + 12'(4 * p), 32'h0);
+    end
+
     // Core reset alone, its start swept over the cycles of a register read
     for (int k = 0; k < 10; k++) begin
       fork
@@ -1320,6 +1381,11 @@ module dce_tb;
       join
       repeat (9) @(posedge hclk);
       expect_read(copy_register(4, BASE_HI), '0, '1);
+      if (k == 0) begin
+        for (int p = 0; p < PORTS; p++) begin
+          expect_read(PORT_CONTROL + 12'(4 * p), 32'h1, '1);
+        end
+      end
       program_copy(4, 1);
     end
 
@@ -1684,6 +1750,9 @@ module dce_tb;
         expect_read(copy_register(sample[k], field), '0, '1);
       end
     end
+    for (int i = 0; i < COPIES; i++) begin
+      expect_read(copy_register(i, STATUS), '0, '1);
+    end
     expect_read(IRQ_STATUS, '0, '1);
     expect_read(IRQ_ENABLE, '0, '1);
     expect_read(ABORT, '0, '1);
@@ -1692,6 +1761,15 @@ module dce_tb;
       expect_read(SLOT_RELEASE + 12'(4 * p), '0, '1);
       expect_read(PORT_CONTROL + 12'(4 * p), 32'h1, '1);
     end
+
+    // No copy done once its length is written, before any traffic
+    for (int i = 0; i < COPIES; i++) begin
+      reg_write(copy_register(i, LENGTH), 32'($urandom_range(65536, 1)));
+    end
+    for (int i = 0; i < COPIES; i++) begin
+      expect_read(copy_register(i, STATUS), '0, '1);
+    end
+    expect_read(IRQ_STATUS, '0, '1);
 
     // Read-write fields and their reserved bits
     foreach (sample[k]) begin

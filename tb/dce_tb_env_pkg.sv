@@ -35,6 +35,7 @@ package dce_tb_env_pkg;
 
     // Stream faults
     int          skip_markers;
+    bit          silent_a;
     bit          silent_b;
 
     // Buffer entries (data words and markers) since the last restart
@@ -77,6 +78,7 @@ package dce_tb_env_pkg;
       this.turnaround_ns = 3.0 * 1.2047;
       this.flit_budget   = -1;
       this.skip_markers  = 0;
+      this.silent_a      = 0;
       this.silent_b      = 0;
       reset_slots();
     endfunction

@@ -264,7 +264,7 @@ module dce_tb_sender (
         a_valid = 1'b0;
         a_ctrl  = 1'b0;
         a_data  = '0;
-      end else if (state.silent_b || sent_a - sent_b + 1 <= lag_low() + 1) begin
+      end else if (!state.silent_a && (state.silent_b || sent_a - sent_b + 1 <= lag_low() + 1)) begin
         lane_a_word = position_at(sent_a);
         a_valid = 1'b1;
         a_ctrl  = lane_a_word.ctrl;
@@ -301,7 +301,7 @@ module dce_tb_sender (
         b_valid = 1'b0;
         b_ctrl  = 1'b0;
         b_data  = '0;
-      end else if (!state.silent_b && sent_a - sent_b - 1 >= lag_low()) begin
+      end else if (!state.silent_b && (state.silent_a || sent_a - sent_b - 1 >= lag_low())) begin
         lane_b_word = position_at(sent_b);
         b_valid = 1'b1;
         b_ctrl  = lane_b_word.ctrl;
