@@ -491,3 +491,31 @@ The fixes taken for the findings of section 5 are listed below.
 |      | lane clock is stopped, and the lane's registers take the reset in the two    |
 |      | lane edges after the clock starts.                                           |
 +------+------------------------------------------------------------------------------+
+
+6 Findings from verification
+============================
+
+The cases below were found by the testbench and the protocol models after
+the RTL was written. Each is listed with its state.
+
++------+------------------------------------------------+----------+--------------------------------------------+------------------+
+| ID   | Failing case                                   | Severity | Fix or state                               | Covered by       |
++======+================================================+==========+============================================+==================+
+| V1   | SLOT_RELEASE of a slot whose beat waits at a   | high     | Fixed in the drain's drop window before    | crc_abort        |
+|      | stalled fabric let a second, not yet presented |          | the RTL was first committed; the case      |                  |
+|      | beat of that slot through (crc_abort, an early |          | stays in crc_abort.                        |                  |
+|      | RTL).                                          |          |                                            |                  |
++------+------------------------------------------------+----------+--------------------------------------------+------------------+
+| V2   | A transmitter that stops inside a chunk leaves | medium   | Fixed in the Interface, sections 8.1 and   | crc_abort        |
+|      | the credit of a flit whose last code continues |          | 12.3: the sender stops at the end of a     |                  |
+|      | into an unsent flit.                           |          | chunk.                                     |                  |
++------+------------------------------------------------+----------+--------------------------------------------+------------------+
+| V3   | With lane b of a port silent and no lead on    | medium   | Open. Listed as a possible design fault;   | none yet         |
+|      | lane a, the link of ports 0 and 2 fell while   |          | no run covers it yet.                      |                  |
+|      | PORT_STATUS showed both lanes locked and no    |          |                                            |                  |
+|      | deskew count, which the Interface gives no     |          |                                            |                  |
+|      | cause for.                                     |          |                                            |                  |
++------+------------------------------------------------+----------+--------------------------------------------+------------------+
+| V4   | A lane b overflow step of the bench timed out  | low      | Open. The bench checks the overflow of     | deskew (lane a)  |
+|      | with one link still up after 1000 ns.          |          | lane a on every port only.                 |                  |
++------+------------------------------------------------+----------+--------------------------------------------+------------------+
