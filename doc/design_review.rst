@@ -501,10 +501,10 @@ the RTL was written. Each is listed with its state.
 +------+------------------------------------------------+----------+--------------------------------------------+------------------+
 | ID   | Failing case                                   | Severity | Fix or state                               | Covered by       |
 +======+================================================+==========+============================================+==================+
-| V1   | SLOT_RELEASE of a slot whose beat waits at a   | high     | Fixed in the drain's drop window before    | crc_abort        |
-|      | stalled fabric let a second, not yet presented |          | the RTL was first committed; the case      |                  |
-|      | beat of that slot through (crc_abort, an early |          | stays in crc_abort.                        |                  |
-|      | RTL).                                          |          |                                            |                  |
+| V1   | SLOT_RELEASE of a slot whose beat waits at a   | high     | The committed RTL passes the case, which   | crc_abort        |
+|      | stalled fabric let a second, not yet presented |          | stays in crc_abort.                        |                  |
+|      | beat of that slot through (crc_abort, on an    |          |                                            |                  |
+|      | RTL snapshot before the first commit).         |          |                                            |                  |
 +------+------------------------------------------------+----------+--------------------------------------------+------------------+
 | V2   | A transmitter that stops inside a chunk leaves | medium   | Fixed in the Interface, sections 8.1 and   | crc_abort        |
 |      | the credit of a flit whose last code continues |          | 12.3: the sender stops at the end of a     |                  |
