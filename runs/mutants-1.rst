@@ -55,7 +55,14 @@ deskew count. The interface gives no cause for such a fall, so this is listed
 as a possible design fault that no run covers yet. A lane b overflow step
 timed out in the bench and is not checked on any port.
 
-4 Not met
+4 Partition
+===========
+
+The partition's own draw (from its RTL, tested where it stands in the top's
+bench) passes: 28 of 30 over all modules and 15 of 20 in control logic, with
+the bench of round 3 in progress.
+
+5 Not met
 =========
 
 The mutant check fails (25 of 30 against 26). The bench's eleven runs take 53 s

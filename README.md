@@ -17,8 +17,10 @@ flows through placement exist at full size. The partition meets timing at
 placement. The top is placed on the partition's abstract on the L-shaped die,
 and misses timing on the core reset into the partitions and on the lane words
 (run top-place-2). No level has been through clock tree, routing or sign-off
-yet, so **the design is not signed off**. The bench catches 24 of the 30
-mutants that the mutant check draws at the top, where 26 are needed. The
+yet, so **the design is not signed off**. The mutant check passes at the
+partition (28 of 30 and 15 of 20) and misses at the top (25 of 30, where 26
+are needed, run mutants-1), and the bench's eleven runs take 53 s together on
+a loaded machine against the 40 s that the bench rules allow. The
 figures below come from commit `1b68a91` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
