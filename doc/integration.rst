@@ -150,14 +150,15 @@ crosses into the core domain, and ends within 16 ``hclk`` cycles.
 
 The following items are open at the time of writing.
 
-- The outline, utilization, area, power, IR drop and timing figures are not yet
-  measured. They come from the runs and are reported with the hand-off.
-- With FLIT_CREDITS at 8, a flit holding a ZRUN of 32 blocks stalls its
-  transmitter for about 13 core cycles, and traffic rich in such flits runs
-  below the full lane rate (Dassie-CE Design Review, finding S2).
-- The budget changes of findings S3, S4 and S6 to S8 of the Dassie-CE Design
-  Review must be carried into the constraints of both levels.
-- The results of the protocol models are still to be entered in the
-  Dassie-CE Specification, section 9.
+- The partition and the top are placed, and the partition meets timing at
+  placement. The top misses setup on the core reset into the partitions and
+  on the lane words into them. Clock trees, routing, GDS and the views for
+  hand-off are not yet built, so power, IR drop, skew, insertion delay and
+  hold are not measured. The figures that exist are in the README's table,
+  each with the run that gave it.
+- A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
+  11 flit credits (Dassie-CE Specification, section 8.3).
+- The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)
+  is a rule for the top's clock tree, which is not yet built.
 - The block is not signed off until one full run gives SIGNOFF PASS at both
   levels.
