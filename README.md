@@ -13,15 +13,17 @@ per-copy completion and the AHB-Lite registers.
 ## Status
 
 The RTL, the testbench, the protocol models and both levels' constraints and
-flows through placement exist at full size. The partition meets timing at
-placement. The top is placed on the partition's abstract on the L-shaped die,
+flows through placement exist at full size. The partition meets setup and
+hold after its clock tree and global route, except the core reset's crossing
+into its lane domains (−121 ps), and its detailed routing did not finish
+(run port-route-1). The top is placed on the partition's abstract on the L-shaped die,
 and misses timing on the core reset into the partitions and on the lane words
 (run top-place-2). No level has been through clock tree, routing or sign-off
 yet, so **the design is not signed off**. The mutant check passes at the
 partition (28 of 30 and 15 of 20) and misses at the top (25 of 30, where 26
 are needed, run mutants-1), and the bench's eleven runs take 53 s together on
 a loaded machine against the 40 s that the bench rules allow. The
-figures below come from commit `1b68a91` and the runs named beside them.
+figures below come from commit `05ffade` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,13 +31,14 @@ figures below come from commit `1b68a91` and the runs named beside them.
 | Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` |
 | Setup, dce_port, slow corner, func | slack at least 0 | core_clk +55.1 ps, lane clocks +437 ps, crossings +9.6 ps (placed, estimated wires) | port-place-2 |
 | Setup, dce_top, slow corner, func | slack at least 0 | core_clk −895.8 ps (reset into the partitions), lane clocks −75 to −153 ps, fabric outputs +247 ps, hclk +528 ps (placed) | top-place-2 |
-| Hold, both levels, fast corner | slack at least 0 | not measured (no clock tree) | |
+| Hold, dce_port, fast corner | slack at least 0 | +4.6 ps after global route | port-route-1 |
+| Hold, dce_top | slack at least 0 | not measured (no clock tree) | |
 | Starting utilization, dce_port | 58% | 58.0% | port-place-2 |
 | Starting utilization, dce_top over the L | 52% | 52.0% | top-place-2 |
 | Channels between partitions | at most 12 um | 11.61 to 11.64 um | top-place-2 |
 | SLVT share of cells | at most 28% | dce_port 4.6%, dce_top 7.0% | port-place-2, top-place-2 |
-| Clock skew, lane / core_clk | 80 / 100 ps | not measured (no clock tree) | |
-| Insertion delay, lane / core_clk | 350 / 600 ps | not measured (no clock tree) | |
+| Clock skew, lane / core_clk | 80 / 100 ps | dce_port: 61 and 58 / 93 ps at the slow corner, placement estimates; top not built | port-route-1 |
+| Insertion delay, lane / core_clk | 350 / 600 ps (core: 250 in the partition) | dce_port: 230 / 374 ps, over the partition's core share; top not built | port-route-1 |
 | Gray bus delay and spread, every corner | 600 / 150 ps | 99.1 / 6.1 ps at the slow corner, estimated wires | port-place-2, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | not measured | |
 | Cells, dce_port (estimate 24,000) | | 25,845 and 1,139 taps, at EB_DEPTH 12 | port-place-2 |
