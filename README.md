@@ -18,8 +18,8 @@ hold after its clock tree and global route, except the core reset's crossing
 into its lane domains (−121 ps), and its detailed routing did not finish
 (run port-route-1). The top is placed on the partition's abstract on the L-shaped die,
 and misses timing on the core reset into the partitions and on the lane words
-(run top-place-2). No level has been through clock tree, routing or sign-off
-yet, so **the design is not signed off**. The mutant check passes at the
+(run top-place-2). Neither level is routed or has been through a full
+sign-off run, so **the design is not signed off**. The mutant check passes at the
 partition (28 of 30 and 15 of 20) and misses at the top (25 of 30, where 26
 are needed, run mutants-1), and the bench's eleven runs take 53 s together on
 a loaded machine against the 40 s that the bench rules allow. The
@@ -29,7 +29,7 @@ figures below come from commit `05ffade` and the runs named beside them.
 |---|---|---|---|
 | Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.09 Gb/s | bench `workload` |
 | Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` |
-| Setup, dce_port, slow corner, func | slack at least 0 | core_clk +55.1 ps, lane clocks +437 ps, crossings +9.6 ps (placed, estimated wires) | port-place-2 |
+| Setup, dce_port, slow corner, func | slack at least 0 | after global route: core_clk +9.2 ps, lane clocks +109 ps, crossings −121.2 ps (core reset into the lane synchronizers) | port-route-1 |
 | Setup, dce_top, slow corner, func | slack at least 0 | core_clk −895.8 ps (reset into the partitions), lane clocks −75 to −153 ps, fabric outputs +247 ps, hclk +528 ps (placed) | top-place-2 |
 | Hold, dce_port, fast corner | slack at least 0 | +4.6 ps after global route | port-route-1 |
 | Hold, dce_top | slack at least 0 | not measured (no clock tree) | |
