@@ -630,8 +630,11 @@ Ports                                Clock       Max ps   Min ps   Derivation
 ``stg_wr_*``                         core        out 300  out −60  drive the SRAM pins directly, setup and hold 50 ps
                                                                    plus 10% derate of the typical-only view, plus 8 ps
                                                                    of hold uncertainty
-``core_rst_n``                       core        in 300   in 0     from the top's reset pipeline, leaving room for its
-                                                                   600 ps crossing into both lane domains (S6)
+``core_rst_n``                       core        in 150   in 0     from the top's reset leaf beside the partition; the
+                                                                   600 ps crossing into both lane domains counts from
+                                                                   that register's edge, the delay from the mean core
+                                                                   arrival (about 330 ps), so 150 ps leaves about
+                                                                   100 ps inside the partition (S6)
 ``crd_flit``, ``crd_slot``,          core        out 720  out 0    top's 520 plus 200 of top wiring to the notch pins
 ``crd_link_up``                                                    of ports 0 to 2, the farthest (S7)
 ``sts_*``                            core        out 500  out 0    registered at the top

@@ -38,11 +38,13 @@ name     = ["slot_free", "cfg_enable"]
 modes    = ["func"]
 input_ns = [0.0, 0.5]
 
-# The reset also crosses into both lane domains within the 600 ps bound
+# The reset also crosses into both lane domains within the 600 ps bound,
+# which counts from the top register while this delay counts from the mean
+# core arrival after the tree
 [[timing.port]]
 name     = ["core_rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.15]
 
 # The staging outputs drive the SRAM pins, so their hold budget is the SRAM's
 [[timing.port]]

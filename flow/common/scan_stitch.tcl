@@ -85,23 +85,59 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Order and stitch
 # -----------------------------------------------------------------------------
 
-# Each group is walked in an even number of horizontal bands, east to west
-# and back, so that both chain ends lie near the test pins on the east edge.
-set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set flops $group($chain)
-  set bands [expr {2 * max(1, round(sqrt([llength $flops]) / 4.0))}]
-  set band_size [expr {int(ceil([llength $flops] / double($bands)))}]
-
+# Walk entries {item y x} in horizontal bands from the south, alternating
+# east to west and back; the first band runs in the given direction.
+proc serpentine {entries bands westward} {
+  set entries [lsort -integer -index 1 $entries]
+  set band_size [expr {int(ceil([llength $entries] / double($bands)))}]
   set order {}
   for {set band 0} {$band < $bands} {incr band} {
-    set slice [lrange $flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
-    if {$band % 2 == 0} {
+    set slice [lrange $entries [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    if {($band % 2 == 0) == $westward} {
       set slice [lsort -integer -decreasing -index 2 $slice]
     } else {
       set slice [lsort -integer -index 2 $slice]
     }
     lappend order {*}[lmap entry $slice {lindex $entry 0}]
+  }
+  return $order
+}
+
+# Shift paths between the branches of different clock gates miss hold by
+# the skew between the branches, which took thousands of hold buffers. The
+# flops of each branch are therefore kept together: the branches are walked
+# in an even number of bands by their centres, so that both chain ends lie
+# near the test pins on the east edge, and each branch in an odd number of
+# bands, so that it is left on the side where the next one starts.
+set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  array unset branch
+  foreach entry $group($chain) {
+    set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+    lappend branch([$clock_net getName]) $entry
+  }
+
+  set centres {}
+  foreach name [array names branch] {
+    set count [llength $branch($name)]
+    set y_sum 0
+    set x_sum 0
+    foreach entry $branch($name) {
+      incr y_sum [lindex $entry 1]
+      incr x_sum [lindex $entry 2]
+    }
+    lappend centres [list $name [expr {$y_sum / $count}] [expr {$x_sum / $count}]]
+  }
+  set branch_bands [expr {2 * max(1, round(sqrt([llength $centres]) / 2.0))}]
+  set branch_band_size [expr {int(ceil([llength $centres] / double($branch_bands)))}]
+
+  set order {}
+  set position 0
+  foreach name [serpentine $centres $branch_bands 1] {
+    set westward [expr {($position / $branch_band_size) % 2 == 0}]
+    set bands [expr {2 * (round(sqrt([llength $branch($name)]) / 8.0)) + 1}]
+    lappend order {*}[serpentine $branch($name) $bands $westward]
+    incr position
   }
 
   # A chain must not end on a synchronizer's first stage, so such a flop is
@@ -153,9 +189,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     remove_idle_tie $tail_net
   }
 
+  set hops 0
+  set previous ""
+  foreach flop $order {
+    set clock_net [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $clock_net ne $previous} {
+      incr hops
+    }
+    set previous $clock_net
+  }
+
   set first [[lindex $order 0] getName]
   set final [[lindex $order end] getName]
-  puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order] flops, $first to $final"
-  puts "scan_stitch: chain $chain on [lindex $chain_clocks $chain], [llength $order] flops"
+  puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order] flops, $hops branch changes, $first to $final"
+  puts "scan_stitch: chain $chain on [lindex $chain_clocks $chain], [llength $order] flops, $hops branch changes"
 }
 close $report

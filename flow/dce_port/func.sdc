@@ -118,10 +118,12 @@ set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 500 [get_ports {slot_free[*] cfg_enable}]
 set_input_delay {*}$core_outside -min 0   [get_ports {slot_free[*] cfg_enable}]
 
-# The last stage of the top's reset pipeline sits beside the partition. The
-# shorter budget leaves room for the reset's crossing into the lane domains,
-# whose 600 ps bound counts from the top register.
-set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+# The last stage of the top's reset tree sits beside the partition. The
+# reset also crosses into the lane domains within 600 ps of that register's
+# edge, but after the tree this delay counts from the mean core arrival
+# (about 330 ps), so the top's share is cut to 150 ps to leave the crossing
+# about 100 ps inside the partition.
+set_input_delay {*}$core_outside -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0   [get_ports core_rst_n]
 
 # Staging write, straight into the SRAM pins
