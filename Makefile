@@ -12,10 +12,10 @@ LEVELS      := dce_port dce_top
 
 export NUM_CORES := $(THREADS)
 
-.PHONY: help test bench mutants early ci model signoff views clean
+.PHONY: help test bench mutants early ci model signoff views clean checks-dce_port checks-dce_top
 
 help:
-	@echo "make test      bench, design and lock checks at both levels (CI)"
+	@echo "make test      lock, design, bench, coverage and mutants at both levels (CI)"
 	@echo "make ci        the whole CI sequence of .ci/run"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make signoff   every level from RTL to GDS, then sign-off"
@@ -25,7 +25,7 @@ help:
 # Function checks
 # -----------------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 test:
 	for level in $(LEVELS); do \
@@ -45,6 +45,7 @@ model:
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/flat.mk
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
@@ -56,6 +57,53 @@ TOP_EARLY_DB  ?= $(BUILD)/dce_top/results/asap7/dce_top/base/1_2_yosys.v
 early:
 	$(SIGNOFF) run signoff/dce_port.toml -j $(THREADS) --early $(PORT_EARLY_DB) --out $(BUILD)/signoff/early-dce_port
 	$(SIGNOFF) run signoff/dce_top.toml -j $(THREADS) --early $(TOP_EARLY_DB) --out $(BUILD)/signoff/early-dce_top
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+define hand_off
+	@mkdir -p $(VIEWS)/$(1)
+	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(VIEWS)/$(1)/
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(VIEWS)/$(1)/
+	cp flow/$(1)/func.sdc $(VIEWS)/$(1)/$(1)_func.sdc
+	cp flow/$(1)/shift.sdc $(VIEWS)/$(1)/$(1)_shift.sdc
+	@echo "views: $(VIEWS)/$(1)"
+endef
+
+views: port-final top-final
+	$(MAKE) port-views top-views
+	$(call hand_off,dce_port,$(PORT_RESULTS),$(PORT_VIEWS))
+	$(call hand_off,dce_top,$(TOP_RESULTS),$(TOP_VIEWS))
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Both levels from RTL to GDS, the sign-off command with its figures
+# recorded, then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+OWN_CHECKS := checks-dce_port checks-dce_top flat-timing
+
+signoff: views
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
+
+checks-dce_port:
+	$(MAKE) checks LEVEL=dce_port
+
+checks-dce_top:
+	$(MAKE) checks LEVEL=dce_top
 
 clean:
 	rm -rf $(BUILD)/*

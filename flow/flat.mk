@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# flat.mk
+# Flat timing of the top with its partitions
+# -----------------------------------------------------------------------------
+
+FLAT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLAT_WORK      ?= build/flat
+FLAT_ESTIMATED ?= 0
+FLOW_HOME      ?= /opt/orfs/flow
+
+# Liberty lists as the top's flow reads them
+flat_flow_variable = $(shell $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLAT_ROOT)/flow/dce_top/config.mk print-$(1) | sed -n 's/^$(1): //p')
+
+# Both levels' 6_final by default. FLAT_ESTIMATED=1 times the partition's
+# global route and the top's placement on estimated parasitics instead.
+.PHONY: flat-timing
+flat-timing:
+	@cd $(FLAT_ROOT) && mkdir -p $(FLAT_WORK) && \
+	FLAT_LIBS_SLOW='$(call flat_flow_variable,WC_NLDM_LIB_FILES)' \
+	FLAT_LIBS_FAST='$(call flat_flow_variable,BC_NLDM_LIB_FILES)' \
+	FLAT_SRAM_LIB='$(call flat_flow_variable,SRAM_LIB)' \
+	FLAT_WORK=$(FLAT_WORK) FLAT_ESTIMATED=$(FLAT_ESTIMATED) \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing.log
