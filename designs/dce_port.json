@@ -77,7 +77,8 @@
       "+test=crc_abort",
       "+test=ready_random",
       "+test=incompressible",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",

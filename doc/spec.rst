@@ -736,6 +736,8 @@ Run                 What it shows                                               
                     different rows
 ``registers``       every register over AHB-Lite, illegal sizes, unmapped       B2, model
                     addresses and the protocol models' counterexamples          counterexamples
+``scan_clock``      ``scan_mode`` high with the functional clocks stopped,      none
+                    every port links and delivers a chunk on ``scan_clk``
 ==================  ==========================================================  ==================
 
 Sign-off covers B1, B3 and B5 with flat timing, the skew script, the floorplan

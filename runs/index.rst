@@ -22,6 +22,7 @@ means that the stage did not produce the figure.
    top-place-1        dce_top   place      −271.3          −2,770      −          −            −      7,043      top-place-1.rst
    top-place-2        dce_top   place      −895.8          −288,819    −          −            −      7,044      top-place-2.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
+   mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described

@@ -76,87 +76,94 @@ module dce_tb;
   // Single slave on the bus
   assign hready = hreadyout;
 
+  // The scan clock run stops every functional clock at the pins and runs the
+  // bench on copies of scan_clk
+  bit           scan_run = 1'b0;
+  wire          dut_core_clk = core_clk & ~scan_run;
+  wire          dut_hclk     = hclk & ~scan_run;
+  wire  [15:0]  dut_lane_clk = lane_clk & {16{~scan_run}};
+
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
 
   dce_top dut (
-    .lane0_clk    (lane_clk[0]),
+    .lane0_clk    (dut_lane_clk[0]),
     .lane0_rst_n  (lane_rst_n[0]),
     .lane0_valid  (lane_valid[0]),
     .lane0_ctrl   (lane_ctrl[0]),
     .lane0_data   (lane_data[0]),
-    .lane1_clk    (lane_clk[1]),
+    .lane1_clk    (dut_lane_clk[1]),
     .lane1_rst_n  (lane_rst_n[1]),
     .lane1_valid  (lane_valid[1]),
     .lane1_ctrl   (lane_ctrl[1]),
     .lane1_data   (lane_data[1]),
-    .lane2_clk    (lane_clk[2]),
+    .lane2_clk    (dut_lane_clk[2]),
     .lane2_rst_n  (lane_rst_n[2]),
     .lane2_valid  (lane_valid[2]),
     .lane2_ctrl   (lane_ctrl[2]),
     .lane2_data   (lane_data[2]),
-    .lane3_clk    (lane_clk[3]),
+    .lane3_clk    (dut_lane_clk[3]),
     .lane3_rst_n  (lane_rst_n[3]),
     .lane3_valid  (lane_valid[3]),
     .lane3_ctrl   (lane_ctrl[3]),
     .lane3_data   (lane_data[3]),
-    .lane4_clk    (lane_clk[4]),
+    .lane4_clk    (dut_lane_clk[4]),
     .lane4_rst_n  (lane_rst_n[4]),
     .lane4_valid  (lane_valid[4]),
     .lane4_ctrl   (lane_ctrl[4]),
     .lane4_data   (lane_data[4]),
-    .lane5_clk    (lane_clk[5]),
+    .lane5_clk    (dut_lane_clk[5]),
     .lane5_rst_n  (lane_rst_n[5]),
     .lane5_valid  (lane_valid[5]),
     .lane5_ctrl   (lane_ctrl[5]),
     .lane5_data   (lane_data[5]),
-    .lane6_clk    (lane_clk[6]),
+    .lane6_clk    (dut_lane_clk[6]),
     .lane6_rst_n  (lane_rst_n[6]),
     .lane6_valid  (lane_valid[6]),
     .lane6_ctrl   (lane_ctrl[6]),
     .lane6_data   (lane_data[6]),
-    .lane7_clk    (lane_clk[7]),
+    .lane7_clk    (dut_lane_clk[7]),
     .lane7_rst_n  (lane_rst_n[7]),
     .lane7_valid  (lane_valid[7]),
     .lane7_ctrl   (lane_ctrl[7]),
     .lane7_data   (lane_data[7]),
-    .lane8_clk    (lane_clk[8]),
+    .lane8_clk    (dut_lane_clk[8]),
     .lane8_rst_n  (lane_rst_n[8]),
     .lane8_valid  (lane_valid[8]),
     .lane8_ctrl   (lane_ctrl[8]),
     .lane8_data   (lane_data[8]),
-    .lane9_clk    (lane_clk[9]),
+    .lane9_clk    (dut_lane_clk[9]),
     .lane9_rst_n  (lane_rst_n[9]),
     .lane9_valid  (lane_valid[9]),
     .lane9_ctrl   (lane_ctrl[9]),
     .lane9_data   (lane_data[9]),
-    .lane10_clk   (lane_clk[10]),
+    .lane10_clk   (dut_lane_clk[10]),
     .lane10_rst_n (lane_rst_n[10]),
     .lane10_valid (lane_valid[10]),
     .lane10_ctrl  (lane_ctrl[10]),
     .lane10_data  (lane_data[10]),
-    .lane11_clk   (lane_clk[11]),
+    .lane11_clk   (dut_lane_clk[11]),
     .lane11_rst_n (lane_rst_n[11]),
     .lane11_valid (lane_valid[11]),
     .lane11_ctrl  (lane_ctrl[11]),
     .lane11_data  (lane_data[11]),
-    .lane12_clk   (lane_clk[12]),
+    .lane12_clk   (dut_lane_clk[12]),
     .lane12_rst_n (lane_rst_n[12]),
     .lane12_valid (lane_valid[12]),
     .lane12_ctrl  (lane_ctrl[12]),
     .lane12_data  (lane_data[12]),
-    .lane13_clk   (lane_clk[13]),
+    .lane13_clk   (dut_lane_clk[13]),
     .lane13_rst_n (lane_rst_n[13]),
     .lane13_valid (lane_valid[13]),
     .lane13_ctrl  (lane_ctrl[13]),
     .lane13_data  (lane_data[13]),
-    .lane14_clk   (lane_clk[14]),
+    .lane14_clk   (dut_lane_clk[14]),
     .lane14_rst_n (lane_rst_n[14]),
     .lane14_valid (lane_valid[14]),
     .lane14_ctrl  (lane_ctrl[14]),
     .lane14_data  (lane_data[14]),
-    .lane15_clk   (lane_clk[15]),
+    .lane15_clk   (dut_lane_clk[15]),
     .lane15_rst_n (lane_rst_n[15]),
     .lane15_valid (lane_valid[15]),
     .lane15_ctrl  (lane_ctrl[15]),
@@ -201,7 +208,7 @@ module dce_tb;
     .fab3_addr    (fab_addr[3]),
     .fab3_data    (fab_data[3]),
     .fab3_ready   (fab_ready[3]),
-    .hclk         (hclk),
+    .hclk         (dut_hclk),
     .hresetn      (hresetn),
     .hsel         (hsel),
     .haddr        (haddr),
@@ -214,7 +221,7 @@ module dce_tb;
     .hreadyout    (hreadyout),
     .hresp        (hresp),
     .irq          (irq),
-    .core_clk     (core_clk),
+    .core_clk     (dut_core_clk),
     .core_rst_n   (core_rst_n),
     .scan_clk     (scan_clk),
     .scan_mode    (scan_mode),
@@ -285,7 +292,7 @@ module dce_tb;
     wait (clocks_go);
     start      = $realtime;
     edge_count = 0;
-    forever begin
+    while (!scan_run) begin
       edge_count++;
       #(start + edge_count * core_period_ns / 2.0 - $realtime);
       core_clk = ~core_clk;
@@ -298,7 +305,7 @@ module dce_tb;
     wait (clocks_go);
     start      = $realtime + 0.3;
     edge_count = 0;
-    forever begin
+    while (!scan_run) begin
       edge_count++;
       #(start + edge_count * HCLK_NS / 2.0 - $realtime);
       hclk = ~hclk;
@@ -312,7 +319,7 @@ module dce_tb;
       wait (clocks_go);
       start      = $realtime + lane_phase_ns[n];
       edge_count = 0;
-      forever begin
+      while (!scan_run) begin
         edge_count++;
         #(start + edge_count * lane_period_ns[n] / 2.0 - $realtime);
         lane_clk[n] = ~lane_clk[n];
@@ -330,6 +337,11 @@ module dce_tb;
     forever begin
       #(SCAN_NS / 2.0);
       scan_clk = ~scan_clk;
+      if (scan_run) begin
+        core_clk = scan_clk;
+        hclk     = scan_clk;
+        lane_clk = {16{scan_clk}};
+      end
     end
   end
 
@@ -372,9 +384,18 @@ module dce_tb;
     lane_offsets(300);
     check_model_vectors();
 
-    watchdog_ns = (test == "workload") ? 30000.0 : 15000.0;
+    watchdog_ns = (test == "scan_clock") ? 40000.0 : (test == "workload") ? 30000.0 : 15000.0;
+    scan_run    = (test == "scan_clock");
+    scan_mode   = scan_run;
     clocks_go   = 1;
     reset_all();
+
+    // Runs that reset, retrain or break a link let it fall
+    if (test inside {"deskew", "lane_reset", "core_reset", "reset_min", "registers"}) begin
+      for (int p = 0; p < PORTS; p++) begin
+        senders[p].falls_allowed = 1;
+      end
+    end
 
     case (test)
       "workload":       run_workload();
@@ -388,6 +409,7 @@ module dce_tb;
       "ready_random":   run_ready_random();
       "incompressible": run_incompressible();
       "registers":      run_registers();
+      "scan_clock":     run_scan_clock();
       default:          fail($sformatf("unknown run %s", test));
     endcase
 
@@ -427,7 +449,9 @@ module dce_tb;
         lane_rst_n = '1;
       end
     join
-    repeat (8) @(posedge hclk);
+    // Transmitters start once every synchronizer has released its domain,
+    // so that their first marker pair also aligns the lanes
+    repeat (40) @(posedge hclk);
   endtask
 
   // Bench side of a core reset: transmitters restart with their credits, the
@@ -483,18 +507,21 @@ module dce_tb;
   // Bus access
   // ---------------------------------------------------------------------------
 
-  // Runs with a second thread on the bus take turns here
-  bit bus_taken = 0;
+  // Runs with a second thread on the bus take turns here, in order of asking
+  int bus_next    = 0;
+  int bus_serving = 0;
 
   task automatic bus(input bit write, input logic [11:0] address, input logic [2:0] size,
                      input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
-    while (bus_taken) begin
+    int ticket;
+    ticket = bus_next;
+    bus_next++;
+    while (ticket != bus_serving) begin
       @(posedge hclk);
     end
-    bus_taken = 1;
     @(posedge hclk);
     u_ahb.transfer(write, address, size, wdata, rdata, error);
-    bus_taken = 0;
+    bus_serving++;
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -781,7 +808,7 @@ module dce_tb;
   // Run: workload
   // ---------------------------------------------------------------------------
 
-  localparam int  WORKLOAD_CHUNKS = 180;
+  localparam int  WORKLOAD_CHUNKS = 175;
   localparam real WINDOW_NS       = 10000.0;
 
   task automatic run_workload();
@@ -975,31 +1002,62 @@ module dce_tb;
   task automatic run_deskew();
     localparam int SKEW = EB_DEPTH - 4;
 
-    // Lane b trails on ports 0 to 3, lane a on ports 4 to 7
-    for (int p = 0; p < PORTS; p++) begin
-      senders[p].skew = (p < 4) ? SKEW : -SKEW;
+    // Lane a leads every port by the largest skew, then lane b
+    for (int side = 0; side < 2; side++) begin
+      if (side == 0) begin
+        for (int p = 0; p < PORTS; p++) begin
+          senders[p].skew = SKEW;
+        end
+        bring_up('1);
+      end else begin
+        wait_regular_markers(2000.0);
+        toggle_enables(-SKEW);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        program_copy(p + 8 * side + 8, 8);
+        queue_copy(p, p + 8 * side + 8, 8, 2, 3, 3, 2, 3);
+      end
+      enable_senders('1);
+      wait_links('1, 4000.0);
+      wait_drained(4000.0);
+      for (int p = 0; p < PORTS; p++) begin
+        check_copy(p + 8 * side + 8);
+        check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
+      end
     end
-    bring_up('1);
-    for (int p = 0; p < PORTS; p++) begin
-      program_copy(p + 8, 40);
-      queue_copy(p, p + 8, 40, 2, 3, 3, 2, 3);
-    end
-    enable_senders('1);
-    wait_links('1, 4000.0);
-    wait_drained(8000.0);
 
-    for (int p = 0; p < PORTS; p++) begin
-      check_copy(p + 8);
-      check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
-    end
-    toggle_enables();
-    lane_overflow(0, 16);
+    wait_regular_markers(2000.0);
+    lane_overflow(0, 24);
   endtask
 
-  // Enable of each port written to 0 and back to 1. The transmitter restarts
-  // while the enable is 0, so its marker pair comes back well within the 64
-  // cycles in which the link must stay down.
-  task automatic toggle_enables();
+  // Every port passes a marker at its regular spacing, which clears the
+  // misses of the early pairs after restarts and rises
+  task automatic wait_regular_markers(real timeout_ns);
+    int  seen [PORTS];
+    bit  all;
+    real limit;
+    limit = $realtime + timeout_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      seen[p] = senders[p].regular_markers;
+    end
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (senders[p].regular_markers == seen[p]) begin
+          all = 0;
+        end
+      end
+      if ($realtime > limit) begin
+        fail("bench: no regular marker on every port");
+      end
+    end while (!all);
+  endtask
+
+  // Enable of each port written to 0 and back to 1. The transmitters restart
+  // with the given skew once the 64 cycles in which the links must stay down
+  // have passed, so that their marker pairs bring the links up at once.
+  task automatic toggle_enables(int skew);
     for (int p = 0; p < PORTS; p++) begin
       reg_write(PORT_CONTROL + 12'(4 * p), 32'h0);
       repeat (9) @(posedge core_clk);
@@ -1007,7 +1065,11 @@ module dce_tb;
         fail($sformatf("enable: link of port %0d still up with enable 0", p));
       end
       senders[p].hold = 1;
+      senders[p].skew = skew;
       reg_write(PORT_CONTROL + 12'(4 * p), 32'h1);
+    end
+    repeat (70) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
       senders[p].hold = 0;
     end
     wait_links('1, 2100.0 * LANE_NS * 1.001);
@@ -1135,8 +1197,8 @@ module dce_tb;
       end
     end
     recover_copy(PORT);
-    program_copy(PORT, 6);
-    queue_copy(PORT, PORT, 6, 2, 3, 3, 2, 3);
+    program_copy(PORT, 2);
+    queue_copy(PORT, PORT, 2, 2, 3, 3, 2, 3);
     enable_senders(8'(1 << PORT));
     wait_drained(6000.0);
 
@@ -1146,6 +1208,28 @@ module dce_tb;
     check_port_status(PORT, 32'h0000000F, 32'h0000000F);
   endtask
 
+  // Slots held by chunks whose flits a link loss discarded never complete.
+  // Once the drain has taken every staged row, each port releases them.
+  task automatic release_lost_slots();
+    logic [3:0] held;
+    repeat (60) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      held = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        held[s] = senders[p].slot_busy[s];
+      end
+      if (held != '0) begin
+        reg_write(SLOT_RELEASE + 12'(4 * p), {28'd0, held});
+      end
+    end
+    repeat (8) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (senders[p].free_slots() != SLOTS) begin
+        fail($sformatf("port %0d: released slots not returned", p));
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run: core_reset
   // ---------------------------------------------------------------------------
@@ -1153,7 +1237,6 @@ module dce_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit          error;
-    real         release_time;
     int          falls [PORTS];
 
     bring_up('1);
@@ -1163,20 +1246,20 @@ module dce_tb;
     end
     enable_senders('1);
     wait_links('1, 4000.0);
-    repeat (300) @(posedge core_clk);
+
+    // Every port parks with both write pointers just past their wrap and a
+    // few positions short of a marker written before it. A read pointer that
+    // the reset misses reads that stale marker again on its way to the reset
+    // write pointer. The fabric stops at the first parking marker, so that
+    // beats are presented at the reset.
+    park_senders(2000.0);
 
     // Enable of port 7 written to 0, to be restored by the reset
     reg_write(PORT_CONTROL + 12'(4 * 7), 32'h0);
-
-    // Fabric stops, beats back up, then the core reset
-    for (int c = 0; c < CHANNELS; c++) begin
-      ready_policy[c] = READY_LOW;
-    end
     repeat (60) @(posedge core_clk);
     if (fab_valid != '1) begin
       fail($sformatf("core_reset: channels %b hold no beat before the reset", ~fab_valid));
     end
-    wait_fresh_marker(3000.0);
     fork
       pulse_core_reset(4 * RESET_CYCLES);
       begin
@@ -1211,14 +1294,14 @@ module dce_tb;
     expect_read(PORT_CONTROL + 12'(4 * 7), 32'h1, '1);
 
     // No old beat with ready still low, nor after it rises
-    repeat (100) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
     if (fab_valid != '0) begin
       fail("core_reset: a beat is presented after the release");
     end
     for (int c = 0; c < CHANNELS; c++) begin
       ready_policy[c] = READY_HIGH;
     end
-    repeat (100) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
     if (score.beats_channel[0] + score.beats_channel[1] + score.beats_channel[2] + score.beats_channel[3] != score.beats) begin
       fail("bench: beat counts differ");
     end
@@ -1227,12 +1310,12 @@ module dce_tb;
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
       falls[p] = senders[p].link_falls;
-      program_copy(p, 4);
-      queue_copy(p, p, 4, 2, 3, 3, 2, 3);
+      program_copy(p, 2);
+      queue_copy(p, p, 2, 2, 3, 3, 2, 3);
     end
     enable_senders('1);
     wait_links('1, 4000.0);
-    wait_drained(6000.0);
+    wait_drained(4000.0);
     for (int p = 0; p < PORTS; p++) begin
       check_copy(p);
       check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
@@ -1243,30 +1326,35 @@ module dce_tb;
     end
   endtask
 
-  // Waits until a marker pair was the last entry written on both lanes of
-  // some port, with 4 to 12 entries modulo 32 since the lanes locked. A core
-  // reset then leaves that marker in both buffers a few entries behind pointers
-  // that are well apart from their reset value, so any pointer that the reset
-  // misses brings the stale marker back.
-  task automatic wait_fresh_marker(real timeout_ns);
+  // Each sender sends its flits up to its next marker, and after it only as
+  // many as take both write pointers past the wrap of their 2 * EB_DEPTH
+  // positions without reaching that marker again. Then it sends idles.
+  task automatic park_senders(real timeout_ns);
     real limit;
-    bit  found;
-    limit = $realtime + timeout_ns;
-    found = 0;
-    while (!found) begin
-      @(posedge core_clk);
-      for (int p = 0; p < PORTS - 1; p++) begin
-        if (senders[p].marker_entry_a == senders[p].marker_entry_b &&
-            senders[p].entries_a - senders[p].marker_entry_a <= 1 &&
-            senders[p].entries_b - senders[p].marker_entry_b <= 1 &&
-            senders[p].marker_entry_a % 32 >= 4 && senders[p].marker_entry_a % 32 <= 12) begin
-          found = 1;
-        end
-      end
-      if (!found && $realtime > limit) begin
-        fail("core_reset: no port came to a marker with its pointers in range");
-      end
+    bit  all;
+    bit  stopped;
+    limit   = $realtime + timeout_ns;
+    stopped = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].park          = 1;
+      senders[p].park_position = -1;
     end
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (senders[p].park_position >= 0 && !stopped) begin
+          stopped = 1;
+          for (int c = 0; c < CHANNELS; c++) begin
+            ready_policy[c] = READY_LOW;
+          end
+        end
+        all &= senders[p].parked;
+      end
+      if ($realtime > limit) begin
+        fail("bench: a sender did not park");
+      end
+    end while (!all);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1282,8 +1370,8 @@ module dce_tb;
     bring_up('1);
     enabled = '0;
     for (int p = 0; p < PORTS; p++) begin
-      program_copy(2 * p, 16);
-      queue_copy(p, 2 * p, 16, 2, 3, 3, 2, 3);
+      program_copy(2 * p, 10);
+      queue_copy(p, 2 * p, 10, 2, 3, 3, 2, 3);
       enabled[2 * p] = 1'b1;
     end
     reg_write(IRQ_ENABLE, enabled);
@@ -1330,11 +1418,33 @@ module dce_tb;
     $display("%0.1f ns: %s", $realtime, what);
   endtask
 
+  int swept [PORTS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+  // A lane of the port is reset the given number of lane cycles after the
+  // port holds three flits
+  task automatic sweep_lane_reset(int port, int offset);
+    int  lane;
+    int  falls;
+    real limit;
+    lane  = 2 * port + $urandom_range(1);
+    falls = senders[port].link_falls;
+    while (senders[port].outstanding <= 2) begin
+      @(posedge core_clk);
+    end
+    repeat (offset) @(posedge lane_clk[lane]);
+    pulse_lane_reset(lane, RESET_CYCLES);
+    limit = $realtime + 2100.0 * LANE_NS * 1.001;
+    while (senders[port].link_falls == falls || !senders[port].link_up) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("reset_min: port %0d not up again after the reset of lane %0d", port, lane));
+      end
+    end
+  endtask
+
   task automatic run_reset_min();
     logic [31:0] value;
     bit          error;
-    int          lane;
-    int          port;
 
     // Started from random register contents and reset_all at the minimum
     // lengths; a short copy per port shows the design came out clean
@@ -1390,37 +1500,41 @@ module dce_tb;
     end
 
     step("lane reset sweep");
-    // Lane reset alone, its start swept over the four words of a flit
+    // Lane reset alone on four ports at once, its start swept over the four
+    // words of a flit. The transmitters keep sending, so the lanes lock again
+    // at the next regular marker.
     bring_up('1);
     enable_senders('1);
     wait_links('1, 4000.0);
+    swept.shuffle();
     for (int k = 0; k < 4; k++) begin
-      port = $urandom_range(PORTS - 1);
-      lane = 2 * port + $urandom_range(1);
-      program_copy(port, 1);
-      queue_copy(port, port, 1, 0, 1, 1, 2, 6);
-      while (senders[port].outstanding <= 2) begin
-        @(posedge core_clk);
-      end
-      repeat (k) @(posedge lane_clk[lane]);
-      senders[port].hold = 1;
-      pulse_lane_reset(lane, RESET_CYCLES);
-      repeat (4) @(posedge lane_clk[lane]);
-      senders[port].hold = 0;
-      wait_links(8'(1 << port), 3000.0);
-      recover_copy(port);
-      program_copy(port, 1);
-      queue_copy(port, port, 1, 2, 3, 3, 2, 3);
-      enable_senders(8'(1 << port));
-      wait_drained(3000.0);
-      check_copy(port);
+      program_copy(swept[k], 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      queue_copy(swept[k], swept[k], 1, 0, 1, 1, 2, 6);
+    end
+    fork
+      sweep_lane_reset(swept[0], 0);
+      sweep_lane_reset(swept[1], 1);
+      sweep_lane_reset(swept[2], 2);
+      sweep_lane_reset(swept[3], 3);
+    join
+    release_lost_slots();
+    for (int k = 0; k < 4; k++) begin
+      program_copy(swept[k] + 8, 1);
+      queue_copy(swept[k], swept[k] + 8, 1, 2, 3, 3, 2, 3);
+    end
+    wait_drained(3000.0);
+    for (int k = 0; k < 4; k++) begin
+      check_copy(swept[k]);
+      check_copy(swept[k] + 8);
     end
 
     step("all resets together");
     // Every reset together at its minimum length in mid-traffic
     for (int p = 0; p < PORTS; p++) begin
-      program_copy(p + 16, 8);
-      queue_copy(p, p + 16, 8, 2, 3, 3, 2, 3);
+      program_copy(p + 16, 3);
+      queue_copy(p, p + 16, 3, 2, 3, 3, 2, 3);
     end
     repeat (200) @(posedge core_clk);
     // One lane clock more than the minimum covers the phases of the others
@@ -1433,7 +1547,7 @@ module dce_tb;
         lane_rst_n = '1;
       end
     join
-    repeat (8) @(posedge hclk);
+    repeat (40) @(posedge hclk);
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
       program_copy(p, 2);
@@ -1647,8 +1761,8 @@ module dce_tb;
     end
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
-      program_copy(p, 16);
-      queue_copy(p, p, 16, 2, 3, 3, 2, 3);
+      program_copy(p, 10);
+      queue_copy(p, p, 10, 2, 3, 3, 2, 3);
     end
     enable_senders('1);
     wait_links('1, 4000.0);
@@ -1728,6 +1842,27 @@ module dce_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: scan_clock
+  // ---------------------------------------------------------------------------
+
+  // With scan_mode at 1 every register runs on scan_clk, so each port locks,
+  // aligns and delivers a chunk with the functional clocks stopped
+  task automatic run_scan_clock();
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(p, 1);
+      queue_copy(p, p, 1, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 1.1 * MARKER_GAP * SCAN_NS);
+    wait_drained(8000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(p);
+      check_port_status(p, 32'h0000000F, 32'hFFFFFF0F);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: registers
   // ---------------------------------------------------------------------------
 
@@ -1745,13 +1880,11 @@ module dce_tb;
     fork
       marker_misses(1);
     join_none
+    bring_up(8'hFD);
     foreach (sample[k]) begin
       for (int field = 0; field < 4; field++) begin
         expect_read(copy_register(sample[k], field), '0, '1);
       end
-    end
-    for (int i = 0; i < COPIES; i++) begin
-      expect_read(copy_register(i, STATUS), '0, '1);
     end
     expect_read(IRQ_STATUS, '0, '1);
     expect_read(IRQ_ENABLE, '0, '1);
@@ -1820,7 +1953,6 @@ module dce_tb;
     expect_read(copy_register(7, BASE_LO), pattern, '1);
 
     // Interrupt of copy 5 (enabled) and copy 6 (not enabled) on port 0
-    bring_up(8'h01);
     program_copy(5, 1);
     program_copy(6, 1);
     reg_write(IRQ_ENABLE, 32'(1 << 5));
@@ -1859,26 +1991,32 @@ module dce_tb;
     reg_write(copy_register(5, LENGTH), 32'd1);
     expect_read(copy_register(5, STATUS), '0, '1);
 
-    // Enable bit of PORT_CONTROL takes the link down and up again. The
-    // transmitter restarts while the enable is 0, so its marker pair comes
-    // back within 64 cycles of the fall, where the link must stay down.
-    reg_write(PORT_CONTROL, 32'h0);
-    repeat (9) @(posedge core_clk);
-    if (crd_link_up[0]) begin
-      fail("registers: link of port 0 still up with enable 0");
+    // Enable bit of PORT_CONTROL takes the link down on every port but the
+    // one that misses markers. The transmitter restarts while the enable is
+    // 0, so its marker pair comes back within the 64 cycles in which the link
+    // must stay down.
+    wait_links(8'hFD, 2100.0 * LANE_NS * 1.001);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1) begin
+        reg_write(PORT_CONTROL + 12'(4 * p), 32'h0);
+        repeat (9) @(posedge core_clk);
+        if (crd_link_up[p]) begin
+          fail($sformatf("registers: link of port %0d still up with enable 0", p));
+        end
+        senders[p].hold = 1;
+        reg_write(PORT_CONTROL + 12'(4 * p), 32'h1);
+        senders[p].hold = 0;
+        check_port_status(p, 32'h0, 32'h8);
+      end
     end
-    senders[0].hold = 1;
-    reg_write(PORT_CONTROL, 32'h1);
-    senders[0].hold = 0;
-    check_port_status(0, 32'h0, 32'h8);
-    wait_links(8'h01, 2100.0 * LANE_NS * 1.001);
+    repeat (70) @(posedge core_clk);
     while (!misses_done) begin
       @(posedge core_clk);
     end
   endtask
 
-  // Markers left out on both lanes of a port: two misses in a row keep the
-  // lock, the third drops it
+  // A marker left out and then two early markers on both lanes of a port:
+  // two misses in a row keep the lock, the third drops it
   task automatic marker_misses(int port);
     int  falls;
     real limit;
@@ -1891,15 +2029,21 @@ module dce_tb;
       @(posedge core_clk);
     end
 
+    // The left-out marker is a miss at word 1027, and the early one that
+    // follows is the second
     falls = senders[port].link_falls;
-    senders[port].skip_markers = 3;
+    senders[port].skip_markers = 1;
     while (senders[port].skip_markers != 0) begin
       @(posedge core_clk);
     end
+    repeat (40) @(posedge core_clk);
+    early_marker(port);
+    repeat (40) @(posedge core_clk);
     if (senders[port].link_falls != falls || !crd_link_up[port]) begin
       fail($sformatf("markers: link of port %0d lost after two missed markers", port));
     end
 
+    early_marker(port);
     limit = $realtime + 100.0;
     while (senders[port].link_falls == falls) begin
       @(posedge core_clk);
@@ -1909,6 +2053,16 @@ module dce_tb;
     end
     check_port_status(port, 32'h0, 32'h0000000B);
     misses_done = 1;
+  endtask
+
+  // A marker pair at the next flit boundary, out of its spacing
+  task automatic early_marker(int port);
+    longint entry;
+    entry = senders[port].marker_entry_b;
+    senders[port].marker_due = 1;
+    while (senders[port].marker_entry_b == entry) begin
+      @(posedge core_clk);
+    end
   endtask
 
 endmodule

@@ -30,6 +30,7 @@ package dce_tb_env_pkg;
     bit          marker_due;
     bit          enable;
     bit          track_latency;
+    bit          falls_allowed;
     int          skew;
     real         turnaround_ns;
 
@@ -37,6 +38,13 @@ package dce_tb_env_pkg;
     int          skip_markers;
     bit          silent_a;
     bit          silent_b;
+
+    // Parking: the sender stops its flits once both write pointers have
+    // wrapped past a marker that is still in the buffers
+    bit          park;
+    bit          parked;
+    int          park_position;
+    int          park_entries;
 
     // Buffer entries (data words and markers) since the last restart
     longint      entries_a;
@@ -64,6 +72,7 @@ package dce_tb_env_pkg;
     int          outstanding;
     int          link_rises;
     int          link_falls;
+    int          regular_markers;
     int          slot_credits;
     int          idle_credit;
     int          idle_slot;
@@ -74,12 +83,15 @@ package dce_tb_env_pkg;
       this.marker_due    = 0;
       this.enable        = 1;
       this.track_latency = 0;
+      this.falls_allowed = 0;
       this.skew          = 0;
       this.turnaround_ns = 3.0 * 1.2047;
       this.flit_budget   = -1;
       this.skip_markers  = 0;
       this.silent_a      = 0;
       this.silent_b      = 0;
+      this.park          = 0;
+      this.parked        = 0;
       reset_slots();
     endfunction
 
@@ -112,6 +124,8 @@ package dce_tb_env_pkg;
       enable      = 0;
       hold        = 1;
       flit_budget = -1;
+      park        = 0;
+      parked      = 0;
     endfunction
 
     function void stop();

@@ -45,6 +45,14 @@ module dce_tb_sender (
   int        flit_id      = -1;
   word_t     words [16];
 
+  // Buffer entries in stream order since the restart, which match the write
+  // pointers when the buffers were last reset before that restart
+  localparam int POINTER_SPAN = 2 * EB_DEPTH;
+  localparam int PARK_LOWEST  = 4;
+
+  longint    entries      = 0;
+  bit        restarted    = 1;
+
   dce_tb_sender_state state;
 
   function automatic position_t beat_position(int k);
@@ -82,7 +90,7 @@ module dce_tb_sender (
       void'(state.credit_due.pop_front());
       state.credits++;
     end
-    if (!state.link_up || !state.enable || state.credits == 0 || state.flit_budget == 0) begin
+    if (!state.link_up || !state.enable || state.credits == 0 || state.flit_budget == 0 || state.parked) begin
       return 0;
     end
 
@@ -149,6 +157,9 @@ module dce_tb_sender (
   function automatic position_t next_position();
     position_t position;
     bit        marker;
+    bit        marker_next;
+    bit        hold_flit;
+    hold_flit = 0;
     marker = state.marker_due || (since_marker >= MARKER_GAP - 1 && state.skip_markers == 0);
 
     // A skipped marker makes the receiver restart its count at word
@@ -158,16 +169,39 @@ module dce_tb_sender (
       since_marker -= MARKER_GAP + 3;
     end
 
+    // Parking: no flit that would put the next marker below PARK_LOWEST,
+    // from where whole flits cannot take the pointers past the wrap without
+    // overwriting it
+    marker_next = since_marker + 4 >= MARKER_GAP - 1 && state.skip_markers == 0;
+    if (beat == 0 && !marker && state.park && !state.parked) begin
+      if (state.park_position >= 0 && state.park_position + state.park_entries > POINTER_SPAN) begin
+        state.parked = 1;
+      end else if (state.park_position < 0 && marker_next && (entries + 4) % POINTER_SPAN < PARK_LOWEST) begin
+        hold_flit = 1;
+      end
+    end
+
     if (beat != 0) begin
       position = beat_position(beat);
       beat     = (beat + 1) % 4;
+      count_entry();
     end else if (marker) begin
+      if (state.park && !state.parked) begin
+        state.park_position = (entries % POINTER_SPAN >= PARK_LOWEST) ? int'(entries % POINTER_SPAN) : -1;
+        state.park_entries  = 0;
+      end
+      if (!state.marker_due && !restarted) begin
+        state.regular_markers++;
+      end
+      restarted        = 0;
       position         = control_position(MARKER);
       since_marker     = -1;
       state.marker_due = 0;
-    end else if (start_flit()) begin
+      count_entry();
+    end else if (!hold_flit && start_flit()) begin
       position = beat_position(0);
       beat     = 1;
+      count_entry();
     end else begin
       position = control_position(IDLE);
       if (state.jobs.size() > 0 || state.current != null) begin
@@ -180,6 +214,13 @@ module dce_tb_sender (
     end
     since_marker++;
     return position;
+  endfunction
+
+  function automatic void count_entry();
+    entries++;
+    if (state.park && state.park_position >= 0) begin
+      state.park_entries++;
+    end
   endfunction
 
   function automatic position_t position_at(longint where);
@@ -235,6 +276,8 @@ module dce_tb_sender (
     sent_b       = 0;
     since_marker = MARKER_GAP;
     beat         = 0;
+    entries      = 0;
+    restarted    = 1;
     state.entries_a      = 0;
     state.entries_b      = 0;
     state.marker_entry_a = -1;
@@ -359,6 +402,9 @@ module dce_tb_sender (
         state.credit_due.delete();
         state.link_rises++;
       end else if (!crd_link_up && state.link_up) begin
+        if (!state.falls_allowed) begin
+          fail($sformatf("port %0d: link fell in a run that gives it no cause", index));
+        end
         low_cycles    = 1;
         fall_resets   = core_resets;
         state.link_up = 0;

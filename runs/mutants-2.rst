@@ -1,0 +1,64 @@
+=====================================
+mutants-2: mutant check of the bench
+=====================================
+
+The top-level bench was extended for the survivors of mutants-1 and run again
+through the sign-off tool's mutant check at both levels, on the RTL of the
+working tree before the top's reset tree was rebuilt. The bench is written
+from the specification alone, so every new check states an interface rule.
+
+1 Changes
+=========
+
+Every port now parks a marker in each elastic buffer before the core reset and
+checks error counts, lock, the link and the next copy's data after it. The
+deskew run makes lane a, then lane b, lead by eight words on every port. A new
+``scan_clock`` run sets ``scan_mode`` with the functional clocks stopped and
+has every port link and deliver a chunk. A link fall without a cause fails
+every run that gives none. Transmitters start 40 ``hclk`` cycles after the
+resets, and several quiet periods and chunk counts were cut, so the twelve runs
+take 28.8 s together (53 to 55 s before).
+
+2 Results
+=========
+
+The caught counts are listed below against the bars.
+
+============================  ===========  ===========  =====
+Draw                          mutants-1    mutants-2    Bar
+============================  ===========  ===========  =====
+dce_top, all modules (30)     25           25           26
+dce_top, control logic (20)   19           18           14
+dce_port, all modules (30)    28           28           26
+dce_port, control logic (20)  15           15           14
+============================  ===========  ===========  =====
+
+The draw moved with the RTL of the top, so three survivors of mutants-1 are
+drawn again and two are new. The read-pointer synchronizer bit and the scan
+clock mux input of mutants-1 are caught in replays of their own builds but not
+drawn this time.
+
+3 Survivors
+===========
+
+Five mutants of the full draw survive. Each was replayed against the new
+checks, and none changes what an interface rule lets the bench see::
+
+    port 3, lane b read side not held by the core reset
+        the read pointer drains the stale entries and rejoins the write
+        pointer before either lane locks again
+    port 6, core reset into the lane a reset synchronizer
+        the reset arrives one cycle late, and the link falls within the
+        same eight cycles with and without it
+    staging SRAM write enable stuck at 1 (port 0)
+        the write stage holds its last row and data, so the extra writes
+        store what is already there
+    port 1, reset value of the deskew marker-pair flag
+        the link comes up at the marker pair that locked the lanes or at the
+        next one, and both are correct
+    port 3, status code error flag without its reset
+        its input is zero throughout the reset
+
+The item stays open in ``signoff/pending``. The bench was not run at gate
+level, and the mutant check was not repeated after the last two small bench
+edits (a variable moved into a function, one settle value).
