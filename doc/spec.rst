@@ -189,7 +189,9 @@ The top units are listed below, one module per file in ``rtl/top``.
 ========================  ==================================================================
 Module                    Function
 ========================  ==================================================================
-``dce_top``               top level, clock muxes, reset synchronizers and reset pipeline
+``dce_top``               top level, clock muxes, reset synchronizers and reset tree root
+``dce_reset_leaf``        last reset stage beside its loads, one per partition and unit
+``dce_local_copy``        a unit's own register copy of a broadcast abort or release
 ``dce_staging``           staging buffer and port-side registers of one port
 ``dce_staging_ram``       SRAM wrapper
 ``dce_slots``             row-valid bits, slot tags and row pick of one port
@@ -404,8 +406,11 @@ domain's reset is asserted, so that gated registers see the reset (E3).
 
 The top synchronizes ``core_rst_n`` once and pipelines it through
 CORE_RESET_STAGES = 2 plain flops to the ``core_rst_n`` pins of the partitions,
-which use it directly as a synchronous reset. The top's own core registers use
-the same stage count, so that every part leaves reset in the same cycle.
+which use it directly as a synchronous reset. The first stage is one root
+register, and the second is a tree of 22 leaves (``dce_reset_leaf``): one
+beside each partition's pin, one per staging unit and drain channel, one for
+completion and one for the register file. The top's own core registers take
+the same two stages, so that every part leaves reset in the same cycle.
 
 Each side of an elastic buffer is also held in reset by the other side's reset.
 A lane reset is synchronized into the core domain and holds that lane's read

@@ -230,7 +230,10 @@ TOP_GPL_INPUTS = $(TOP_STAMPS)/floorplan \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/gpl \
+  $(PROJECT_ROOT)/flow/dce_top/pre_resize.tcl \
   $(PROJECT_ROOT)/flow/dce_top/output_stage.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/spine_stage.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/reset_leaves.tcl \
   $(PROJECT_ROOT)/flow/dce_top/notch_clamp.tcl
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-report top-check
@@ -268,3 +271,115 @@ top-report:
 top-check:
 	cd $(PROJECT_ROOT) && CHECK_LEVEL=dce_top CHECK_RESULTS=$(TOP_RESULTS) \
 	  CHECK_CONFIG=flow/dce_top/config.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Top dce_top, clock tree to GDS
+# -----------------------------------------------------------------------------
+
+# Stages after placement read backend.mk, which includes config.mk, so
+# that their settings never force synthesis to run again. They read the
+# partition's views from TOP_BACKEND_VIEWS, which is the abstract of the
+# placement unless a later one of the same outline is named.
+TOP_BACKEND_VIEWS ?= $(TOP_PORT_VIEWS)
+TOP_BACKEND_FILES  = $(TOP_BACKEND_VIEWS)/dce_port.lef \
+                     $(TOP_BACKEND_VIEWS)/dce_port_slow.lib \
+                     $(TOP_BACKEND_VIEWS)/dce_port_fast.lib
+
+TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' PORT_VIEWS=$(TOP_BACKEND_VIEWS)
+
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
+  $(PROJECT_ROOT)/flow/dce_top/backend.mk \
+  $(PROJECT_ROOT)/flow/dce_top/pre_cts.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/post_cts.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/sram_clocks.tcl
+
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
+  $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl
+
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route \
+  $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl
+
+TOP_TIMING := $(TOP_WORK)/timing
+
+define top_timing
+	@test $(TOP_TIMING)/$(1).rpt -nt $(TOP_RESULTS)/$(1).odb || \
+	$(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) \
+	  REPORT_DB=$(TOP_RESULTS)/$(1).odb REPORT_SDC=$(PROJECT_ROOT)/flow/dce_top/func.sdc \
+	  REPORT_DIR=$(TOP_TIMING) REPORT_NAME=$(1)
+endef
+
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts: top-place
+	$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,\
+	  $(TOP_BACKEND) do-4_1_cts do-4_cts)
+	$(call top_timing,4_cts)
+
+top-grt: top-cts
+	$(call run_stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
+	  $(TOP_BACKEND) do-5_1_grt)
+	$(call top_timing,5_1_grt)
+
+top-route: top-grt
+	$(call run_stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_timing,5_route)
+
+top-final: top-route
+	$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,\
+	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call top_timing,6_final)
+
+# Abstract and Liberty of the routed top, one corner per session
+TOP_VIEWS := $(TOP_WORK)/views
+
+define top_view
+	$(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(TOP_BACKEND_VIEWS)/dce_port_typical.lib' \
+	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT_ROOT)/flow/dce_top/views.sdc VIEW_DIR=$(TOP_VIEWS)
+endef
+
+.PHONY: top-views
+top-views:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-views: no routed database under $(TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(TOP_VIEWS)
+	$(call top_view,slow)
+	$(call top_view,typical)
+	$(call top_view,fast)
+
+# -----------------------------------------------------------------------------
+# Partition ECO on the routed database
+# -----------------------------------------------------------------------------
+
+# The last repairs (scan port buffers, slew, hold against the shift
+# constraints) run on 6_final.odb in the variant eco, whose final report and
+# GDS are then made as usual from the patched 6_1_fill.odb.
+PORT_ECO_RESULTS := $(PORT_WORK)/results/asap7/dce_port/eco
+PORT_ECO_INPUTS   = $(PORT_STAMPS)/final \
+  $(PROJECT_ROOT)/flow/common/eco.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/shift.sdc
+
+.PHONY: port-eco
+port-eco: port-final
+	$(call run_stage,$(PORT_STAMPS)/eco,$(PORT_ECO_INPUTS),$(PORT_ECO_RESULTS)/6_final.gds,\
+	  mkdir -p $(PORT_ECO_RESULTS) && \
+	  cp $(PORT_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_eco_start.odb && \
+	  cp $(PROJECT_ROOT)/flow/dce_port/shift.sdc $(PORT_ECO_RESULTS)/6_eco_start.sdc && \
+	  $(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  cp $(PORT_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc && \
+	  QT_QPA_PLATFORM=offscreen $(PORT_BACKEND) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+	$(MAKE) --no-print-directory port-eco-timing
+
+port-eco-timing:
+	@test $(PORT_TIMING)/eco_6_final.rpt -nt $(PORT_ECO_RESULTS)/6_final.odb || \
+	$(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_eco_6_final \
+	  REPORT_DB=$(PORT_ECO_RESULTS)/6_final.odb REPORT_SDC=$(PROJECT_ROOT)/flow/dce_port/func.sdc \
+	  REPORT_DIR=$(PORT_TIMING) REPORT_NAME=eco_6_final

@@ -21,9 +21,12 @@ means that the stage did not produce the figure.
    port-route-1       dce_port  grt        +9.2            0           +4.6       0            −      −          port-route-1.rst
    top-place-1        dce_top   place      −271.3          −2,770      −          −            −      7,043      top-place-1.rst
    top-place-2        dce_top   place      −895.8          −288,819    −          −            −      7,044      top-place-2.rst
+   top-place-3        dce_top   place      −435.5          −31,997     −          −            −      7,206      top-place-3.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described
 in its record; before it the worst core_clk slack read −4,911.1 ps.
+The top-place-3 core_clk WNS is the reset input of a partition judged against
+the placed abstract, and the worst slack of the top's own registers is −235.4 ps.

@@ -87,7 +87,7 @@ export MACRO_ROWS_HALO_Y    = 1.08
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/output_stage.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/notch_clamp.tcl
 
 # The top's own chains are scan_in[35:32] to scan_out[35:32]

@@ -5,11 +5,11 @@
 
 # Left free, global placement pulled each channel's skid and output registers
 # up to 60 um west toward the spine, and the long nets to the pins missed the
-# 375 ps output budget. Before repair, the stage and the inverters and buffers
-# between it and the pins are moved into a band at the east edge across the
-# span of the channel's own pins, so that repair buffers the spine side
-# instead. A fence was tried first and made global placement diverge
-# (GPL-0304) in regions this narrow.
+# 375 ps output budget. Before repair, every cell of the stage, which synthesis
+# keeps as its own module, and the inverters and buffers between it and the
+# pins are moved into a band at the east edge across the span of the channel's
+# own pins, so that repair buffers the spine side instead. A fence was tried
+# first and made global placement diverge (GPL-0304) in regions this narrow.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set core    [$block getCoreArea]
@@ -75,7 +75,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   }
 
   foreach inst [$block getInsts] {
-    if {[string match u_drain${channel}.u_output.* [$inst getName]] || [info exists target($inst)]} {
+    if {[string match u_drain${channel}.u_output/* [$inst getName]] || [info exists target($inst)]} {
       if {[$inst isFixed]} continue
       lappend members $inst
     }

@@ -39,42 +39,58 @@ module dce_drain (
 
   logic       local_abort_active;
   logic [4:0] local_abort_copy;
-  logic [7:0] local_release;
-  logic [7:0] release_window;
-  logic [2:0] release_timer;
   logic [7:0] release_mask;
+  logic       output_abort_active;
+  logic [4:0] output_abort_copy;
+  logic [7:0] output_release_mask;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_abort_active <= 1'b0;
-      local_abort_copy   <= '0;
-      local_release      <= '0;
-    end else begin
-      local_abort_active <= abort_active;
-      local_abort_copy   <= abort_copy;
-      local_release      <= release_slots;
+  // The read side and the output side each keep a copy of the commands and of
+  // the release window, because the read stage and the output stage lie up to
+  // 600 um apart. Both copies load at the same edges and always agree.
+  logic [1:0]      side_abort_active;
+  logic [1:0][4:0] side_abort_copy;
+  logic [1:0][7:0] side_mask;
+
+  for (genvar side = 0; side < 2; side++) begin : gen_command
+    logic [7:0] release_copy;
+    logic [7:0] window;
+    logic [2:0] timer;
+
+    dce_local_copy #(.WIDTH(14)) u_command (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     ({abort_active, abort_copy, release_slots}),
+      .q     ({side_abort_active[side], side_abort_copy[side], release_copy})
+    );
+
+    // A released slot frees at the edge after the release command, and a row
+    // of it may be read at that same edge. Beats of the slot are dropped for
+    // five more cycles, which covers the read stage to the output. The slot
+    // cannot refill that soon, because its credit must first reach the
+    // transmitter.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window <= '0;
+        timer  <= '0;
+      end else if (|release_copy) begin
+        window <= window | release_copy;
+        timer  <= 3'd5;
+      end else if (timer != 3'd0) begin
+        timer <= timer - 3'd1;
+      end else begin
+        window <= '0;
+      end
     end
+
+    assign side_mask[side] = window | release_copy;
   end
 
-  // A released slot frees at the edge after local_release, and a row of it may
-  // be read at that same edge. Beats of the slot are dropped for five more
-  // cycles, which covers the read stage to the output. The slot cannot refill
-  // that soon, because its credit must first reach the transmitter.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_window <= '0;
-      release_timer  <= '0;
-    end else if (|local_release) begin
-      release_window <= release_window | local_release;
-      release_timer  <= 3'd5;
-    end else if (release_timer != 3'd0) begin
-      release_timer <= release_timer - 3'd1;
-    end else begin
-      release_window <= '0;
-    end
-  end
-
-  assign release_mask = release_window | local_release;
+  assign local_abort_active  = side_abort_active[0];
+  assign local_abort_copy    = side_abort_copy[0];
+  assign release_mask        = side_mask[0];
+  assign output_abort_active = side_abort_active[1];
+  assign output_abort_copy   = side_abort_copy[1];
+  assign output_release_mask = side_mask[1];
 
   // ---------------------------------------------------------------------------
   // Port pick and SRAM read
@@ -208,9 +224,9 @@ module dce_drain (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .advance      (advance),
-    .abort_active (local_abort_active),
-    .abort_copy   (local_abort_copy),
-    .release_mask (release_mask),
+    .abort_active (output_abort_active),
+    .abort_copy   (output_abort_copy),
+    .release_mask (output_release_mask),
     .in_valid     (sram_valid),
     .in_tag       (sram_tag),
     .in_data      (sram_data),
@@ -241,9 +257,9 @@ module dce_drain (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .abort_active  (local_abort_active),
-    .abort_copy    (local_abort_copy),
-    .release_mask  (release_mask),
+    .abort_active  (output_abort_active),
+    .abort_copy    (output_abort_copy),
+    .release_mask  (output_release_mask),
     .abort_pending (output_pending),
     .beat_valid    (spine_valid),
     .beat_drop     (spine_drop),

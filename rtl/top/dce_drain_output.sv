@@ -3,6 +3,9 @@
 // Fabric output register, skid register and drain stall
 // -----------------------------------------------------------------------------
 
+// Kept as its own module so that the flow can find every cell of the stage,
+// gates included, and move the stage beside its fabric pins.
+(* keep_hierarchy *)
 module dce_drain_output (
   input  logic         clk,
   input  logic         rst_n,

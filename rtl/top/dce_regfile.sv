@@ -64,7 +64,6 @@ module dce_regfile (
 
   handshake_state_t state;
   logic             request_seen;
-  logic [9:0]       access_addr;
   logic             access_write;
   logic [31:0]      access_wdata;
   logic [31:0]      read_data;
@@ -82,7 +81,6 @@ module dce_regfile (
     if (!rst_n) begin
       state               <= IDLE;
       acknowledge         <= 1'b0;
-      access_addr         <= '0;
       access_write        <= 1'b0;
       access_wdata        <= '0;
       response_rdata_held <= '0;
@@ -90,7 +88,6 @@ module dce_regfile (
       case (state)
         IDLE: begin
           if (request_seen) begin
-            access_addr  <= request_addr_held;
             access_write <= request_write_held;
             access_wdata <= request_wdata_held;
             state        <= ACCESS;
@@ -123,12 +120,73 @@ module dce_regfile (
   assign write_strobe = (state == ACCESS) & access_write;
 
   // ---------------------------------------------------------------------------
-  // Write decode
+  // Address decode
   // ---------------------------------------------------------------------------
 
+  // The held address is decoded on its way in and captured with the request,
+  // so that the access cycle starts from registered selects. Undecoded, its
+  // fanout over the copy table and the completion counters took about 370 ps
+  // of buffering. The address is stable while the request is high, and the
+  // bound on the held fields covers the decode.
+  logic        capture;
   logic        copy_area;
   logic [4:0]  copy_index;
   logic [1:0]  copy_field;
+  logic [31:0] copy_hit;
+  logic [3:0]  field_hit;
+  logic        irq_status_hit;
+  logic        irq_enable_hit;
+  logic        abort_hit;
+  logic        abort_status_hit;
+  logic        port_status_hit;
+  logic        port_control_hit;
+  logic [7:0]  release_hit;
+  logic [7:0]  port_hit;
+  logic [2:0]  port_index;
+
+  assign capture    = (state == IDLE) & request_seen;
+  assign copy_area  = request_addr_held[11:9] == 3'd0;
+  assign copy_index = request_addr_held[8:4];
+  assign copy_field = request_addr_held[3:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_hit         <= '0;
+      field_hit        <= '0;
+      release_hit      <= '0;
+      port_hit         <= '0;
+      irq_status_hit   <= 1'b0;
+      irq_enable_hit   <= 1'b0;
+      abort_hit        <= 1'b0;
+      abort_status_hit <= 1'b0;
+      port_status_hit  <= 1'b0;
+      port_control_hit <= 1'b0;
+      port_index       <= '0;
+    end else if (capture) begin
+      for (int i = 0; i < 32; i++) begin
+        copy_hit[i] <= copy_area & (copy_index == 5'(i));
+      end
+      for (int f = 0; f < 4; f++) begin
+        field_hit[f] <= copy_field == 2'(f);
+      end
+      for (int p = 0; p < 8; p++) begin
+        release_hit[p] <= request_addr_held == SLOT_RELEASE + 10'(p);
+        port_hit[p]    <= request_addr_held[4:2] == 3'(p);
+      end
+      irq_status_hit   <= request_addr_held == IRQ_STATUS;
+      irq_enable_hit   <= request_addr_held == IRQ_ENABLE;
+      abort_hit        <= request_addr_held == ABORT;
+      abort_status_hit <= request_addr_held == ABORT_STATUS;
+      port_status_hit  <= request_addr_held[11:5] == PORT_STATUS[9:3];
+      port_control_hit <= request_addr_held[11:5] == PORT_CONTROL[9:3];
+      port_index       <= request_addr_held[4:2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write strobes
+  // ---------------------------------------------------------------------------
+
   logic [31:0] base_low_write;
   logic [31:0] base_high_write;
   logic        irq_status_write;
@@ -138,26 +196,22 @@ module dce_regfile (
   logic [7:0]  status_write;
   logic [7:0]  control_write;
 
-  assign copy_area  = access_addr[9:7] == 3'd0;
-  assign copy_index = access_addr[6:2];
-  assign copy_field = access_addr[1:0];
-
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      base_low_write[i]  = write_strobe & copy_area & (copy_index == 5'(i)) & (copy_field == 2'd0);
-      base_high_write[i] = write_strobe & copy_area & (copy_index == 5'(i)) & (copy_field == 2'd1);
-      length_write[i]    = write_strobe & copy_area & (copy_index == 5'(i)) & (copy_field == 2'd2);
+      base_low_write[i]  = write_strobe & copy_hit[i] & field_hit[0];
+      base_high_write[i] = write_strobe & copy_hit[i] & field_hit[1];
+      length_write[i]    = write_strobe & copy_hit[i] & field_hit[2];
     end
     for (int p = 0; p < 8; p++) begin
-      release_write[p] = write_strobe & (access_addr == SLOT_RELEASE + 10'(p));
-      status_write[p]  = write_strobe & (access_addr == PORT_STATUS + 10'(p));
-      control_write[p] = write_strobe & (access_addr == PORT_CONTROL + 10'(p));
+      release_write[p] = write_strobe & release_hit[p];
+      status_write[p]  = write_strobe & port_status_hit & port_hit[p];
+      control_write[p] = write_strobe & port_control_hit & port_hit[p];
     end
   end
 
-  assign irq_status_write = write_strobe & (access_addr == IRQ_STATUS);
-  assign irq_enable_write = write_strobe & (access_addr == IRQ_ENABLE);
-  assign abort_write      = write_strobe & (access_addr == ABORT);
+  assign irq_status_write = write_strobe & irq_status_hit;
+  assign irq_enable_write = write_strobe & irq_enable_hit;
+  assign abort_write      = write_strobe & abort_hit;
 
   // ---------------------------------------------------------------------------
   // Copy table
@@ -313,13 +367,25 @@ module dce_regfile (
   // Read mux
   // ---------------------------------------------------------------------------
 
-  logic [31:0] copy_word;
-  logic [2:0]  port_index;
-  logic        status_read;
-  logic [31:0] read_stage;
-  logic [16:0] read_length;
+  // The lane and link status registers sit beside their partitions, up to
+  // 500 um away, so the bits are sampled here once more and the port select
+  // stays local. PORT_STATUS shows them one cycle behind the staging units.
+  logic [7:0][1:0] sampled_lane_lock;
+  logic [7:0]      sampled_aligned;
+  logic [7:0]      sampled_link_up;
 
-  assign port_index = access_addr[2:0];
+  always_ff @(posedge clk) begin
+    sampled_lane_lock <= lane_lock;
+    sampled_aligned   <= aligned;
+    sampled_link_up   <= link_up;
+  end
+
+  logic [31:0] copy_word;
+  logic [31:0] port_word;
+  logic [31:0] copy_stage;
+  logic [31:0] port_stage;
+  logic        status_read;
+  logic [16:0] read_length;
 
   // The copy table is read as an AND-OR of the decoded copy index, which maps
   // to fewer cells than mux trees of this width.
@@ -336,51 +402,59 @@ module dce_regfile (
     selected_done      = 1'b0;
     selected_aborted   = 1'b0;
     for (int i = 0; i < 32; i++) begin
-      logic hit;
-      hit                = copy_index == 5'(i);
-      selected_base      = selected_base | (copy_base[i] & {33{hit}});
-      selected_length    = selected_length | (copy_length[i] & {17{hit}});
-      selected_remaining = selected_remaining | (copy_remaining[i] & {22{hit}});
-      selected_done      = selected_done | (copy_done[i] & hit);
-      selected_aborted   = selected_aborted | (aborted[i] & hit);
+      selected_base      = selected_base | (copy_base[i] & {33{copy_hit[i]}});
+      selected_length    = selected_length | (copy_length[i] & {17{copy_hit[i]}});
+      selected_remaining = selected_remaining | (copy_remaining[i] & {22{copy_hit[i]}});
+      selected_done      = selected_done | (copy_done[i] & copy_hit[i]);
+      selected_aborted   = selected_aborted | (aborted[i] & copy_hit[i]);
     end
   end
 
   // COPY_STATUS carries the remaining count here. The accepted count is
-  // formed from it in the second read cycle.
+  // formed from it in the second read cycle. copy_hit is zero outside the copy
+  // area, so the copy word reads zero there.
   always_comb begin
-    case (copy_field)
-      2'd0:    copy_word = {selected_base[21:0], 10'd0};
-      2'd1:    copy_word = {21'd0, selected_base[32:22]};
-      2'd2:    copy_word = {15'd0, selected_length};
-      default: copy_word = {selected_done, selected_aborted, 8'd0, selected_remaining};
-    endcase
+    copy_word = '0;
+    if (field_hit[0]) begin
+      copy_word = {selected_base[21:0], 10'd0};
+    end else if (field_hit[1]) begin
+      copy_word = {21'd0, selected_base[32:22]};
+    end else if (field_hit[2]) begin
+      copy_word = {15'd0, selected_length};
+    end else begin
+      copy_word = {selected_done, selected_aborted, 8'd0, selected_remaining};
+    end
+  end
+
+  assign port_word = {deskew_count[port_index], code_count[port_index], crc_count[port_index],
+                      4'd0, sampled_link_up[port_index], sampled_aligned[port_index],
+                      sampled_lane_lock[port_index]};
+
+  // The wide selects are registered at the end of the access cycle and the
+  // rest of the read is formed in the second read cycle, because the copy
+  // table and the port counters spread over a few hundred um.
+  always_ff @(posedge clk) begin
+    status_read <= (|copy_hit) & field_hit[3];
+    copy_stage  <= copy_word;
+    port_stage  <= port_word;
+    read_length <= selected_length;
   end
 
   always_comb begin
-    read_data = '0;
-    if (copy_area) begin
-      read_data = copy_word;
-    end else if (access_addr == IRQ_STATUS) begin
+    read_data = copy_stage;
+    if (irq_status_hit) begin
       read_data = irq_status;
-    end else if (access_addr == IRQ_ENABLE) begin
+    end else if (irq_enable_hit) begin
       read_data = irq_enable;
-    end else if (access_addr == ABORT_STATUS) begin
+    end else if (abort_status_hit) begin
       read_data = {31'd0, abort_active};
-    end else if (access_addr[9:3] == PORT_STATUS[9:3]) begin
-      read_data = {deskew_count[port_index], code_count[port_index], crc_count[port_index],
-                   4'd0, link_up[port_index], aligned[port_index], lane_lock[port_index]};
-    end else if (access_addr[9:3] == PORT_CONTROL[9:3]) begin
+    end else if (port_status_hit) begin
+      read_data = port_stage;
+    end else if (port_control_hit) begin
       read_data = {31'd0, port_enable[port_index]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    status_read <= copy_area & (copy_field == 2'd3);
-    read_stage  <= read_data;
-    read_length <= selected_length;
-  end
-
-  assign read_word = status_read ? {read_stage[31:22], {read_length, 5'd0} - read_stage[21:0]} : read_stage;
+  assign read_word = status_read ? {copy_stage[31:22], {read_length, 5'd0} - copy_stage[21:0]} : read_data;
 
 endmodule

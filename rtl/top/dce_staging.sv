@@ -99,17 +99,12 @@ module dce_staging (
   logic [4:0] local_abort_copy;
   logic [3:0] local_release;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_abort_active <= 1'b0;
-      local_abort_copy   <= '0;
-      local_release      <= '0;
-    end else begin
-      local_abort_active <= abort_active;
-      local_abort_copy   <= abort_copy;
-      local_release      <= release_slots;
-    end
-  end
+  dce_local_copy #(.WIDTH(10)) u_command (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({abort_active, abort_copy, release_slots}),
+    .q     ({local_abort_active, local_abort_copy, local_release})
+  );
 
   // ---------------------------------------------------------------------------
   // Row-valid bits and slots

@@ -180,15 +180,10 @@ module dce_top (
   // Clocks and resets
   // ---------------------------------------------------------------------------
 
-  localparam int CORE_RESET_STAGES = 2;
-
   logic clk;
   logic ahb_clk;
   logic core_reset_sync_n;
   logic ahb_rst_n;
-  logic rst_n;
-
-  logic [CORE_RESET_STAGES-1:0] core_reset_stage;
 
   dce_clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
@@ -216,12 +211,60 @@ module dce_top (
     .rst_n_out (ahb_rst_n)
   );
 
-  // Partitions and top registers take the same stage, so all leave reset together
+  // ---------------------------------------------------------------------------
+  // Core reset tree
+  // ---------------------------------------------------------------------------
+
+  // CORE_RESET_STAGES = 2 after the synchronizer: one root register, then one
+  // leaf register for each partition and each top unit. Every load sits one
+  // leaf away from the root, so all parts leave reset in the same cycle.
+  logic       core_reset_root;
+  logic [7:0] port_rst_n;
+  logic [7:0] staging_rst_n;
+  logic [3:0] drain_rst_n;
+  logic       completion_rst_n;
+  logic       regfile_rst_n;
+
   always_ff @(posedge clk) begin
-    core_reset_stage <= {core_reset_stage[CORE_RESET_STAGES-2:0], core_reset_sync_n};
+    core_reset_root <= core_reset_sync_n;
   end
 
-  assign rst_n = core_reset_stage[CORE_RESET_STAGES-1];
+  for (genvar p = 0; p < 8; p++) begin : gen_port_reset
+    dce_reset_leaf u_leaf (
+      .clk       (clk),
+      .rst_n_in  (core_reset_root),
+      .rst_n_out (port_rst_n[p])
+    );
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_staging_reset
+    dce_reset_leaf u_leaf (
+      .clk       (clk),
+      .rst_n_in  (core_reset_root),
+      .rst_n_out (staging_rst_n[p])
+    );
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_drain_reset
+    dce_reset_leaf u_leaf (
+      .clk       (clk),
+      .rst_n_in  (core_reset_root),
+      .rst_n_out (drain_rst_n[c])
+    );
+  end
+
+  dce_reset_leaf u_completion_reset (
+    .clk       (clk),
+    .rst_n_in  (core_reset_root),
+    .rst_n_out (completion_rst_n)
+  );
+
+  // Also feeds the slave's copy in hclk, which sits beside the register file
+  dce_reset_leaf u_regfile_reset (
+    .clk       (clk),
+    .rst_n_in  (core_reset_root),
+    .rst_n_out (regfile_rst_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Port partitions
@@ -253,7 +296,7 @@ module dce_top (
     .lane_b_ctrl    (lane1_ctrl),
     .lane_b_data    (lane1_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[0]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -288,7 +331,7 @@ module dce_top (
     .lane_b_ctrl    (lane3_ctrl),
     .lane_b_data    (lane3_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[1]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -323,7 +366,7 @@ module dce_top (
     .lane_b_ctrl    (lane5_ctrl),
     .lane_b_data    (lane5_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[2]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -358,7 +401,7 @@ module dce_top (
     .lane_b_ctrl    (lane7_ctrl),
     .lane_b_data    (lane7_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[3]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -393,7 +436,7 @@ module dce_top (
     .lane_b_ctrl    (lane9_ctrl),
     .lane_b_data    (lane9_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[4]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -428,7 +471,7 @@ module dce_top (
     .lane_b_ctrl    (lane11_ctrl),
     .lane_b_data    (lane11_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[5]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -463,7 +506,7 @@ module dce_top (
     .lane_b_ctrl    (lane13_ctrl),
     .lane_b_data    (lane13_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[6]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -498,7 +541,7 @@ module dce_top (
     .lane_b_ctrl    (lane15_ctrl),
     .lane_b_data    (lane15_data),
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (port_rst_n[7]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -557,7 +600,7 @@ module dce_top (
 
   dce_staging u_staging0 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[0]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[0]),
     .stg_wr_row        (stg_wr_row[0]),
@@ -593,7 +636,7 @@ module dce_top (
 
   dce_staging u_staging1 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[1]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[1]),
     .stg_wr_row        (stg_wr_row[1]),
@@ -629,7 +672,7 @@ module dce_top (
 
   dce_staging u_staging2 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[2]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[2]),
     .stg_wr_row        (stg_wr_row[2]),
@@ -665,7 +708,7 @@ module dce_top (
 
   dce_staging u_staging3 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[3]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[3]),
     .stg_wr_row        (stg_wr_row[3]),
@@ -701,7 +744,7 @@ module dce_top (
 
   dce_staging u_staging4 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[4]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[4]),
     .stg_wr_row        (stg_wr_row[4]),
@@ -737,7 +780,7 @@ module dce_top (
 
   dce_staging u_staging5 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[5]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[5]),
     .stg_wr_row        (stg_wr_row[5]),
@@ -773,7 +816,7 @@ module dce_top (
 
   dce_staging u_staging6 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[6]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[6]),
     .stg_wr_row        (stg_wr_row[6]),
@@ -809,7 +852,7 @@ module dce_top (
 
   dce_staging u_staging7 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (staging_rst_n[7]),
     .scan_en           (scan_en),
     .stg_wr_en         (stg_wr_en[7]),
     .stg_wr_row        (stg_wr_row[7]),
@@ -853,7 +896,7 @@ module dce_top (
 
   dce_drain u_drain0 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (drain_rst_n[0]),
     .scan_en       (scan_en),
     .pick_valid    (pick_valid[1:0]),
     .pick_row      (pick_row[1:0]),
@@ -876,7 +919,7 @@ module dce_top (
 
   dce_drain u_drain1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (drain_rst_n[1]),
     .scan_en       (scan_en),
     .pick_valid    (pick_valid[3:2]),
     .pick_row      (pick_row[3:2]),
@@ -899,7 +942,7 @@ module dce_top (
 
   dce_drain u_drain2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (drain_rst_n[2]),
     .scan_en       (scan_en),
     .pick_valid    (pick_valid[5:4]),
     .pick_row      (pick_row[5:4]),
@@ -922,7 +965,7 @@ module dce_top (
 
   dce_drain u_drain3 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (drain_rst_n[3]),
     .scan_en       (scan_en),
     .pick_valid    (pick_valid[7:6]),
     .pick_row      (pick_row[7:6]),
@@ -955,7 +998,7 @@ module dce_top (
 
   dce_completion u_completion (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (completion_rst_n),
     .accept_valid (accept_valid),
     .accept_copy  (accept_copy),
     .length_write (length_write),
@@ -979,7 +1022,7 @@ module dce_top (
 
   dce_regfile u_regfile (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (regfile_rst_n),
     .scan_en             (scan_en),
     .request             (request),
     .request_addr_held   (request_addr_held),
@@ -1010,7 +1053,7 @@ module dce_top (
   dce_ahb_slave u_ahb_slave (
     .hclk                (ahb_clk),
     .rst_n               (ahb_rst_n),
-    .core_rst_n          (rst_n),
+    .core_rst_n          (regfile_rst_n),
     .irq_pending         (irq_pending),
     .hsel                (hsel),
     .haddr               (haddr),

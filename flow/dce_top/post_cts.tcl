@@ -1,0 +1,27 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl
+# SRAM clocks, constraints against the tree, repair
+# -----------------------------------------------------------------------------
+
+# SRAM clock pins onto the register tree
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# Port budgets against the mean register arrival
+set ::clock_tree_built 1
+source $::env(TOP_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hold buffers
+# The SRAM inputs need 50 ps of hold at every corner, so the delay cells are
+# freed for this repair as in the partition.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Setup and hold at both corners
+repair_timing_helper -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
