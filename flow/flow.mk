@@ -100,7 +100,9 @@ PORT_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PORT_CTS_INPUTS = $(PORT_STAMPS)/place \
   $(PROJECT_ROOT)/flow/dce_port/backend.mk \
   $(PROJECT_ROOT)/flow/dce_port/pre_cts.tcl \
-  $(PROJECT_ROOT)/flow/dce_port/post_cts.tcl
+  $(PROJECT_ROOT)/flow/dce_port/post_cts.tcl \
+  $(PROJECT_ROOT)/flow/common/shift_hold.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/shift.sdc
 
 PORT_GRT_INPUTS = $(PORT_STAMPS)/cts \
   $(PROJECT_ROOT)/flow/dce_port/pre_global_route.tcl
@@ -123,7 +125,10 @@ endef
 
 port-cts: port-place
 	$(call run_stage,$(PORT_STAMPS)/cts,$(PORT_CTS_INPUTS),$(PORT_RESULTS)/4_cts.odb,\
-	  $(PORT_BACKEND) do-4_1_cts do-4_cts)
+	  $(PORT_BACKEND) do-4_1_cts do-4_cts && \
+	  cp $(PROJECT_ROOT)/flow/dce_port/shift.sdc $(PORT_RESULTS)/4_shift.sdc && \
+	  $(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
 	$(call port_timing,4_cts)
 
 port-grt: port-cts
@@ -353,33 +358,3 @@ top-views:
 	$(call top_view,typical)
 	$(call top_view,fast)
 
-# -----------------------------------------------------------------------------
-# Partition ECO on the routed database
-# -----------------------------------------------------------------------------
-
-# The last repairs (scan port buffers, slew, hold against the shift
-# constraints) run on 6_final.odb in the variant eco, whose final report and
-# GDS are then made as usual from the patched 6_1_fill.odb.
-PORT_ECO_RESULTS := $(PORT_WORK)/results/asap7/dce_port/eco
-PORT_ECO_INPUTS   = $(PORT_STAMPS)/final \
-  $(PROJECT_ROOT)/flow/common/eco.tcl \
-  $(PROJECT_ROOT)/flow/dce_port/shift.sdc
-
-.PHONY: port-eco
-port-eco: port-final
-	$(call run_stage,$(PORT_STAMPS)/eco,$(PORT_ECO_INPUTS),$(PORT_ECO_RESULTS)/6_final.gds,\
-	  mkdir -p $(PORT_ECO_RESULTS) && \
-	  cp $(PORT_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_eco_start.odb && \
-	  cp $(PROJECT_ROOT)/flow/dce_port/shift.sdc $(PORT_ECO_RESULTS)/6_eco_start.sdc && \
-	  $(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	  cp $(PORT_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc && \
-	  QT_QPA_PLATFORM=offscreen $(PORT_BACKEND) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
-	$(MAKE) --no-print-directory port-eco-timing
-
-port-eco-timing:
-	@test $(PORT_TIMING)/eco_6_final.rpt -nt $(PORT_ECO_RESULTS)/6_final.odb || \
-	$(PORT_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_eco_6_final \
-	  REPORT_DB=$(PORT_ECO_RESULTS)/6_final.odb REPORT_SDC=$(PROJECT_ROOT)/flow/dce_port/func.sdc \
-	  REPORT_DIR=$(PORT_TIMING) REPORT_NAME=eco_6_final

@@ -88,3 +88,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted in the flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_a_buffer.rd_gray", "u_lane_a_buffer.wr_gray", "u_lane_b_buffer.rd_gray", "u_lane_b_buffer.wr_gray"]
+reason = "Gray pointers of the elastic buffers, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_a_lock.locked", "u_lane_a_lock.overflow_toggle", "u_lane_b_lock.locked", "u_lane_b_lock.overflow_toggle"]
+reason = "lane lock level and overflow toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_a_buffer.g_entry[*].word", "u_lane_b_buffer.g_entry[*].word"]
+reason = "elastic buffer entries, read only after the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_a_rst_n", "lane_b_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+# The core reset is a synchronous reset of the core domain, timed against
+# core_clk, and crosses only into the two lane domains
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_lane_a_core_rst_sync.meta", "u_lane_a_core_rst_sync.rst_n_out", "u_lane_b_core_rst_sync.meta", "u_lane_b_core_rst_sync.rst_n_out"]
+modes  = ["func"]
+reason = "asserted asynchronously in the lane domains and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_a_rst_n", "lane_b_rst_n"]
+modes  = ["shift"]
+reason = "lane resets stay asynchronous in shift mode and reach only their synchronizers"

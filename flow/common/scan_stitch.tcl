@@ -23,6 +23,16 @@ proc net_driver {net} {
   return NULL
 }
 
+# Buffer beside a scan port, for a port that has none
+proc add_port_buffer {port name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  set box [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Remove a tie cell whose output net has no load left
 proc remove_idle_tie {net} {
   set driver [net_driver $net]
@@ -156,12 +166,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Chain head, behind the input buffer where buffer_ports placed one
   set port_index [expr {$first_port + $chain}]
-  set head [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+  set head_port [$block findBTerm "scan_in\[$port_index\]"]
+  set head [$head_port getNet]
+  set buffered 0
   if {[llength [$head getITerms]] == 1} {
     set load [lindex [$head getITerms] 0]
     if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
       set head [[[$load getInst] findITerm Y] getNet]
+      set buffered 1
     }
+  }
+
+  # A port that buffer_ports left alone, because the RTL leaves it unread,
+  # gets its buffer here, since every port must meet a buffer first.
+  if {!$buffered} {
+    set buffer [add_port_buffer $head_port "scan_in_buffer_$port_index"]
+    [$buffer findITerm A] connect $head
+    set head [odb::dbNet_create $block "scan_in_buffered_$port_index"]
+    [$buffer findITerm Y] connect $head
   }
 
   foreach flop $order {
@@ -185,7 +207,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     remove_idle_tie $tied
   } else {
     $port disconnect
-    $port connect $head
+    set buffer [add_port_buffer $port "scan_out_buffer_$port_index"]
+    [$buffer findITerm A] connect $head
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$port_index"]
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
     remove_idle_tie $tail_net
   }
 

@@ -34,6 +34,10 @@ export HOLD_SLACK_MARGIN = 5
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL         = $(PORT_FLOW_DIR)/pre_global_route.tcl
+
+# Three long scan and logic nets came out of routing up to 22 ps over the
+# 320 ps slew limit, so the repair after global route keeps 10% in hand.
+export SLEW_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # -----------------------------------------------------------------------------
