@@ -8,41 +8,44 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-2)](runs/img/top-place-2.png)
+![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-3)](runs/img/top-place-3.png)
 
 ## Status
 
-The RTL, the testbench, the protocol models and both levels' constraints and
-flows through placement exist at full size. The partition meets setup and
-hold after its clock tree and global route, except the core reset's crossing
-into its lane domains (−121 ps), and its detailed routing did not finish
-(run port-route-1). The top is placed on the partition's abstract on the L-shaped die,
-and misses timing on the core reset into the partitions and on the lane words
-(run top-place-2). Neither level is routed or has been through a full
-sign-off run, so **the design is not signed off**. The mutant check passes at the
-partition (28 of 30 and 15 of 20) and misses at the top (25 of 30, where 26
-are needed, run mutants-1), and the bench's eleven runs take 53 s together on
-a loaded machine against the 40 s that the bench rules allow. The
-figures below come from commit `05ffade` and the runs named beside them.
+Both levels exist at full size. The partition is routed to GDS and has been
+through one full sign-off run (run port-route-2): 23 checks passed, among them
+drc, lvs, gatesim, equivalence, rtl, IR drop and power, and four failed. The
+crossing schemes have since been listed (the check passes on that database),
+and the three other misses (four scan ports without a buffer, three pins
+22 ps over the slew limit, hold in shift mode between the lane and core
+trees) are fixed in the flow, which is rebuilding the partition. The top is
+placed on the L with the rebuilt reset tree (run top-place-3) and misses
+core_clk by up to 235 ps at placement, and its clock tree, routing and GDS do
+not exist yet. **The design is not signed off, and the RTL is not frozen.**
+The mutant check passes at the partition and misses at the top by one (25 of
+30, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
+below come from commit `582d0fe` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.09 Gb/s | bench `workload` |
-| Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` |
-| Setup, dce_port, slow corner, func | slack at least 0 | after global route: core_clk +9.2 ps, lane clocks +109 ps, crossings −121.2 ps (core reset into the lane synchronizers) | port-route-1 |
-| Setup, dce_top, slow corner, func | slack at least 0 | core_clk −895.8 ps (reset into the partitions), lane clocks −75 to −153 ps, fabric outputs +247 ps, hclk +528 ps (placed) | top-place-2 |
-| Hold, dce_port, fast corner | slack at least 0 | +4.6 ps after global route | port-route-1 |
+| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | mutants-2, bench `workload` |
+| Last lane word to staging write | at most 22 cycles | 15.56 cycles | mutants-2, bench `latency` |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +29.0 / +88.4 / +113.2 ps (sign-off, extracted) | port-route-2 |
+| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +18.9 / +9.8 / +3.4 ps | port-route-2 |
+| Setup / hold, dce_port, shift, SS | slack at least 0 | +568.1 / **−92.4 ps** (fixed in the flow, rebuild running) | port-route-2 |
+| Setup, dce_top, core_clk, slow, placed | slack at least 0 | **−235.4 ps** on the top's own registers (channel-3 stall), lane words −71 ps against an old abstract | top-place-3 |
 | Hold, dce_top | slack at least 0 | not measured (no clock tree) | |
-| Starting utilization, dce_port | 58% | 58.0% | port-place-2 |
-| Starting utilization, dce_top over the L | 52% | 52.0% | top-place-2 |
-| Channels between partitions | at most 12 um | 11.61 to 11.64 um | top-place-2 |
-| SLVT share of cells | at most 28% | dce_port 4.6%, dce_top 7.0% | port-place-2, top-place-2 |
-| Clock skew, lane / core_clk | 80 / 100 ps | dce_port: 61 and 58 / 93 ps at the slow corner, placement estimates; top not built | port-route-1 |
-| Insertion delay, lane / core_clk | 350 / 600 ps (core: 250 in the partition) | dce_port: 230 / 374 ps, over the partition's core share; top not built | port-route-1 |
-| Gray bus delay and spread, every corner | 600 / 150 ps | 99.1 / 6.1 ps at the slow corner, estimated wires | port-place-2, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | not measured | |
-| Cells, dce_port (estimate 24,000) | | 25,845 and 1,139 taps, at EB_DEPTH 12 | port-place-2 |
-| Cells, dce_top's own (estimate 15,000) | | 56,266 placed (19,160 of them buffers and inverters) | top-place-2 |
+| Starting utilization, dce_port | 58% | 58.0% (63.7% of the core after the tree, repair and routing) | port-place-2, port-route-2 |
+| Starting utilization, dce_top over the L | 52% | 52.1% | top-place-3 |
+| Channels between partitions | at most 12 um | 11.61 to 11.64 um (floorplan unchanged since) | top-place-2 |
+| SLVT share of cells | at most 28% | dce_port 5.64%, dce_top 9.5% | port-route-2, top-place-3 |
+| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 56.4 and 62.4 / 226.4 and 236.3 ps | port-route-2, `make check-clocks` |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 76.2 / **349.9 ps**, over its 250 ps share; across the levels not measured | port-route-2 |
+| Gray bus delay / spread, SS and FF | 600 / 150 ps | 106.1 / 7.1 ps at SS (the four buses of one partition) | port-route-2, `make check-gray` |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23%; top not measured | port-route-2 |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-2, sign-off coverage |
+| Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,285 placed with taps and repair, at EB_DEPTH 12 | port-route-2 |
+| Cells, dce_top's own (estimate 15,000) | | 54,822 placed (16,774 of them buffers and inverters) | top-place-3 |
 
 The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
 vertices (0, 0), (430.056, 0), (430.056, 200.07), (220.536, 200.07),
@@ -60,9 +63,13 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 
 | Command | What it does |
 |---|---|
-| `make test` | lock, design, bench and mutant checks at both levels (CI's test command) |
+| `make test` | lock, design, bench, coverage and mutant checks at both levels (CI's test command) |
 | `bash .ci/run` | the whole CI sequence |
 | `make port-place`, `make top-place` | each level through detailed placement |
+| `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) under `build/views` |
+| `make signoff` | both levels from RTL to GDS, `signoff` with `--record`, then the project's own checks |
+| `make flat-timing` | flat timing of the top with its eight partitions (own script) |
 | `make port-gpl`, `make early` | the partition through global placement, and `signoff --early` on both levels |
 | `make port-check` | floorplan and scan targets of the placed partition |
 | `make check-gray`, `check-vt`, `check-scan`, `check-four-state`, `check-clocks` | the project's own checks |
