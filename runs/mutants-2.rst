@@ -62,3 +62,15 @@ checks, and none changes what an interface rule lets the bench see::
 The item stays open in ``signoff/pending``. The bench was not run at gate
 level, and the mutant check was not repeated after the last two small bench
 edits (a variable moved into a function, one settle value).
+
+4 After the reset tree (mutants-3)
+==================================
+
+The check was repeated on the RTL with the top's reset tree and the units'
+own command copies (commit ``b19439b``): the bench passes, coverage at the
+top reads 99.6% of lines and 98.9% of branches, and the mutant check catches
+24 of 30 in the full draw and at least 14 of 20 in the control draw. The
+draw moved again. One new survivor inverts the reset value of bit 12 of a
+drain channel's command copy (``dce_local_copy`` in ``u_drain3``), a
+register that is loaded before it is read. The other five are those of
+section 3.
