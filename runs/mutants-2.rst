@@ -71,6 +71,8 @@ own command copies (commit ``b19439b``): the bench passes, coverage at the
 top reads 99.6% of lines and 98.9% of branches, and the mutant check catches
 24 of 30 in the full draw and at least 14 of 20 in the control draw. The
 draw moved again. One new survivor inverts the reset value of bit 12 of a
-drain channel's command copy (``dce_local_copy`` in ``u_drain3``), a
-register that is loaded before it is read. The other five are those of
+drain channel's command copy (``dce_local_copy`` in ``u_drain3``). That bit
+is the top bit of the abort copy ID, which is used only with the abort flag
+of the same register, and the register is loaded in every cycle after the
+reset (read in ``rtl/top/dce_drain.sv``). The other five are those of
 section 3.
