@@ -81,3 +81,40 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted in the flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# Scan data is static in func mode, because scan_en is held low
+[[crossing]]
+scheme = "static"
+from   = ["scan_in", "u_port*.scan_out", "u_ahb_slave.request_wdata_held", "u_drain*", "u_regfile*", "u_staging*"]
+to     = ["scan_out", "u_port*.scan_in"]
+modes  = ["func"]
+reason = "scan chain data, static in func mode with scan_en low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_regfile.acknowledge", "u_regfile.irq_pending", "u_regfile_reset.rst_n_out"]
+reason = "register handshake toggles, the interrupt and the core reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_write_held", "u_ahb_slave.request_wdata_held", "u_ahb_slave.request_addr_held", "u_regfile.response_rdata_held"]
+reason = "request and response fields, held while the synchronized handshake toggle qualifies them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+to     = ["u_core_rst_sync.meta", "u_core_rst_sync.rst_n_out", "u_hresetn_sync.meta", "u_hresetn_sync.rst_n_out"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer"
+
+# The partition takes its core reset into its lane domains through reset
+# synchronizers of its own, which its own crossing check covers
+[[crossing]]
+scheme = "other"
+from   = ["gen_port_reset[*].u_leaf.rst_n_out"]
+to     = ["u_port*.core_rst_n"]
+modes  = ["func"]
+reason = "core reset of each partition, synchronized into the lane domains inside the partition"
