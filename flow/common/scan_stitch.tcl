@@ -23,12 +23,17 @@ proc net_driver {net} {
   return NULL
 }
 
-# Buffer beside a scan port, for a port that has none
+# Buffer just inside the core next to a scan port, for a port that has none
 proc add_port_buffer {port name} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
   set box [$port getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
 }
