@@ -150,12 +150,17 @@ crosses into the core domain, and ends within 16 ``hclk`` cycles.
 
 The following items are open at the time of writing.
 
-- The partition and the top are placed, and the partition meets timing at
-  placement. The top misses setup on the core reset into the partitions and
-  on the lane words into them. Clock trees, routing, GDS and the views for
-  hand-off are not yet built, so power, IR drop, skew, insertion delay and
-  hold are not measured. The figures that exist are in the README's table,
-  each with the run that gave it.
+- The partition is routed to GDS and meets setup and hold in ``func`` at
+  every corner with extracted parasitics. Its first full sign-off run failed on
+  shift-mode hold between the lane and core trees, four unbuffered scan ports
+  and three slew limits, which the flow now repairs, and its core clock
+  insertion (350 ps) is over its 250 ps share of the 600 ps from the top pin.
+- The top is placed and has a first clock tree, whose insertion (700 to
+  1,250 ps) and skew (550 ps) miss their targets. It misses setup by about
+  135 ps and fast-corner hold by about 86 ps after the tree. Its routing, GDS,
+  IR drop, flat timing across the levels and hand-off views are not built.
+  The figures that exist are in the README's table, each with the run that
+  gave it.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)
