@@ -20,8 +20,9 @@ and the three other misses (four scan ports without a buffer, three pins
 22 ps over the slew limit, hold in shift mode between the lane and core
 trees) are fixed in the flow, which is rebuilding the partition. The top is
 placed on the L with the rebuilt reset tree (run top-place-3) and misses
-core_clk by up to 235 ps at placement, and its clock tree, routing and GDS do
-not exist yet. **The design is not signed off, and the RTL is not frozen.**
+core_clk by up to 235 ps at placement. Its first clock tree (run top-cts-1)
+misses the insertion and skew targets by far, and its routing and GDS do not
+exist yet. **The design is not signed off, and the RTL is not frozen.**
 The mutant check passes at the partition and misses at the top by one (25 of
 30, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
 below come from commit `582d0fe` and the runs named beside them.
@@ -33,14 +34,14 @@ below come from commit `582d0fe` and the runs named beside them.
 | Setup, dce_port, func, SS / TT / FF | slack at least 0 | +29.0 / +88.4 / +113.2 ps (sign-off, extracted) | port-route-2 |
 | Hold, dce_port, func, SS / TT / FF | slack at least 0 | +18.9 / +9.8 / +3.4 ps | port-route-2 |
 | Setup / hold, dce_port, shift, SS | slack at least 0 | +568.1 / **−92.4 ps** (fixed in the flow, rebuild running) | port-route-2 |
-| Setup, dce_top, core_clk, slow, placed | slack at least 0 | **−235.4 ps** on the top's own registers (channel-3 stall), lane words −71 ps against an old abstract | top-place-3 |
-| Hold, dce_top | slack at least 0 | not measured (no clock tree) | |
+| Setup, dce_top, core_clk, slow | slack at least 0 | placed: **−235.4 ps** (channel-3 stall), lane words −71 ps against an old abstract; after the first tree with the routed partition's views: **−134.6 ps**, lane clocks +160.6 ps | top-place-3, top-cts-1 |
+| Hold, dce_top, func | slack at least 0 | **−86.2 ps** at FF (143 endpoints) and −60.0 ps at SS after the first tree, placement parasitics | top-cts-1 |
 | Starting utilization, dce_port | 58% | 58.0% (63.7% of the core after the tree, repair and routing) | port-place-2, port-route-2 |
 | Starting utilization, dce_top over the L | 52% | 52.1% | top-place-3 |
 | Channels between partitions | at most 12 um | 11.61 to 11.64 um (floorplan unchanged since) | top-place-2 |
 | SLVT share of cells | at most 28% | dce_port 5.64%, dce_top 9.5% | port-route-2, top-place-3 |
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 56.4 and 62.4 / 226.4 and 236.3 ps | port-route-2, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 76.2 / **349.9 ps**, over its 250 ps share; across the levels not measured | port-route-2 |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 76.2 / **349.9 ps**, over its 250 ps share; the top's own registers and SRAM pins: **547 / 702 to 1,249 ps** after the first tree; across the levels not measured | port-route-2, top-cts-1 |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 106.1 / 7.1 ps at SS (the four buses of one partition) | port-route-2, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23%; top not measured | port-route-2 |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-2, sign-off coverage |
