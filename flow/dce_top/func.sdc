@@ -50,7 +50,11 @@ if {![info exists ::scan_controls_free]} {
 # Drivers, loads and derates
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave the drivers out, because write_timing_model would
+# add the driving cell to every arc that starts at an input.
+if {![info exists top_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
