@@ -86,7 +86,7 @@ views: port-final top-final
 # Both levels from RTL to GDS, the sign-off command with its figures
 # recorded, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
-OWN_CHECKS := checks-dce_port checks-dce_top flat-timing
+OWN_CHECKS := port-check top-check checks-dce_port checks-dce_top flat-timing
 
 signoff: views
 	@failed=""; \
