@@ -73,3 +73,30 @@ the builder: a trunk from the core clock pin to the register groups, gated
 branches built below their gates, and the SRAM pins balanced against the
 partitions' write registers. Global routing of this database was started;
 detailed routing, GDS and the top's sign-off have not run.
+
+4 Global route
+==============
+
+Global routing of this database stopped with overflow after its 30 extra
+iterations, though the layers are only 18% used overall::
+
+    M2             1811315        484418           26.74%             6 /  0 / 30473
+    M3             2899185        733879           25.31%             0 /  7 / 36501
+    Total         14468203       2619669           18.11%            12 / 17 / 71035
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Nearly all of the overflow lies within 50 um of the west edge, over the
+partitions, in gcells of zero capacity, and the nets in it are the lane
+words. The partitions stand flush with the core's west edge, so no row lies
+between a lane pin and its partition, and the input buffer of each lane pin
+was placed in the nearest channel between partitions, up to 56 um away::
+
+    port lane15_data[31] at 0 620832 layer M4
+      load input2563 BUFx2_ASAP7_75t_L at 9072 565110
+         -> u_port7/lane_b_data[31] at 2160 575136
+
+Each lane word thus runs along the die edge to a channel and back over the
+partition. The fix is in the floorplan: a column of rows between the west
+edge and the partitions, wide enough for the 130 input buffers of each
+partition, so that every buffer sits between its pin and its partition.
+It has not been run.
