@@ -21,8 +21,9 @@ and the three other misses (four scan ports without a buffer, three pins
 trees) are fixed in the flow, which is rebuilding the partition. The top is
 placed on the L with the rebuilt reset tree (run top-place-3) and misses
 core_clk by up to 235 ps at placement. Its first clock tree (run top-cts-1)
-misses the insertion and skew targets by far, and its routing and GDS do not
-exist yet. **The design is not signed off, and the RTL is not frozen.**
+misses the insertion and skew targets by far, and its global route overflows
+at the west edge, where the partitions leave no row for the lane input
+buffers, so the top has no detailed route or GDS yet. **The design is not signed off, and the RTL is not frozen.**
 The mutant check passes at the partition and misses at the top by one (25 of
 30, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
 below come from commit `582d0fe` and the runs named beside them.
