@@ -20,6 +20,7 @@ means that the stage did not produce the figure.
    port-place-2       dce_port  place      +55.1           0           −          −            −      5,371      port-place-2.rst
    port-route-1       dce_port  grt        +9.2            0           +4.6       0            −      −          port-route-1.rst
    port-route-2       dce_port  final      +43.9           0           +3.4       0            0      5,867      port-route-2.rst
+   port-route-3       dce_port  final      +43.0           0           +0.5       0            0      −          port-route-3.rst
    top-place-1        dce_top   place      −271.3          −2,770      −          −            −      7,043      top-place-1.rst
    top-place-2        dce_top   place      −895.8          −288,819    −          −            −      7,044      top-place-2.rst
    top-place-3        dce_top   place      −435.5          −31,997     −          −            −      7,206      top-place-3.rst
