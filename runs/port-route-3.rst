@@ -70,3 +70,26 @@ so far are two small ones, both in ``signoff/pending``::
 The scan ports, the crossings and shift-mode hold on the pointers now pass.
 The three slew pins sit on long nets, whose routed slew is 7 to 13% above the
 global-route estimate, so the margin of 10% did not cover them.
+
+4 Full sign-off run
+===================
+
+The full run with ``--record`` (10 cores, 17 minutes) wrote the partition's
+figures to ``runs/signoff.csv``, which the tool's ``--record`` option
+generates. It passed 24 checks and failed the two above, because the rows
+for them joined ``signoff/pending`` while it ran. Its timing figures by
+mode and corner are listed below in ps.
+
+============  ===========  ===========
+Mode, corner  Setup        Hold
+============  ===========  ===========
+func, SS      +34.1        +14.4
+func, TT      +88.6        +6.8
+func, FF      +114.3       +0.5
+shift, SS     +562.1       +14.4
+shift, FF     −            −2.9
+============  ===========  ===========
+
+IR drop reads 0.28% (1.0% allowed at this level), power 11.94 mW on the
+workload, coverage 100% of lines and branches, and the mutant check 28 of 30
+and 15 of 20.

@@ -13,40 +13,39 @@ per-copy completion and the AHB-Lite registers.
 ## Status
 
 Both levels exist at full size. The partition is routed to GDS and has been
-through one full sign-off run (run port-route-2): 23 checks passed, among them
-drc, lvs, gatesim, equivalence, rtl, IR drop and power, and four failed. The
-crossing schemes have since been listed (the check passes on that database),
-and the three other misses (four scan ports without a buffer, three pins
-22 ps over the slew limit, hold in shift mode between the lane and core
-trees) are fixed in the flow, which is rebuilding the partition. The top is
+through two full sign-off runs. The second (run port-route-3) passes 24
+checks, among them drc, lvs, routing, gatesim, equivalence, rtl, crossings,
+clocks, IR drop and power, and misses two by a little: three pins up to 43 ps
+over the slew limit, and one shift-mode hold endpoint by 2.9 ps at the fast
+corner. Both are listed in `signoff/pending`. The top is
 placed on the L with the rebuilt reset tree (run top-place-3) and misses
 core_clk by up to 235 ps at placement. Its first clock tree (run top-cts-1)
 misses the insertion and skew targets by far, and its global route overflows
 at the west edge, where the partitions leave no row for the lane input
 buffers, so the top has no detailed route or GDS yet. **The design is not signed off, and the RTL is not frozen.**
-The mutant check passes at the partition and misses at the top by one (25 of
-30, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
-below come from commit `582d0fe` and the runs named beside them.
+The mutant check passes at the partition and misses at the top by two (24 of
+30, runs mutants-2 and mutants-3), and the bench's twelve runs take 28.8 s. The figures
+below come from commit `de0c544` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | mutants-2, bench `workload` |
 | Last lane word to staging write | at most 22 cycles | 15.56 cycles | mutants-2, bench `latency` |
-| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +29.0 / +88.4 / +113.2 ps (sign-off, extracted) | port-route-2 |
-| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +18.9 / +9.8 / +3.4 ps | port-route-2 |
-| Setup / hold, dce_port, shift, SS | slack at least 0 | +568.1 / **−92.4 ps** (fixed in the flow, rebuild running) | port-route-2 |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +34.1 / +88.6 / +114.3 ps (sign-off, extracted) | port-route-3 |
+| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +14.4 / +6.8 / +0.5 ps | port-route-3 |
+| Setup / hold, dce_port, shift | slack at least 0 | +562.1 / +14.4 ps at SS, hold **−2.9 ps** at FF (one endpoint) | port-route-3 |
 | Setup, dce_top, core_clk, slow | slack at least 0 | placed: **−235.4 ps** (channel-3 stall), lane words −71 ps against an old abstract; after the first tree with the routed partition's views: **−134.6 ps**, lane clocks +160.6 ps | top-place-3, top-cts-1 |
 | Hold, dce_top, func | slack at least 0 | **−86.2 ps** at FF (143 endpoints) and −60.0 ps at SS after the first tree, placement parasitics | top-cts-1 |
-| Starting utilization, dce_port | 58% | 58.0% (63.7% of the core after the tree, repair and routing) | port-place-2, port-route-2 |
+| Starting utilization, dce_port | 58% | 58.0% (64.2% of the core after the tree, repair and routing) | port-place-2, port-route-3 |
 | Starting utilization, dce_top over the L | 52% | 52.1% | top-place-3 |
 | Channels between partitions | at most 12 um | 11.61 to 11.64 um (floorplan unchanged since) | top-place-2 |
-| SLVT share of cells | at most 28% | dce_port 5.64%, dce_top 9.5% | port-route-2, top-place-3 |
-| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 56.4 and 62.4 / 226.4 and 236.3 ps | port-route-2, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 76.2 / **349.9 ps**, over its 250 ps share; the top's own registers and SRAM pins: **547 / 702 to 1,249 ps** after the first tree; across the levels not measured | port-route-2, top-cts-1 |
-| Gray bus delay / spread, SS and FF | 600 / 150 ps | 106.1 / 7.1 ps at SS (the four buses of one partition) | port-route-2, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23%; top not measured | port-route-2 |
-| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-2, sign-off coverage |
-| Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,285 placed with taps and repair, at EB_DEPTH 12 | port-route-2 |
+| SLVT share of cells | at most 28% | dce_port 5.69%, dce_top 9.5% | port-route-3, top-place-3 |
+| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 63.8 and 60.7 / 231.6 and 237.8 ps | port-route-3, `make check-clocks` |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 85.5 / **355.5 ps**, over its 250 ps share; the top's own registers and SRAM pins: **547 / 702 to 1,249 ps** after the first tree; across the levels not measured | port-route-2, top-cts-1 |
+| Gray bus delay / spread, SS and FF | 600 / 150 ps | 293.1 / 9.2 ps at SS, 139.7 / 4.5 ps at FF (the four buses of one partition) | port-route-3, `make check-gray` |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.28%; top not measured | port-route-3 |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-3, mutants-2 |
+| Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,738 placed with taps and repair, at EB_DEPTH 12 | port-route-3 |
 | Cells, dce_top's own (estimate 15,000) | | 54,822 placed (16,774 of them buffers and inverters) | top-place-3 |
 
 The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
