@@ -151,10 +151,10 @@ crosses into the core domain, and ends within 16 ``hclk`` cycles.
 The following items are open at the time of writing.
 
 - The partition is routed to GDS and meets setup and hold in ``func`` at
-  every corner with extracted parasitics. Its first full sign-off run failed on
-  shift-mode hold between the lane and core trees, four unbuffered scan ports
-  and three slew limits, which the flow now repairs, and its core clock
-  insertion (350 ps) is over its 250 ps share of the 600 ps from the top pin.
+  every corner with extracted parasitics. Its last full sign-off run misses
+  only three slew limits (by up to 43 ps) and one shift-mode hold endpoint
+  (by 2.9 ps), and its core clock insertion (356 ps) is over its 250 ps share
+  of the 600 ps from the top pin.
 - The top is placed and has a first clock tree, whose insertion (700 to
   1,250 ps) and skew (550 ps) miss their targets. It misses setup by about
   135 ps and fast-corner hold by about 86 ps after the tree. Its routing, GDS,
