@@ -196,8 +196,8 @@ Module                    Function
 ``dce_staging_ram``       SRAM wrapper
 ``dce_slots``             row-valid bits, slot tags and row pick of one port
 ``dce_drain``             drain channel of one port pair
-``dce_spine_stage``       clock-gated drain stage with abort drop
-``dce_drain_output``      fabric output register, skid and drain stall
+``dce_spine_stage``       clock-gated drain stage with abort drop and its own stall copy
+``dce_drain_output``      fabric output register, two-entry skid and drain stall
 ``dce_gated_register``    register loaded through a clock gate
 ``dce_completion``        block counters and done flags of the 32 copies
 ``dce_regfile``           core-domain register file and register handshake
@@ -239,8 +239,22 @@ clock gate enable, which is high when the register is empty or the fabric is
 ready. The upstream stages stall from the occupancy of the output register and
 the skid, never from a registered ready alone, so that ready held low with an
 empty output never stops the spine. A fabric that waits for valid before it
-raises ready therefore works. The skid takes the beats already in flight when
-the spine stalls.
+raises ready therefore works.
+
+The output stage sets its registered ``hold`` when two or more of the output
+register and the two skid entries are full. The SRAM output stage and the spine
+stage each register their own copy of ``hold`` and stall on it, so the wire
+from the fabric edge (over 600 um for channel 3) has a whole cycle. The issue
+of the row pick follows the copy of the SRAM output stage. The spine therefore
+stops one cycle after ``hold`` rises, and the skid holds the two beats that can
+still arrive. The skid is written in order into two entries with a head
+pointer, and a beat of an aborted copy or a released slot leaves it at once.
+
+The count behind ``hold`` takes an arriving beat and every skid entry as full
+without their abort and release compares. A dropped beat can therefore stall
+the spine one cycle longer than needed. That can happen only while ready is low
+or the skid holds a beat, so it changes neither the handshake nor the drain
+latency.
 
 4 Floorplan
 ===========

@@ -76,3 +76,23 @@ is the top bit of the abort copy ID, which is used only with the abort flag
 of the same register, and the register is loaded in every cycle after the
 reset (read in ``rtl/top/dce_drain.sv``). The other five are those of
 section 3.
+
+5 After the stall rework (top-place-5)
+======================================
+
+On the RTL of top-place-5 the check first found a combinational loop in the
+proof model, from the output stage's skid live bits, which were assigned
+through computed indices without a default. Yosys's ``check`` reported the
+same eight loops::
+
+    Warning: found logic loop in module dce_top:
+        cell $36892 ($bwmux) source: rtl/top/dce_drain_output.sv:115.5-115.79
+
+The bits now get a default of 0 first, ``check`` finds no loop, and the
+bench passes. The mutant check then catches 23 of 30 in the full draw (one
+more proved equivalent, one set aside by the tool's RAM rule) and passes the
+control draw. The new survivor holds ``take_skid`` at 0 in the skid count
+that sets ``hold``, so a beat leaving the skid is counted as staying. That
+only stalls the spine one cycle longer when the skid drains, which the bench
+cannot see: its throughput run keeps the fabric ready high, and the random
+ready run checks order and counts but not throughput. The item stays open.

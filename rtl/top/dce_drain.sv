@@ -31,7 +31,9 @@ module dce_drain (
   output logic [4:0]          accept_copy
 );
 
-  logic advance;
+  logic hold;
+  logic read_advance;
+  logic spine_advance;
 
   // ---------------------------------------------------------------------------
   // Abort and release commands
@@ -100,8 +102,8 @@ module dce_drain (
   logic choose_odd;
 
   assign choose_odd = pick_valid[1] & (~pick_valid[0] | ~last_port);
-  assign issue[1]   = advance & choose_odd;
-  assign issue[0]   = advance & pick_valid[0] & ~choose_odd;
+  assign issue[1]   = read_advance & choose_odd;
+  assign issue[0]   = read_advance & pick_valid[0] & ~choose_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +134,7 @@ module dce_drain (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (read_advance) begin
       read_valid <= |issue;
     end else begin
       read_valid <= read_valid & ~read_drop;
@@ -161,7 +163,8 @@ module dce_drain (
   // ---------------------------------------------------------------------------
 
   // The beat register sits beside the SRAMs. Its tag is a separate register,
-  // so that it can be placed by the copy table at the fabric end.
+  // so that it can be placed by the copy table at the fabric end. Its copy of
+  // the stall also serves the pick and the read stage.
   logic         sram_valid;
   logic         sram_abort;
   logic [7:0]   sram_tag;
@@ -174,7 +177,8 @@ module dce_drain (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .hold         (hold),
+    .advance      (read_advance),
     .abort_active (local_abort_active),
     .abort_copy   (local_abort_copy),
     .release_mask (release_mask),
@@ -203,7 +207,7 @@ module dce_drain (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (advance & read_valid),
+    .enable  (read_advance & read_valid),
     .d       ({lookup_base, read_chunk, read_row}),
     .q       ({sram_base, sram_chunk, sram_row})
   );
@@ -219,11 +223,14 @@ module dce_drain (
   logic [255:0] spine_data;
   logic [42:5]  spine_addr;
 
-  dce_spine_stage #(.WIDTH(256)) u_spine_stage (
+  // Stored inverted, so that the beat passes from the SRAM stage to the skid
+  // without an inverter on each bit
+  dce_spine_stage #(.WIDTH(256), .INVERTED(1)) u_spine_stage (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .hold         (hold),
+    .advance      (spine_advance),
     .abort_active (output_abort_active),
     .abort_copy   (output_abort_copy),
     .release_mask (output_release_mask),
@@ -242,7 +249,7 @@ module dce_drain (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (advance & sram_valid),
+    .enable  (spine_advance & sram_valid),
     .d       ({sram_base + {17'd0, sram_chunk}, sram_row}),
     .q       (spine_addr)
   );
@@ -266,7 +273,7 @@ module dce_drain (
     .beat_tag      (spine_tag),
     .beat_addr     (spine_addr),
     .beat_data     (spine_data),
-    .advance       (advance),
+    .hold          (hold),
     .fab_valid     (fab_valid),
     .fab_addr      (fab_addr),
     .fab_data      (fab_data),

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // dce_drain_output.sv
-// Fabric output register, skid register and drain stall
+// Fabric output register, two-entry skid and drain stall
 // -----------------------------------------------------------------------------
 
 // Kept as its own module so that the flow can find every cell of the stage,
@@ -21,7 +21,7 @@ module dce_drain_output (
   input  logic [7:0]   beat_tag,
   input  logic [42:5]  beat_addr,
   input  logic [255:0] beat_data,
-  output logic         advance,
+  output logic         hold,
 
   output logic         fab_valid,
   output logic [42:0]  fab_addr,
@@ -34,60 +34,125 @@ module dce_drain_output (
 
   localparam int ENTRY = 8 + 38 + 256;
 
-  logic [ENTRY-1:0] beat_entry;
-  logic [ENTRY-1:0] skid_entry;
-  logic [ENTRY-1:0] output_entry;
-  logic [7:0]       skid_tag;
-  logic [7:0]       output_tag;
-  logic             skid_valid;
-  logic             skid_abort;
-  logic             skid_drop;
-  logic             output_abort;
-  logic             hold;
-  logic             push;
-  logic             output_load;
-  logic             take_skid;
-  logic             take_beat;
-  logic             skid_write;
-  logic             skid_valid_next;
-  logic             fab_valid_next;
+  logic [ENTRY-1:0]      beat_entry;
+  logic [1:0][ENTRY-1:0] skid_entry;
+  logic [ENTRY-1:0]      output_entry;
+  logic [1:0]            skid_live;
+  logic                  skid_head;
+  logic [1:0]            skid_abort;
+  logic [1:0]            skid_drop;
+  logic [4:0]            output_copy;
+  logic                  output_abort;
+  logic                  stall;
 
   // Tag: port of the pair, slot and copy ID
   assign beat_entry   = {beat_tag, beat_addr, beat_data};
-  assign skid_tag     = skid_entry[ENTRY-1 -: 8];
-  assign output_tag   = output_entry[ENTRY-1 -: 8];
-  assign skid_abort   = abort_active & (skid_tag[4:0] == abort_copy);
-  assign skid_drop    = skid_abort | release_mask[skid_tag[7:5]];
-  assign output_abort = fab_valid & abort_active & (output_tag[4:0] == abort_copy);
+  assign output_copy  = output_entry[ENTRY-4 -: 5];
+  assign output_abort = fab_valid & abort_active & (output_copy == abort_copy);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      skid_abort[k] = abort_active & (skid_entry[k][ENTRY-4 -: 5] == abort_copy);
+      skid_drop[k]  = skid_abort[k] | release_mask[skid_entry[k][ENTRY-1 -: 3]];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Queue control
   // ---------------------------------------------------------------------------
 
-  // fab_ready goes from the pin into the output clock gate and the stall
-  assign advance     = ~hold;
-  assign push        = advance & beat_valid & ~beat_drop;
+  // The spine stages upstream stall on registered copies of hold, one cycle
+  // after it is set, so the stage keeps the same delayed copy to know when they
+  // moved. The skid then takes two beats after hold rises.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= hold;
+    end
+  end
+
+  logic       older;
+  logic       newer;
+  logic       older_live;
+  logic       newer_live;
+  logic       arrive;
+  logic       push;
+  logic       output_load;
+  logic       take_skid;
+  logic       take_beat;
+  logic       skid_write;
+  logic       write_slot;
+  logic       older_stays;
+  logic       newer_stays;
+  logic [1:0] skid_live_next;
+  logic       skid_head_next;
+  logic       fab_valid_next;
+
+  assign older      = skid_head;
+  assign newer      = ~skid_head;
+  assign older_live = skid_live[older];
+  assign newer_live = skid_live[newer];
+
+  // fab_ready goes from the pin into the output clock gate and the valid bits
+  assign arrive      = ~stall & beat_valid;
+  assign push        = arrive & ~beat_drop;
   assign output_load = ~fab_valid | fab_ready;
-  assign take_skid   = output_load & skid_valid;
-  assign take_beat   = output_load & ~skid_valid & push;
+  assign take_skid   = output_load & older_live;
+  assign take_beat   = output_load & ~older_live & push;
   assign skid_write  = push & ~take_beat;
+
+  // The older entry is live whenever the newer one is. A beat is written into
+  // the newer slot behind a live older entry, else into the older slot, which
+  // is empty or leaves at this edge, because hold leaves room for two beats.
+  assign write_slot  = (older_live & ~newer_live) ? newer : older;
+  assign older_stays = older_live & ~take_skid & ~skid_drop[older];
+  assign newer_stays = newer_live & ~skid_drop[newer];
 
   // A beat of an aborted copy or a released slot leaves the skid at once, but
   // a presented beat is never withdrawn
-  assign skid_valid_next = skid_write | (skid_valid & ~take_skid & ~skid_drop);
-  assign fab_valid_next  = output_load ? (take_skid ? ~skid_drop : take_beat) : fab_valid;
+  always_comb begin
+    skid_live_next        = '0;
+    skid_live_next[older] = older_stays | (skid_write & (write_slot == older));
+    skid_live_next[newer] = newer_stays | (skid_write & (write_slot == newer));
+    if (older_stays) begin
+      skid_head_next = older;
+    end else if (newer_stays) begin
+      skid_head_next = newer;
+    end else begin
+      skid_head_next = write_slot;
+    end
+  end
 
-  // The stall is the registered state "output and skid both full", so the
-  // spine stops one cycle before a further beat could arrive.
+  assign fab_valid_next = output_load ? (take_skid ? ~skid_drop[older] : take_beat) : fab_valid;
+
+  // Stall count
+  logic [3:0] count_bits;
+  logic       arrive_output;
+
+  // The stall counts an arriving beat and every skid entry as live without
+  // their drop compares, which lie on the long wire from the spine stage. A
+  // dropped beat can only stall the spine one cycle longer.
+  assign arrive_output = output_load & ~older_live & arrive;
+  assign count_bits[0] = output_load ? (take_skid | arrive_output) : fab_valid;
+  assign count_bits[1] = older_live & ~take_skid;
+  assign count_bits[2] = newer_live;
+  assign count_bits[3] = arrive & ~arrive_output;
+
+  // Two or more of the output register and the two skid entries full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
-      fab_valid  <= 1'b0;
-      hold       <= 1'b0;
+      skid_live <= '0;
+      skid_head <= 1'b0;
+      fab_valid <= 1'b0;
+      hold      <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
-      fab_valid  <= fab_valid_next;
-      hold       <= skid_valid_next & fab_valid_next;
+      skid_live <= skid_live_next;
+      skid_head <= skid_head_next;
+      fab_valid <= fab_valid_next;
+      hold      <= (count_bits[0] & (count_bits[1] | count_bits[2] | count_bits[3]))
+                 | (count_bits[1] & (count_bits[2] | count_bits[3]))
+                 | (count_bits[2] & count_bits[3]);
     end
   end
 
@@ -95,22 +160,27 @@ module dce_drain_output (
   // Skid and output registers
   // ---------------------------------------------------------------------------
 
-  dce_gated_register #(.WIDTH(ENTRY)) u_skid (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (skid_write),
-    .d       (beat_entry),
-    .q       (skid_entry)
-  );
+  // The skid enables leave out the drop and fab_ready, which only decide
+  // whether the written entry is live. A write into a free slot is harmless.
+  for (genvar k = 0; k < 2; k++) begin : gen_skid
+    dce_gated_register #(.WIDTH(ENTRY)) u_skid (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (arrive & (write_slot == 1'(k))),
+      .d       (beat_entry),
+      .q       (skid_entry[k])
+    );
+  end
 
-  // The select is the skid's own valid bit, so fab_ready reaches only the gate
-  dce_gated_register #(.WIDTH(ENTRY)) u_output (
+  // The select comes from registered state, so fab_ready reaches only the gate.
+  // The register is stored inverted, so that the fabric pins need no inverter.
+  dce_gated_register #(.WIDTH(ENTRY), .INVERTED(1)) u_output (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (output_load),
-    .d       (skid_valid ? skid_entry : beat_entry),
+    .d       (older_live ? skid_entry[older] : beat_entry),
     .q       (output_entry)
   );
 
@@ -122,7 +192,6 @@ module dce_drain_output (
   // ---------------------------------------------------------------------------
 
   // A presented beat of the aborted copy keeps the abort busy until accepted
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_valid  <= 1'b0;
@@ -130,8 +199,8 @@ module dce_drain_output (
       abort_pending <= 1'b0;
     end else begin
       accept_valid  <= fab_valid & fab_ready;
-      accept_copy   <= output_tag[4:0];
-      abort_pending <= (skid_valid & skid_abort) | output_abort;
+      accept_copy   <= output_copy;
+      abort_pending <= (skid_live[0] & skid_abort[0]) | (skid_live[1] & skid_abort[1]) | output_abort;
     end
   end
 

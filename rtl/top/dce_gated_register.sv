@@ -4,7 +4,8 @@
 // -----------------------------------------------------------------------------
 
 module dce_gated_register #(
-  parameter int WIDTH = 32
+  parameter int WIDTH    = 32,
+  parameter bit INVERTED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,8 +25,20 @@ module dce_gated_register #(
     .gated_clk (gated_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    q <= d;
+  // INVERTED stores the complement. The kit's flops have only a QN output, so
+  // a chain of wide stages in alternate polarity needs no inverter per bit.
+  if (INVERTED) begin : gen_inverted
+    logic [WIDTH-1:0] q_n;
+
+    always_ff @(posedge gated_clk) begin
+      q_n <= ~d;
+    end
+
+    assign q = ~q_n;
+  end else begin : gen_true
+    always_ff @(posedge gated_clk) begin
+      q <= d;
+    end
   end
 
 endmodule

@@ -4,12 +4,14 @@
 // -----------------------------------------------------------------------------
 
 module dce_spine_stage #(
-  parameter int WIDTH = 256
+  parameter int WIDTH    = 256,
+  parameter bit INVERTED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             advance,
+  input  logic             hold,
+  output logic             advance,
 
   input  logic             abort_active,
   input  logic [4:0]       abort_copy,
@@ -25,6 +27,19 @@ module dce_spine_stage #(
   output logic [7:0]       out_tag,
   output logic [WIDTH-1:0] out_data
 );
+
+  // Each stage registers its own copy of the output stage's hold, so the wire
+  // from the fabric edge gets a whole cycle. The skid there covers the delay.
+  logic stall;
+
+  dce_local_copy #(.WIDTH(1)) u_stall (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hold),
+    .q     (stall)
+  );
+
+  assign advance = ~stall;
 
   // Tag: port of the pair, slot and copy ID
   assign out_abort = out_valid & abort_active & (out_tag[4:0] == abort_copy);
@@ -42,7 +57,7 @@ module dce_spine_stage #(
     end
   end
 
-  dce_gated_register #(.WIDTH(8 + WIDTH)) u_beat (
+  dce_gated_register #(.WIDTH(8 + WIDTH), .INVERTED(INVERTED)) u_beat (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
