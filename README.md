@@ -8,7 +8,7 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-3)](runs/img/top-place-3.png)
+![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-5)](runs/img/top-place-5.png)
 
 ## Status
 
@@ -18,14 +18,15 @@ checks, among them drc, lvs, routing, gatesim, equivalence, rtl, crossings,
 clocks, IR drop and power, and misses two by a little: three pins up to 43 ps
 over the slew limit, and one shift-mode hold endpoint by 2.9 ps at the fast
 corner. Both are listed in `signoff/pending`. The top is
-placed on the L with the rebuilt reset tree (run top-place-3) and misses
-core_clk by up to 235 ps at placement. Its first clock tree (run top-cts-1)
-misses the insertion and skew targets by far, and its global route overflows
-at the west edge, where the partitions leave no row for the lane input
-buffers, so the top has no detailed route or GDS yet. **The design is not signed off, and the RTL is not frozen.**
-The mutant check passes at the partition and misses at the top by two (24 of
-30, runs mutants-2 and mutants-3), and the bench's twelve runs take 28.8 s. The figures
-below come from commit `de0c544` and the runs named beside them.
+placed on the L within 5% of the period on every clock (run top-place-5:
+core_clk −38.3 ps, lanes −15.9 ps). Its first clock tree, built on the
+placement before (run top-cts-1), misses the insertion and skew targets by
+far, and its global route overflows at the west edge, where the partitions
+leave no row for the lane input buffers, so the top has no detailed route or
+GDS yet. **The design is not signed off, and the RTL is not frozen.**
+The mutant check passes at the partition and misses at the top (23 of 30
+where 26 are needed, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
+below come from commit `3dae965` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,19 +35,20 @@ below come from commit `de0c544` and the runs named beside them.
 | Setup, dce_port, func, SS / TT / FF | slack at least 0 | +34.1 / +88.6 / +114.3 ps (sign-off, extracted) | port-route-3 |
 | Hold, dce_port, func, SS / TT / FF | slack at least 0 | +14.4 / +6.8 / +0.5 ps | port-route-3 |
 | Setup / hold, dce_port, shift | slack at least 0 | +562.1 / +14.4 ps at SS, hold **−2.9 ps** at FF (one endpoint) | port-route-3 |
-| Setup, dce_top, core_clk, slow | slack at least 0 | placed: **−235.4 ps** (channel-3 stall), lane words −71 ps against an old abstract; after the first tree with the routed partition's views: **−134.6 ps**, lane clocks +160.6 ps | top-place-3, top-cts-1 |
+| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −38.3 ps, lanes −15.9 ps, hclk +451.7 ps, on the routed partition's views | top-place-5 |
+| Setup, dce_top, core_clk, slow, after the tree | slack at least 0 | **−134.6 ps** on the placement of top-place-3, lane clocks +160.6 ps | top-cts-1 |
 | Hold, dce_top, func | slack at least 0 | **−86.2 ps** at FF (143 endpoints) and −60.0 ps at SS after the first tree, placement parasitics | top-cts-1 |
 | Starting utilization, dce_port | 58% | 58.0% (64.2% of the core after the tree, repair and routing) | port-place-2, port-route-3 |
-| Starting utilization, dce_top over the L | 52% | 52.1% | top-place-3 |
+| Starting utilization, dce_top over the L | 52% | 52.5% | top-place-5 |
 | Channels between partitions | at most 12 um | 11.61 to 11.64 um (floorplan unchanged since) | top-place-2 |
-| SLVT share of cells | at most 28% | dce_port 5.69%, dce_top 9.5% | port-route-3, top-place-3 |
+| SLVT share of cells | at most 28% | dce_port 5.69%, dce_top 10.9% | port-route-3, top-place-5 |
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 63.8 and 60.7 / 231.6 and 237.8 ps | port-route-3, `make check-clocks` |
 | core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 85.5 / **355.5 ps**, over its 250 ps share; the top's own registers and SRAM pins: **547 / 702 to 1,249 ps** after the first tree; across the levels not measured | port-route-2, top-cts-1 |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 293.1 / 9.2 ps at SS, 139.7 / 4.5 ps at FF (the four buses of one partition) | port-route-3, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.28%; top not measured | port-route-3 |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-3, mutants-2 |
 | Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,738 placed with taps and repair, at EB_DEPTH 12 | port-route-3 |
-| Cells, dce_top's own (estimate 15,000) | | 54,822 placed (16,774 of them buffers and inverters) | top-place-3 |
+| Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,628 placed (16,132 of them buffers and inverters) | top-place-5 |
 
 The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
 vertices (0, 0), (430.056, 0), (430.056, 200.07), (220.536, 200.07),
