@@ -151,8 +151,19 @@ two-entry skid.
 After this run the mutant check found a combinational loop in the output
 stage: the skid's live bits were assigned through computed indices without
 a default (run mutants-2, section 5). The bits now get a default of 0,
-which changes no function. The top is being placed again on the fixed RTL,
-and the figures above are those of the RTL before the fix.
+which changes no function. The figures above are those of the RTL before
+the fix. The top was then synthesized and placed again on the fixed RTL (8
+threads, same views), and placement moved the worst paths::
+
+    Clock core_clk, worst setup slack -57.8 ps
+         -57.8  11 levels  u_regfile.port_index[0]$_SDFFE_PN0P_/QN -> u_regfile.port_stage[1]$_DFF_P_/D
+         -33.6  12 levels  u_drain3.u_read_tag.q[24]$_DFF_P_/QN -> u_drain3.u_lookup.q[43]$_DFF_P_/D
+
+On the committed RTL the placed top reads core_clk −57.8 ps (6.1% of the
+period, against the 5% aim), lane15_clk −34.3 ps and lane0_clk −20.6 ps
+(within 60 ps), with 56,441 cells placed, 15,925 of them buffers and
+inverters, and 10.9% SLVT. The register file's port index to its port
+stage is the path that moved; it read −7.1 ps in the first placement.
 
 6 Not checked
 =============

@@ -18,8 +18,10 @@ checks, among them drc, lvs, routing, gatesim, equivalence, rtl, crossings,
 clocks, IR drop and power, and misses two by a little: three pins up to 43 ps
 over the slew limit, and one shift-mode hold endpoint by 2.9 ps at the fast
 corner. Both are listed in `signoff/pending`. The top is
-placed on the L within 5% of the period on every clock (run top-place-5:
-core_clk −38.3 ps, lanes −15.9 ps). Its first clock tree, built on the
+placed on the L at −57.8 ps on core_clk (6.1% of the period, against the
+5% aim) and −34.3 ps on the lanes (run top-place-5, on the committed RTL;
+−38.3 ps before a one-line loop fix, with the placement moving the worst
+path). Its first clock tree, built on the
 placement before (run top-cts-1), misses the insertion and skew targets by
 far, and its global route overflows at the west edge, where the partitions
 leave no row for the lane input buffers, so the top has no detailed route or
@@ -35,7 +37,7 @@ below come from commit `3dae965` and the runs named beside them.
 | Setup, dce_port, func, SS / TT / FF | slack at least 0 | +34.1 / +88.6 / +114.3 ps (sign-off, extracted) | port-route-3 |
 | Hold, dce_port, func, SS / TT / FF | slack at least 0 | +14.4 / +6.8 / +0.5 ps | port-route-3 |
 | Setup / hold, dce_port, shift | slack at least 0 | +562.1 / +14.4 ps at SS, hold **−2.9 ps** at FF (one endpoint) | port-route-3 |
-| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −38.3 ps, lanes −15.9 ps, hclk +451.7 ps, on the routed partition's views | top-place-5 |
+| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk **−57.8 ps**, lanes −34.3 ps, on the routed partition's views | top-place-5 |
 | Setup, dce_top, core_clk, slow, after the tree | slack at least 0 | **−134.6 ps** on the placement of top-place-3, lane clocks +160.6 ps | top-cts-1 |
 | Hold, dce_top, func | slack at least 0 | **−86.2 ps** at FF (143 endpoints) and −60.0 ps at SS after the first tree, placement parasitics | top-cts-1 |
 | Starting utilization, dce_port | 58% | 58.0% (64.2% of the core after the tree, repair and routing) | port-place-2, port-route-3 |
@@ -48,7 +50,7 @@ below come from commit `3dae965` and the runs named beside them.
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.28%; top not measured | port-route-3 |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-3, mutants-2 |
 | Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,738 placed with taps and repair, at EB_DEPTH 12 | port-route-3 |
-| Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,628 placed (16,132 of them buffers and inverters) | top-place-5 |
+| Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,441 placed (15,925 of them buffers and inverters) | top-place-5 |
 
 The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
 vertices (0, 0), (430.056, 0), (430.056, 200.07), (220.536, 200.07),
