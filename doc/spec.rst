@@ -275,7 +275,9 @@ and 2p+1, so port 0 is next to the corner and ports 6 and 7 are the far pair.
 A partition is planned at 120 um by 60 um, and with channels of 12 um the stack
 is 8 × 60 + 7 × 12 = 564 um tall. Each partition flows from west to east, with
 its lane pins on the west edge and its staging, credit and status pins on the
-east edge.
+east edge. A column of rows 4.32 um wide lies between the die's west edge and
+the stack, and holds the input buffer of every lane pin between the pin and
+its partition.
 
 East of each partition lie its four SRAMs (8.36 um by 33.6 um, all pins on one
 long edge on M4) as two pairs stacked north and south. Each pair is an MY macro

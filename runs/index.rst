@@ -26,6 +26,7 @@ means that the stage did not produce the figure.
    top-place-3        dce_top   place      −435.5          −31,997     −          −            −      7,206      top-place-3.rst
    top-place-4        dce_top   place      −89.8           −2,230      −          −            −      9,118      top-place-4.rst
    top-place-5        dce_top   place      −57.8           −           −          −            −      7,767      top-place-5.rst
+   top-place-6        dce_top   place      −26.2           −206        −          −            −      7,767      top-place-6.rst
    top-cts-1          dce_top   grt        −134.6          −32,105     −86.2      71,035       −      −          top-cts-1.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst

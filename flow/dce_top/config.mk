@@ -76,11 +76,12 @@ export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_TAPCELL_TCL    = $(TOP_FLOW_DIR)/corridor.tcl
 
-export PARTITION_CHANNEL_UM = 12.0
-export SRAM_PAIR_CHANNEL_UM = 10.8
-export SRAM_GAP_UM          = 5.4
-export MACRO_ROWS_HALO_X    = 1.08
-export MACRO_ROWS_HALO_Y    = 1.08
+export PARTITION_CHANNEL_UM     = 12.0
+export PARTITION_WEST_COLUMN_UM = 4.32
+export SRAM_PAIR_CHANNEL_UM     = 10.8
+export SRAM_GAP_UM              = 5.4
+export MACRO_ROWS_HALO_X        = 1.08
+export MACRO_ROWS_HALO_Y        = 1.08
 
 # -----------------------------------------------------------------------------
 # Placement

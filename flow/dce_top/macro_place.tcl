@@ -73,7 +73,9 @@ if {$port_pitch - $port_height > $::env(PARTITION_CHANNEL_UM) + 1e-6 || $port_pi
 set stack_height [expr {7 * $port_pitch + $port_height}]
 set stack_y [expr {$core_y + [snap [expr {($core_height - $stack_height) / 2.0}] $row_height]}]
 
-set port_x $core_x
+# A column of rows west of the stack holds the lane pins' input buffers, so
+# that each sits between its pin and its partition
+set port_x [expr {$core_x + $::env(PARTITION_WEST_COLUMN_UM)}]
 foreach partition $partitions port {0 1 2 3 4 5 6 7} {
   set port_y [expr {$stack_y + $port * $port_pitch}]
   place_macro -macro_name [$partition getName] -location [list $port_x $port_y] -orientation R0
