@@ -13,18 +13,28 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The partitions' clock pins are balanced by the insertion delay that their
-# views give, so the top's registers meet the partitions' registers.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # A BUFx12 drives 100 um of M5 with a sharp edge. The builder's shorter
 # default put three repeaters on every branch of the 650 um die.
 export CTS_BUF_DISTANCE = 100
 
-# Leaf clusters of at most 20 sinks within 40 um keep the leaf nets short
-export CTS_CLUSTER_SIZE     = 20
-export CTS_CLUSTER_DIAMETER = 40
+# The clock gates are plain sinks. Taken as macros with the delay of their
+# subtrees, they got a tree of their own, balanced by chains of delay
+# buffers, and the top's registers spread over 240 ps instead of 160, with
+# three times the hold misses before repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay \
+  -buf_list $(CTS_BUF_LIST)
+
 export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# The partitions' registers follow their clock pin by the clock tree path of
+# the view (262 to 316 ps rising at the slow corner), and by 270 to 355 ps in
+# the partition's own run port-route-3. The branch to the pins is balanced
+# to the middle.
+export PARTITION_CLOCK_LATENCY = 310
+export PARTITION_CLOCK_CELL    = BUFx12_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl

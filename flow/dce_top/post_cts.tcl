@@ -3,11 +3,24 @@
 # SRAM clocks, constraints against the tree, repair
 # -----------------------------------------------------------------------------
 
+# Scan controls free again
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Constraints against the tree, then the partition branch balanced to it
+set ::clock_tree_built 1
+source $::env(TOP_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] partition_clocks.tcl]
+
 # SRAM clock pins onto the register tree
+source $::env(TOP_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
 # Port budgets against the mean register arrival
-set ::clock_tree_built 1
 source $::env(TOP_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

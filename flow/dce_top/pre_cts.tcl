@@ -46,6 +46,31 @@ foreach inst [$block getInsts] {
 }
 close $sram_clock_file
 
+# Partition clock pins
+# The tree builder balances a partition against the registers by the clock
+# tree path of its view, but it spread the eight pins over 100 ps. They are
+# taken off here and driven by a branch of their own after the tree.
+set partition_clock_file [open $::env(RESULTS_DIR)/4_partition_clock_pins.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  if {[$iterm getNet] ne [[$block findBTerm core_clk] getNet]} {
+    error "pre_cts.tcl: [$inst getName]/core_clk is not on the core_clk port"
+  }
+  puts $partition_clock_file [list [$inst getName] core_clk]
+  $iterm disconnect
+}
+close $partition_clock_file
+
+# Functional clocks only
+# With scan_mode free, the builder also balances scan_clk through every
+# clock mux and puts its delay buffers into the shared functional tree.
+# post_cts.tcl lifts the case again.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 to M7 at about 20.
 set_wire_rc -clock -layer M5

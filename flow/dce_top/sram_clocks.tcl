@@ -3,74 +3,144 @@
 # SRAM clock pins onto the register tree
 # -----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
+set block         [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# Each pin joins the nearest leaf net of the tree that grew from its own
-# clock net, so the SRAM is clocked with the registers around it. The tree
-# is walked through buffers and inverters only, never through a clock gate.
-proc leaf_nets {root_name} {
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Buffered nets of the tree that grew from one clock net, walked through
+# buffers only, never through a clock gate
+proc tree_nets {root_name} {
   set root [[ord::get_db_block] findNet $root_name]
   if {$root eq "NULL"} {
     error "sram_clocks.tcl: no clock net $root_name"
   }
-  set leaves {}
+  set found {}
   set pending [list $root]
   while {$pending ne {}} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set driver ""
-    set flops 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
       if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        foreach term [$inst getITerms] {
-          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend pending [$term getNet]
-          }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lassign [$inst getLocation] x y
+          lappend found [list $net [$iterm getName] [um $x] [um $y]]
         }
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        incr flops
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
       }
     }
-    if {$driver ne "" && $flops > 0} {
-      lappend leaves [list $net {*}[$driver getLocation]]
-    }
   }
-  return $leaves
+  return $found
 }
 
+# Feed net whose arrival plus the buffer's own delay comes nearest the
+# target, within reach of the SRAM
+proc best_feed {candidates x y own_delay target} {
+  set best ""
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net pin net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance > 120.0} {
+      continue
+    }
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set cost [expr {abs($arrival + $own_delay - $target) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "sram_clocks.tcl: no clock net within 120 um of $x $y"
+  }
+  return $best
+}
+
+# =============================================================================
+# Target
+# =============================================================================
+
+# The staging SRAMs are written by the partitions, so each is clocked 20 ps
+# ahead of the partitions' registers (pin arrival plus their latency), which
+# the partition branch has balanced to the top's registers. Hung on a leaf
+# as a plain sink, an SRAM arrived up to 200 ps late and every input missed
+# its 55 ps hold.
+set_case_analysis 0 [get_ports scan_mode]
+set part_sum 0.0
+set part_count 0
+foreach inst [$block getInsts] {
+  if {[string match dce_port* [[$inst getMaster] getName]]} {
+    set part_sum [expr {$part_sum + [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]}]
+    incr part_count
+  }
+}
+set target [expr {$part_sum / $part_count + $::env(PARTITION_CLOCK_LATENCY) - 20.0}]
+
+# =============================================================================
+# Buffers
+# =============================================================================
+
 set sram_clock_file [open $::env(RESULTS_DIR)/4_sram_clock_pins.txt r]
-set joined 0
-array set leaves_of {}
+set sram_pins {}
 while {[gets $sram_clock_file line] >= 0} {
   lassign $line inst_name pin root_name
-  if {![info exists leaves_of($root_name)]} {
-    set leaves_of($root_name) [leaf_nets $root_name]
-    if {$leaves_of($root_name) eq {}} {
-      error "sram_clocks.tcl: no register leaf under $root_name"
-    }
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves_of($root_name) {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  incr joined
-  puts "sram_clocks: $inst_name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  dict lappend sram_pins $inst_name [list $pin $root_name]
 }
 close $sram_clock_file
+
+# One BUFx12 beside the pins of each SRAM, first fed on an estimate of its
+# own delay
+array set candidates_of {}
+set joined 0
+dict for {inst_name pins} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set root_name [lindex $pins 0 1]
+  if {![info exists candidates_of($root_name)]} {
+    set candidates_of($root_name) [tree_nets $root_name]
+  }
+  lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
+  set feed [best_feed $candidates_of($root_name) [um $x] [um $y] 40.0 $target]
+
+  set buffer [odb::dbInst_create $block $buffer_master ${inst_name}_clock_buffer]
+  set clock_net [odb::dbNet_create $block ${inst_name}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $clock_net
+    incr joined
+  }
+}
 if {$joined != 64} {
   error "sram_clocks.tcl: $joined SRAM clock pins joined, 64 expected"
 }
 
+# Second choice on the delay that each buffer and its wires showed
+estimate_parasitics -placement
+dict for {inst_name pins} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set buffer [$block findInst ${inst_name}_clock_buffer]
+  set clock_pin [get_pins $inst_name/[lindex $pins 0 0]]
+  set feed_pin [lindex [get_pins -of_objects [get_nets [[[$buffer findITerm A] getNet] getName]] -filter "direction == output"] 0]
+  set own_delay [expr {[get_property $clock_pin arrival_max_rise] - [get_property $feed_pin arrival_max_rise]}]
+  lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
+  set feed [best_feed $candidates_of([lindex $pins 0 1]) [um $x] [um $y] $own_delay $target]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+}
+estimate_parasitics -placement
+dict for {inst_name pins} $sram_pins {
+  puts [format "sram_clocks: %s at %.1f ps, target %.1f ps" $inst_name \
+    [get_property [get_pins $inst_name/[lindex $pins 0 0]] arrival_max_rise] $target]
+}
+unset_case_analysis [get_ports scan_mode]
