@@ -684,8 +684,9 @@ The effect of each reset on its own is given below.
    discards its partial and stored flits as at any link loss. Other ports, the
    drain and the registers are not affected, and rows already staged drain as
    usual. After the release the lane locks at its first marker, and
-   ``crd<p>_link_up`` rises at the next aligned marker pair, within 2,100 word
-   times of the release for a stream that keeps section 4.2. The other lane
+   ``crd<p>_link_up`` rises at the next aligned marker pair that comes at
+   least 64 core cycles after its fall (section 8.2), within 2,100 word times
+   of the release for a stream that keeps section 4.2. The other lane
    may overflow while it waits for that pair, so the deskew error count of the
    port may rise before the link comes up. The same holds after a core reset.
 

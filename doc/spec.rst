@@ -376,6 +376,17 @@ The SRAM clock pins must arrive no later than the partition's W registers
 (Dassie-CE Design Review, finding S4). The top routes each lane clock from its
 pin to the partition pin without more delay than the shortest lane data wire.
 
+The top's tree is built in three steps. The tree builder clocks the top's
+registers and clock gates (as plain sinks) in functional mode, with the
+partition and SRAM clock pins taken off, because it spread the partition pins
+over 100 ps and balanced ``scan_clk`` inside the functional tree. The eight
+partition pins are then driven by a branch of their own, a binary tree of
+equal arms along the east edge of the stack, and buffers are added ahead of
+the branch or ahead of the top's tree until the partitions' registers (pin
+arrival plus 310 ps) meet the mean arrival of the top's registers. Last, each
+SRAM gets a clock buffer beside its pins, fed from the net of the top's tree
+whose arrival brings the SRAM 20 ps ahead of the partitions' registers.
+
 5.3 Crossings
 -------------
 
@@ -681,27 +692,31 @@ pins. The drops are computed from the activity of the sustained workload.
 8.7 Utilization and outline
 ---------------------------
 
-The outline is derived at RTL freeze from the synthesized and scanned cell
-areas. The partition outline keeps its planned width of 120 um and takes the
-height at which its cells fill 58% of it, rounded up to whole rows. The top
-counts its own cells, the 32 SRAMs (280.9 um\ :sup:`2` each, 8,989 um\
-:sup:`2` in all) and the eight partition outlines over the core area of the L,
-which is sized for 52%. The long leg is as tall as the partition stack and as
-wide as a partition, its SRAM pairs and the spine, and the short leg takes the
-rest. In the first plan the partitions and SRAMs take 66,589 um\ :sup:`2` of
-the 140,000 um\ :sup:`2`, which leaves 6,211 um\ :sup:`2` for the top's own
-cells at 52%.
+The outline is derived from the synthesized and scanned cell areas. The
+partition's core is sized so that its cells, every flop counted at its scan
+twin's size, fill 58% of it at a height of half its width, on the site grid,
+with a margin of 1.08 um on every side. The top counts its own cells, the 32
+SRAMs (280.9 um\ :sup:`2` each, 8,989 um\ :sup:`2` in all) and the eight
+partition outlines over the core area of the L, which is sized for 52%. The
+long leg is as tall as the partition stack and as wide as a partition, its
+SRAM pairs and the spine, and the short leg takes the rest.
 
+The RTL is frozen at the RTL of run top-place-5, and with it the outline.
+Later RTL changes need a reason from a report, a review or a failing test.
 The frozen figures are listed below.
 
-=====================================  ======================
+=====================================  =================================================
 Figure                                 Value
-=====================================  ======================
-partition outline                      set at RTL freeze
-partition utilization                  set at RTL freeze
-L outline                              set at RTL freeze
-top utilization                        set at RTL freeze
-=====================================  ======================
+=====================================  =================================================
+partition cell area at scan size       5,370.8 um\ :sup:`2` (10,216 flops)
+partition core                         136.134 um × 68.040 um, 58.0% utilized
+partition outline                      138.294 um × 70.200 um, 9,708.2 um\ :sup:`2`
+L vertices (um)                        (0, 0), (430.056, 0), (430.056, 200.07),
+                                       (220.536, 200.07), (220.536, 648.0), (0, 648.0)
+L area                                 184,826.0 um\ :sup:`2` (core 180,187 um\ :sup:`2`)
+L bounding box                         430.056 um × 648.0 um, 278,676.3 um\ :sup:`2`
+top utilization over the L             52.5%
+=====================================  =================================================
 
 9 Protocol model results
 ========================
@@ -748,11 +763,15 @@ Run                 What it shows                                               
 ``hclk_reset``      ``hresetn`` alone in mid-traffic, copies continue,          none
                     access right after
 ``reset_min``       every reset at its minimum length, alone and together,      E2, E3
-                    from a random start state and in each cycle of a crossing
+                    from a random start state and in each cycle of a crossing,
+                    lane resets in mid-flit on every port, then lock, link,
+                    error counts, a chunk and credits checked on every port
 ``crc_abort``       CRC errors, malformed codes, abort, slot release and slot   E1, R1, R4
                     reuse
 ``ready_random``    random fabric ready and a fabric that waits for valid,      O1, R3
-                    every beat exactly once
+                    every beat exactly once, and ``fab<c>_valid`` at every
+                    edge against a model of the output register and skid
+                    (section 3.2) at 30 to 75% ready
 ``incompressible``  RAW and continued codes, simultaneous write and drain of    O2, O4
                     different rows
 ``registers``       every register over AHB-Lite, illegal sizes, unmapped       B2, model

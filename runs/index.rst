@@ -30,6 +30,7 @@ means that the stage did not produce the figure.
    top-cts-1          dce_top   grt        −134.6          −32,105     −86.2      71,035       −      −          top-cts-1.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
+   mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described

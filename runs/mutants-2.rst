@@ -96,3 +96,41 @@ that sets ``hold``, so a beat leaving the skid is counted as staying. That
 only stalls the spine one cycle longer when the skid drains, which the bench
 cannot see: its throughput run keeps the fabric ready high, and the random
 ready run checks order and counts but not throughput. The item stays open.
+
+6 Throughput and reset checks (mutants-4)
+=========================================
+
+On the frozen RTL the bench gained three kinds of check, each taken from the
+specification and the interface, never from a mutant:
+
+- ``ready_random`` predicts ``fab<c>_valid`` at every edge from a model of
+  the output register and its skid (Dassie-CE Specification, section 3.2),
+  with every slot staged and each channel's ready random at 30, 45, 60 and
+  75%, until the last six rows.
+- The link may rise only at an aligned marker pair (Dassie-CE Interface,
+  section 8.2), and after each reset it must be up at the first pair that
+  comes after its 64 low cycles.
+- ``reset_min`` adds a core reset of minimum length with markers 8 to 15 word
+  times after the release, lane a and then lane b of every port reset in
+  mid-flit, and all resets together, each followed by checks of lock,
+  aligned and link bits, error counts, a chunk on every port and the return
+  of every credit within 300 cycles.
+
+The bench now starts the transmitter with the interface's 11 flit credits.
+The figures are those of ``signoff run`` with ``-j 4``.
+
+=======================================  ==========  ==========
+Figure                                   mutants-3   mutants-4
+=======================================  ==========  ==========
+bench runs, time together                12, 28.8 s  12, 29.8 s
+top mutants, full draw (26 needed)       23 of 30    25 of 30
+top mutants, control draw (14 needed)    passes      19 of 20
+partition mutants, full / control        28 / 15     28 / 15
+=======================================  ==========  ==========
+
+The throughput check catches the skid count survivor and the link checks
+catch the deskew marker flag. The five left are listed in
+``signoff/pending``: none changes what an interface rule lets the pins see.
+The interface leaves open when a lane is out of reset after a core reset,
+so the margins of 6 and 8 word times before the first marker pair are the
+bench's own. Gate-level simulation of the new checks was not run.

@@ -384,10 +384,11 @@ module dce_tb;
     lane_offsets(300);
     check_model_vectors();
 
-    watchdog_ns = (test == "scan_clock") ? 40000.0 : (test == "workload") ? 30000.0 : 15000.0;
-    scan_run    = (test == "scan_clock");
-    scan_mode   = scan_run;
-    clocks_go   = 1;
+    watchdog_ns     = (test == "scan_clock") ? 40000.0 : (test == "workload") ? 30000.0 : 15000.0;
+    scan_run        = (test == "scan_clock");
+    scan_mode       = scan_run;
+    pair_rise_check = !scan_run;
+    clocks_go       = 1;
     reset_all();
 
     // Runs that reset, retrain or break a link let it fall
@@ -425,6 +426,24 @@ module dce_tb;
 
   localparam int RESET_CYCLES = 16;
 
+  // A marker that reaches the pins this many word times after a reset ends
+  // must be taken. A lane reset passes one synchronizer, and the core reset
+  // passes the top's, its two pipeline stages and the lane's own.
+  localparam int LANE_GUARD_WORDS = 6;
+  localparam int CORE_GUARD_WORDS = 8;
+
+  // Outside functional operation the scan clock run has no such bound
+  task automatic arm_rises(logic [7:0] ports, int guard_words);
+    if (scan_run) begin
+      return;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        senders[p].arm_rise($realtime + real'(guard_words) * LANE_NS);
+      end
+    end
+  endtask
+
   // All resets together, each for its minimum length in its own clock
   task automatic reset_all();
     core_rst_n = 1'b0;
@@ -449,6 +468,8 @@ module dce_tb;
         lane_rst_n = '1;
       end
     join
+    arm_rises('1, CORE_GUARD_WORDS);
+
     // Transmitters start once every synchronizer has released its domain,
     // so that their first marker pair also aligns the lanes
     repeat (40) @(posedge hclk);
@@ -485,6 +506,7 @@ module dce_tb;
     repeat (cycles) @(posedge core_clk);
     #(real'($urandom_range(900)) / 1000.0);
     core_rst_n = 1'b1;
+    arm_rises('1, CORE_GUARD_WORDS);
   endtask
 
   task automatic pulse_lane_reset(int lane, int cycles);
@@ -493,6 +515,7 @@ module dce_tb;
     repeat (cycles) @(posedge lane_clk[lane]);
     #(real'($urandom_range(1100)) / 1000.0);
     lane_rst_n[lane] = 1'b1;
+    arm_rises(8'(1 << (lane / 2)), LANE_GUARD_WORDS);
   endtask
 
   task automatic pulse_hclk_reset(int cycles);
@@ -1252,7 +1275,7 @@ module dce_tb;
     // the reset misses reads that stale marker again on its way to the reset
     // write pointer. The fabric stops at the first parking marker, so that
     // beats are presented at the reset.
-    park_senders(2000.0);
+    park_senders(2000.0, 1);
 
     // Enable of port 7 written to 0, to be restored by the reset
     reg_write(PORT_CONTROL + 12'(4 * 7), 32'h0);
@@ -1329,7 +1352,7 @@ module dce_tb;
   // Each sender sends its flits up to its next marker, and after it only as
   // many as take both write pointers past the wrap of their 2 * EB_DEPTH
   // positions without reaching that marker again. Then it sends idles.
-  task automatic park_senders(real timeout_ns);
+  task automatic park_senders(real timeout_ns, bit stop_fabric);
     real limit;
     bit  all;
     bit  stopped;
@@ -1343,7 +1366,7 @@ module dce_tb;
       @(posedge core_clk);
       all = 1;
       for (int p = 0; p < PORTS; p++) begin
-        if (senders[p].park_position >= 0 && !stopped) begin
+        if (senders[p].park_position >= 0 && stop_fabric && !stopped) begin
           stopped = 1;
           for (int c = 0; c < CHANNELS; c++) begin
             ready_policy[c] = READY_LOW;
@@ -1442,9 +1465,122 @@ module dce_tb;
     end
   endtask
 
+  // Each transmitter leaves its hold after its own number of lane a cycles,
+  // so that its restart marker pair reaches the pins right then
+  task automatic release_holds(int offset [PORTS]);
+    bit held;
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].release_after = offset[p];
+    end
+    do begin
+      @(posedge core_clk);
+      held = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        held |= senders[p].hold;
+      end
+    end while (held);
+  endtask
+
+  // Credits of every flit sent are back within 300 cycles of the last word
+  // of the last flit once the transmitters stop at the end of a chunk
+  localparam int CREDIT_RETURN_CYCLES = 300;
+
+  task automatic wait_credits_prompt(logic [7:0] ports);
+    real limit;
+    limit = $realtime + 3000.0;
+    while (!senders_idle()) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail("bench: senders still busy");
+      end
+    end
+
+    // The last flit leaves lane b up to its skew and four words after it starts
+    limit = $realtime + CREDIT_RETURN_CYCLES * core_period_ns + real'(EB_DEPTH) * LANE_NS;
+    for (int p = 0; p < PORTS; p++) begin
+      while (ports[p] && senders[p].link_up && senders[p].outstanding != 0) begin
+        @(posedge core_clk);
+        if ($realtime > limit) begin
+          fail($sformatf("port %0d: %0d flit credits not back %0d cycles after the last flit",
+                         p, senders[p].outstanding, CREDIT_RETURN_CYCLES));
+        end
+      end
+    end
+  endtask
+
+  // First cycles after a reset. Each link comes up at its first marker pair,
+  // which the senders check, and counts only the errors that the mask
+  // leaves out. A chunk per port then arrives whole with its credits back in
+  // time, and no link falls.
+  task automatic check_after_reset(logic [7:0] ports, logic [31:0] mask, int first_copy);
+    logic [31:0] value;
+    int          falls [PORTS];
+    wait_links(ports, 2100.0 * LANE_NS * 1.001);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        falls[p] = senders[p].link_falls;
+        check_port_status(p, 32'h0000000F, mask);
+        program_copy(first_copy + p, 1);
+        queue_copy(p, first_copy + p, 1, 2, 3, 3, 2, 3);
+      end
+    end
+    enable_senders(ports);
+    wait_credits_prompt(ports);
+    wait_drained(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        check_copy(first_copy + p);
+        if (senders[p].link_falls != falls[p]) begin
+          reg_read(PORT_STATUS + 12'(4 * p), value);
+          fail($sformatf("reset_min: link of port %0d fell after it came up (PORT_STATUS %h)", p, value));
+        end
+      end
+    end
+  endtask
+
+  localparam int LONG_RESET_WORDS = 120;
+  localparam int FLIT_LEAD_WORDS  = 24;
+
+  // One lane of a port reset for LONG_RESET_WORDS and released the given
+  // number of word times before the port's next regular marker. The chunk
+  // of the copy starts shortly before, so that the reset meets its flits.
+  task automatic lane_reset_at_marker(int port, int side, int offset, int copy);
+    logic [31:0] value;
+    int          lane;
+    int          lead;
+    real         start;
+    lane = 2 * port + side;
+    lead = LONG_RESET_WORDS + offset;
+    while (MARKER_GAP - 1 - senders[port].since_marker <= lead + FLIT_LEAD_WORDS) begin
+      @(posedge core_clk);
+    end
+    while (MARKER_GAP - 1 - senders[port].since_marker > lead + FLIT_LEAD_WORDS) begin
+      @(posedge core_clk);
+    end
+    queue_chunk(weighted_chunk(port, copy, 0, 2, 3, 3, 2, 3));
+    while (MARKER_GAP - 1 - senders[port].since_marker > lead) begin
+      @(posedge core_clk);
+    end
+
+    // Lock bit, aligned and link clear during the reset
+    lane_rst_n[lane] = 1'b0;
+    start = $realtime;
+    repeat (10) @(posedge core_clk);
+    reg_read(PORT_STATUS + 12'(4 * port), value);
+    if (value[side] || value[3:2] != 2'b00) begin
+      fail($sformatf("reset_min: PORT_STATUS of port %0d reads %h in the reset of lane %0d", port, value, lane));
+    end
+    while ($realtime < start + real'(LONG_RESET_WORDS) * LANE_NS) begin
+      @(posedge core_clk);
+    end
+    lane_rst_n[lane] = 1'b1;
+    arm_rises(8'(1 << port), LANE_GUARD_WORDS);
+  endtask
+
   task automatic run_reset_min();
     logic [31:0] value;
     bit          error;
+    int          offset [PORTS];
 
     // Started from random register contents and reset_all at the minimum
     // lengths; a short copy per port shows the design came out clean
@@ -1499,6 +1635,47 @@ module dce_tb;
       program_copy(4, 1);
     end
 
+    step("core reset, marker pairs right after the release");
+    // Core reset at its minimum length with flits in flight on every port.
+    // The transmitters restart 8 to 15 word times after the release.
+    bring_up('1);
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(24 + p, 4);
+      queue_copy(p, 24 + p, 4, 2, 3, 3, 2, 3);
+    end
+    enable_senders('1);
+    wait_links('1, 4000.0);
+    repeat (60 + $urandom_range(20)) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      offset[p] = CORE_GUARD_WORDS + (3 * p) % 8;
+    end
+    pulse_core_reset(RESET_CYCLES);
+    release_holds(offset);
+    check_after_reset('1, '1, 8);
+
+    step("lane resets before a marker");
+    // Lane a of every port, then lane b, with flits in flight and held until
+    // the link has been down for its 64 cycles. Each reset ends 6 to 13 word
+    // times before the port's next regular marker pair, which must bring the
+    // link up.
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        program_copy(24 + p, 1);
+      end
+      fork
+        lane_reset_at_marker(0, side, LANE_GUARD_WORDS + (3 * side + 0) % 8, 24);
+        lane_reset_at_marker(1, side, LANE_GUARD_WORDS + (3 * side + 1) % 8, 25);
+        lane_reset_at_marker(2, side, LANE_GUARD_WORDS + (3 * side + 2) % 8, 26);
+        lane_reset_at_marker(3, side, LANE_GUARD_WORDS + (3 * side + 3) % 8, 27);
+        lane_reset_at_marker(4, side, LANE_GUARD_WORDS + (3 * side + 4) % 8, 28);
+        lane_reset_at_marker(5, side, LANE_GUARD_WORDS + (3 * side + 5) % 8, 29);
+        lane_reset_at_marker(6, side, LANE_GUARD_WORDS + (3 * side + 6) % 8, 30);
+        lane_reset_at_marker(7, side, LANE_GUARD_WORDS + (3 * side + 7) % 8, 31);
+      join
+      check_after_reset('1, 32'h00FFFF0F, 8);
+      release_lost_slots();
+    end
+
     step("lane reset sweep");
     // Lane reset alone on four ports at once, its start swept over the four
     // words of a flit. The transmitters keep sending, so the lanes lock again
@@ -1528,6 +1705,7 @@ module dce_tb;
     for (int k = 0; k < 4; k++) begin
       check_copy(swept[k]);
       check_copy(swept[k] + 8);
+      check_port_status(swept[k], 32'h0000000F, 32'h00FFFF0F);
     end
 
     step("all resets together");
@@ -1547,18 +1725,12 @@ module dce_tb;
         lane_rst_n = '1;
       end
     join
-    repeat (40) @(posedge hclk);
-    bring_up('1);
+    arm_rises('1, CORE_GUARD_WORDS);
     for (int p = 0; p < PORTS; p++) begin
-      program_copy(p, 2);
-      queue_copy(p, p, 2, 2, 3, 3, 2, 3);
+      offset[p] = CORE_GUARD_WORDS + (5 * p) % 8;
     end
-    enable_senders('1);
-    wait_links('1, 4000.0);
-    wait_drained(4000.0);
-    for (int p = 0; p < PORTS; p++) begin
-      check_copy(p);
-    end
+    release_holds(offset);
+    check_after_reset('1, '1, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1809,6 +1981,68 @@ module dce_tb;
     wait_drained(3000.0);
     check_copy(9);
     check_copy(10);
+
+    drain_backlog(16);
+  endtask
+
+  // With every slot staged, each channel drains a backlog under random ready,
+  // and the fabric model checks every edge against the output stage. Checks
+  // stop PIPELINE_ROWS short of the end, because the pick then runs dry.
+  localparam int PIPELINE_ROWS = 6;
+  localparam int BACKLOG_ROWS  = 2 * SLOTS * CHUNK_BLOCKS - PIPELINE_ROWS;
+
+  task automatic drain_backlog(int first_copy);
+    int  percent [CHANNELS] = '{30, 45, 60, 75};
+    bit  waiting;
+    real limit;
+
+    // Every slot of every port staged with the fabric stopped
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_LOW;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      program_copy(first_copy + p, SLOTS);
+      queue_copy(p, first_copy + p, SLOTS, 1, 1, 1, 1, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_drained_sent(p, 4000.0);
+    end
+    repeat (20) @(posedge core_clk);
+
+    // Random ready on every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      backlog_edges[c]   = 0;
+      backlog_checked[c] = 0;
+      backlog[c]         = BACKLOG_ROWS;
+      ready_policy[c]    = READY_RANDOM;
+      ready_percent[c]   = percent[c];
+    end
+    limit = $realtime + 4000.0;
+    do begin
+      @(posedge core_clk);
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        waiting |= (backlog[c] > 0);
+      end
+      if ($realtime > limit) begin
+        fail("backlog: rows still waiting after 4000 ns");
+      end
+    end while (waiting);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0d beats in %0d edges with ready at %0d%%, %0d edges checked",
+               c, BACKLOG_ROWS, backlog_edges[c], percent[c], backlog_checked[c]);
+      if (backlog_checked[c] < BACKLOG_ROWS / 2) begin
+        fail($sformatf("bench: output stage of channel %0d checked at %0d edges only", c, backlog_checked[c]));
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_HIGH;
+    end
+    wait_drained(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_copy(first_copy + p);
+    end
   endtask
 
   // ---------------------------------------------------------------------------

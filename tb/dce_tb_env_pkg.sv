@@ -27,7 +27,9 @@ package dce_tb_env_pkg;
     int          port;
     dce_tb_chunk jobs [$];
     bit          hold;
+    int          release_after;
     bit          marker_due;
+    int          since_marker;
     bit          enable;
     bit          track_latency;
     bit          falls_allowed;
@@ -51,6 +53,14 @@ package dce_tb_env_pkg;
     longint      entries_b;
     longint      marker_entry_a;
     longint      marker_entry_b;
+
+    // After a reset, the first marker pair that both lanes send from
+    // rise_after on must bring the link up before either lane sends its next
+    // marker
+    bit          rise_armed;
+    real         rise_after;
+    bit          rise_seen [2];
+    real         fall_time;
 
     // Credits as the transmitter sees them
     bit          link_up;
@@ -80,7 +90,9 @@ package dce_tb_env_pkg;
     function new(int port);
       this.port          = port;
       this.hold          = 1;
+      this.release_after = 0;
       this.marker_due    = 0;
+      this.since_marker  = 0;
       this.enable        = 1;
       this.track_latency = 0;
       this.falls_allowed = 0;
@@ -92,7 +104,16 @@ package dce_tb_env_pkg;
       this.silent_b      = 0;
       this.park          = 0;
       this.parked        = 0;
+      this.rise_armed    = 0;
+      this.fall_time     = -1.0e9;
       reset_slots();
+    endfunction
+
+    function void arm_rise(real after);
+      rise_armed   = 1;
+      rise_after   = after;
+      rise_seen[0] = 0;
+      rise_seen[1] = 0;
     endfunction
 
     function void reset_slots();
@@ -151,6 +172,13 @@ package dce_tb_env_pkg;
   ready_policy_t ready_policy [CHANNELS];
   int            ready_percent [CHANNELS];
 
+  // Rows known to be staged on a channel beyond those that the drain pipeline
+  // can hold. While the count is above 0 the fabric model checks valid against
+  // the output stage, and each accepted beat takes one off.
+  int            backlog [CHANNELS];
+  int            backlog_edges [CHANNELS];
+  int            backlog_checked [CHANNELS];
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -165,6 +193,9 @@ package dce_tb_env_pkg;
 
   // Core resets so far, to tell a link fall of a core reset from others
   int  core_resets = 0;
+
+  // Link rises are held to the marker pairs in functional clocking only
+  bit  pair_rise_check = 0;
 
   // ---------------------------------------------------------------------------
   // Scoreboard
@@ -450,8 +481,11 @@ package dce_tb_env_pkg;
       senders[p] = new(p);
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      ready_policy[c]  = READY_HIGH;
-      ready_percent[c] = 50;
+      ready_policy[c]    = READY_HIGH;
+      ready_percent[c]   = 50;
+      backlog[c]         = 0;
+      backlog_edges[c]   = 0;
+      backlog_checked[c] = 0;
     end
   endfunction
 

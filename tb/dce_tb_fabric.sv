@@ -28,6 +28,69 @@ module dce_tb_fabric (
     ready = 1'b0;
   end
 
+  // ---------------------------------------------------------------------------
+  // Output stage with rows waiting
+  // ---------------------------------------------------------------------------
+
+  // Output register and two-entry skid. The registered hold is set when two
+  // or more places are full after the edge, and the spine stages stall on
+  // their own registered copies of it, so a hold set at one edge stops the
+  // arrivals at the second edge after it. With rows waiting, the spine has a
+  // beat at every edge at which it is not stalled.
+  //
+  // Stalled stages keep their bubbles as well as their beats, so the model
+  // starts only at the first empty output after ten beats have flushed the
+  // spine. An empty output also means an empty skid and no hold in the two
+  // edges before.
+  localparam int FLUSH_BEATS = 10;
+
+  bit         stage_synced = 1'b0;
+  int         stage_beats  = 0;
+  logic       stage_full   = 1'b0;
+  int         skid_count   = 0;
+  logic [1:0] hold_history = 2'b00;
+
+  function automatic void stage_check(logic present, logic taken);
+    logic arriving;
+    logic full_next;
+    int   skid_next;
+
+    if (!stage_synced && stage_beats >= FLUSH_BEATS && !present) begin
+      stage_synced = 1'b1;
+      stage_full   = 1'b0;
+      skid_count   = 0;
+      hold_history = 2'b00;
+    end
+    stage_beats += (present && taken) ? 1 : 0;
+    if (!stage_synced) begin
+      return;
+    end
+
+    backlog_checked[index]++;
+    if (present !== stage_full) begin
+      fail($sformatf("channel %0d: valid is %b with %0d staged rows waiting, the output stage gives %b",
+                     index, present, backlog[index], stage_full));
+    end
+
+    arriving = !hold_history[1];
+    if (stage_full && !taken) begin
+      full_next = 1'b1;
+      skid_next = skid_count + (arriving ? 1 : 0);
+    end else if (skid_count > 0) begin
+      full_next = 1'b1;
+      skid_next = skid_count - 1 + (arriving ? 1 : 0);
+    end else begin
+      full_next = arriving;
+      skid_next = 0;
+    end
+    if (skid_next > 2) begin
+      fail($sformatf("channel %0d: a third beat reaches the skid", index));
+    end
+    stage_full   = full_next;
+    skid_count   = skid_next;
+    hold_history = {hold_history[0], (int'(full_next) + skid_next >= 2)};
+  endfunction
+
   always @(posedge clk) begin
     if (outputs_live) begin
       reset_cycles = core_rst_n ? 0 : reset_cycles + 1;
@@ -49,6 +112,19 @@ module dce_tb_fabric (
       if (valid && ready) begin
         score.beat(index, addr, data, $realtime);
       end
+
+      // Rows waiting in staging: beats as the output stage presents them
+      if (backlog[index] > 0) begin
+        stage_check(valid, ready);
+        backlog_edges[index]++;
+        if (valid && ready) begin
+          backlog[index]--;
+        end
+      end else begin
+        stage_synced = 1'b0;
+        stage_beats  = 0;
+      end
+
       waiting      = valid && !ready;
       waiting_addr = addr;
       waiting_data = data;

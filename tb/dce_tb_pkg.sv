@@ -15,7 +15,7 @@ package dce_tb_pkg;
   localparam int SLOTS         = 4;
   localparam int CHUNK_BLOCKS  = 32;
   localparam int CODE_SLOTS    = 14;
-  localparam int FLIT_CREDITS  = 8;
+  localparam int FLIT_CREDITS  = 11;
   localparam int EB_DEPTH      = 12;
   localparam int DRAIN_LATENCY = 7;
   localparam int MARKER_GAP    = 1024;

@@ -213,6 +213,7 @@ module dce_tb_sender (
       end
     end
     since_marker++;
+    state.since_marker = since_marker;
     return position;
   endfunction
 
@@ -282,6 +283,49 @@ module dce_tb_sender (
     state.entries_b      = 0;
     state.marker_entry_a = -1;
     state.marker_entry_b = -1;
+    state.rise_seen[0]   = 0;
+    state.rise_seen[1]   = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Link rises
+  // ---------------------------------------------------------------------------
+
+  // A pair counts as the first after a reset once both its markers are sent
+  // at least 80 core cycles after the last link fall, so that the 64 cycles
+  // in which the link must stay down have passed when it reaches the deskew
+  localparam int DOWN_GUARD_CYCLES = 80;
+
+  // The link rises only at an aligned marker pair, so the later marker of
+  // the last pair sampled at the pins is at most the specification's latency
+  // bound of 22 core cycles old at the rise
+  localparam int RISE_LATENCY_CYCLES = 22;
+
+  real marker_sampled [2] = '{-1.0e9, -1.0e9};
+
+  function automatic void check_rise_at_pair();
+    real pair;
+    pair = (marker_sampled[0] > marker_sampled[1]) ? marker_sampled[0] : marker_sampled[1];
+    if (pair_rise_check && $realtime - pair > RISE_LATENCY_CYCLES * core_period_ns) begin
+      fail($sformatf("port %0d: link rose %0.1f ns after the last marker pair", index, $realtime - pair));
+    end
+  endfunction
+
+  function automatic void marker_sent(int lane);
+    real earliest;
+    earliest = state.rise_after;
+    if (state.fall_time + DOWN_GUARD_CYCLES * core_period_ns > earliest) begin
+      earliest = state.fall_time + DOWN_GUARD_CYCLES * core_period_ns;
+    end
+    marker_sampled[lane] = $realtime + lane_period_ns[2 * index + lane];
+    if (!state.rise_armed || $realtime < earliest) begin
+      return;
+    end
+    if (state.rise_seen[lane] && state.rise_seen[1 - lane]) begin
+      fail($sformatf("port %0d: link not up at the first marker pair after the reset (from %0.1f ns)",
+                     index, earliest));
+    end
+    state.rise_seen[lane] = 1;
   endfunction
 
   function automatic bit buffer_entry(logic valid, logic ctrl, logic [63:0] data);
@@ -302,6 +346,13 @@ module dce_tb_sender (
     if (clocks_go) begin
       state       = senders[index];
       lane_a_word = '0;
+
+      // Timed release of a hold, counted in lane a cycles
+      if (state.hold && state.release_after > 0) begin
+        state.release_after--;
+        state.hold = (state.release_after != 0);
+      end
+
       if (state.hold) begin
         restart();
         a_valid = 1'b0;
@@ -323,6 +374,7 @@ module dce_tb_sender (
         state.entries_a++;
         if (a_ctrl) begin
           state.marker_entry_a = state.entries_a;
+          marker_sent(0);
         end
       end
       #(DRIVE_NS);
@@ -360,6 +412,7 @@ module dce_tb_sender (
         state.entries_b++;
         if (b_ctrl) begin
           state.marker_entry_b = state.entries_b;
+          marker_sent(1);
         end
       end
       #(DRIVE_NS);
@@ -395,20 +448,23 @@ module dce_tb_sender (
 
       // Link up and down
       if (crd_link_up && !state.link_up) begin
+        check_rise_at_pair();
         state.link_up     = 1;
         state.marker_due  = 1;
         state.credits     = FLIT_CREDITS;
         state.outstanding = 0;
         state.credit_due.delete();
         state.link_rises++;
+        state.rise_armed  = 0;
       end else if (!crd_link_up && state.link_up) begin
         if (!state.falls_allowed) begin
           fail($sformatf("port %0d: link fell in a run that gives it no cause", index));
         end
-        low_cycles    = 1;
-        fall_resets   = core_resets;
-        state.link_up = 0;
-        state.credits = 0;
+        low_cycles      = 1;
+        fall_resets     = core_resets;
+        state.fall_time = $realtime;
+        state.link_up   = 0;
+        state.credits   = 0;
         state.credit_due.delete();
         state.link_falls++;
 
