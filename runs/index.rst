@@ -21,6 +21,7 @@ means that the stage did not produce the figure.
    port-route-1       dce_port  grt        +9.2            0           +4.6       0            −      −          port-route-1.rst
    port-route-2       dce_port  final      +43.9           0           +3.4       0            0      5,867      port-route-2.rst
    port-route-3       dce_port  final      +43.0           0           +0.5       0            0      −          port-route-3.rst
+   port-route-4       dce_port  final      +39.7           0           −0.2       0            0      −          port-route-4.rst
    top-place-1        dce_top   place      −271.3          −2,770      −          −            −      7,043      top-place-1.rst
    top-place-2        dce_top   place      −895.8          −288,819    −          −            −      7,044      top-place-2.rst
    top-place-3        dce_top   place      −435.5          −31,997     −          −            −      7,206      top-place-3.rst
@@ -28,6 +29,7 @@ means that the stage did not produce the figure.
    top-place-5        dce_top   place      −57.8           −           −          −            −      7,767      top-place-5.rst
    top-place-6        dce_top   place      −26.2           −206        −          −            −      7,767      top-place-6.rst
    top-cts-1          dce_top   grt        −134.6          −32,105     −86.2      71,035       −      −          top-cts-1.rst
+   top-cts-2          dce_top   grt        +1.1            0           −8.5       0            −      −          top-cts-2.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -40,3 +42,6 @@ the placed abstract, and the worst slack of the top's own registers is −235.4 
 The top-place-4 and top-place-5 figures rest on the views of the routed
 partition, on which the top-place-3 database reads −235.4 ps and a TNS of
 −5,371 ps.
+
+The top-cts-2 slack figures are those after the tree, with the hold figure
+at the fast corner, and its overflow that of the second global route.

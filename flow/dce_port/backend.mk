@@ -26,8 +26,9 @@ export POST_CTS_TCL           = $(PORT_FLOW_DIR)/post_cts.tcl
 export PORT_TREE_SDC          = $(PORT_FLOW_DIR)/flow.sdc
 
 # Hold inside the partition reads a few ps worse in flat timing of the top
-# than alone, so hold is repaired with this margin (ps).
-export HOLD_SLACK_MARGIN = 5
+# than alone, and with 5 ps one shift path still missed by 2.9 ps at sign-off
+# (run port-route-3), so hold is repaired with this margin (ps).
+export HOLD_SLACK_MARGIN = 15
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -35,9 +36,10 @@ export HOLD_SLACK_MARGIN = 5
 
 export PRE_GLOBAL_ROUTE_TCL         = $(PORT_FLOW_DIR)/pre_global_route.tcl
 
-# Three long scan and logic nets came out of routing up to 22 ps over the
-# 320 ps slew limit, so the repair after global route keeps 10% in hand.
-export SLEW_MARGIN = 10
+# Long scan and logic nets came out of routing up to 26% slower than their
+# global-route estimate, antenna diodes included: at a 10% margin three
+# pins missed the 320 ps slew limit by up to 43 ps (run port-route-3).
+export SLEW_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # -----------------------------------------------------------------------------
