@@ -150,20 +150,22 @@ crosses into the core domain, and ends within 16 ``hclk`` cycles.
 
 The following items are open at the time of writing.
 
-- The partition is routed to GDS and meets setup and hold in ``func`` at
-  every corner with extracted parasitics. Its last full sign-off run misses
-  only three slew limits (by up to 43 ps) and one shift-mode hold endpoint
-  (by 2.9 ps), and its core clock insertion (356 ps) is over its 250 ps share
-  of the 600 ps from the top pin.
-- The top is placed and has a first clock tree, whose insertion (700 to
-  1,250 ps) and skew (550 ps) miss their targets. It misses setup by about
-  135 ps and fast-corner hold by about 86 ps after the tree. Its routing, GDS,
-  IR drop, flat timing across the levels and hand-off views are not built.
-  The figures that exist are in the README's table, each with the run that
-  gave it.
+- The partition is routed to GDS and meets setup at every corner with
+  extracted parasitics. Its last full sign-off run misses hold at the fast
+  corner by under 2 ps on three endpoints, and its core clock insertion
+  (348 ps) is over its 250 ps share of the 600 ps from the top pin.
+- The top is placed and has its clock tree and a global route without
+  overflow. It meets setup after the tree and misses fast-corner hold by
+  8.5 ps on five SRAM pins. The insertion of its own registers (504 to 757
+  ps) and their spread (253 ps) miss the 600 ps and 100 ps targets. Its
+  detailed route, GDS, IR drop, flat timing across the levels and hand-off
+  views are not built. The figures that exist are in the README's table,
+  each with the run that gave it.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)
-  is a rule for the top's clock tree, which is not yet built.
+  is met by clocking each SRAM 20 ps ahead of the partitions' registers
+  (Dassie-CE Specification, section 5.2); it is checked only on placement
+  parasitics so far.
 - The block is not signed off until one full run gives SIGNOFF PASS at both
   levels.

@@ -35,13 +35,19 @@ CELL_PORT_DB  ?= $(call newest,$(addprefix $(CHECK_PORT_RESULTS)/,$(CELL_STAGES)
 checks: check-four-state check-gray check-clocks check-vt check-scan
 
 # -----------------------------------------------------------------------------
-# Four-state reset run (RTL unless NETLIST is given)
+# Four-state reset run on netlists
 # -----------------------------------------------------------------------------
 
 FOUR_STATE_LEVEL ?= dce_top
 
+# Icarus 13 cannot build the partition's RTL (packed array parameters in the
+# CRC check), so the top runs on its synthesized netlist with the
+# partition's final one
+FOUR_STATE_NETLIST ?= $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/base/1_2_yosys.v \
+                      $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base/6_final.v
+
 check-four-state:
-	LEVEL=$(FOUR_STATE_LEVEL) NETLIST='$(NETLIST)' CHECK_WORK=$(CHECK_WORK) \
+	LEVEL=$(FOUR_STATE_LEVEL) NETLIST='$(or $(NETLIST),$(FOUR_STATE_NETLIST))' CHECK_WORK=$(CHECK_WORK) \
 	  $(CHECKS_DIR)/scripts/four_state.sh
 
 # -----------------------------------------------------------------------------

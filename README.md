@@ -8,56 +8,66 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top placed on the L, partitions blue, SRAMs grey, drain green (run top-place-5)](runs/img/top-place-5.png)
+![dce_top after its clock tree on the L, partitions blue, SRAMs grey, drain green (run top-cts-2)](runs/img/top-cts-2.png)
 
 ## Status
 
-Both levels exist at full size. The partition is routed to GDS and has been
-through two full sign-off runs. The second (run port-route-3) passes 24
-checks, among them drc, lvs, routing, gatesim, equivalence, rtl, crossings,
-clocks, IR drop and power, and misses two by a little: three pins up to 43 ps
-over the slew limit, and one shift-mode hold endpoint by 2.9 ps at the fast
-corner. Both are listed in `signoff/pending`. The top is
-placed on the L at −57.8 ps on core_clk (6.1% of the period, against the
-5% aim) and −34.3 ps on the lanes (run top-place-5, on the committed RTL;
-−38.3 ps before a one-line loop fix, with the placement moving the worst
-path). Its first clock tree, built on the
-placement before (run top-cts-1), misses the insertion and skew targets by
-far, and its global route overflows at the west edge, where the partitions
-leave no row for the lane input buffers, so the top has no detailed route or
-GDS yet. **The design is not signed off, and the RTL is not frozen.**
-The mutant check passes at the partition and misses at the top (23 of 30
-where 26 are needed, run mutants-2), and the bench's twelve runs take 28.8 s. The figures
-below come from commit `3dae965` and the runs named beside them.
+Both levels exist at full size and the RTL is frozen (the specification,
+section 8.7). The partition is routed to GDS (run port-route-4): its full
+sign-off run passes 24 checks, among them drc, lvs, routing, gatesim,
+equivalence, rtl, crossings, clocks, electrical limits, IR drop, power,
+coverage and mutants, and misses hold at the fast corner by under 2 ps on
+three of about 51,000 endpoints, which are listed in `signoff/pending`. The
+top is placed within 2.8% of the core clock period (run top-place-6) and has
+its clock tree and a global route without overflow (run top-cts-2); it meets
+setup after the tree and misses fast-corner hold by 8.5 ps on five SRAM
+pins. Its detailed route, GDS, full sign-off run, IR drop, views and the flat
+timing across both levels have not run yet, and the clock tree misses its
+insertion and skew targets. The mutant check catches 25 of 30 at the top,
+where 26 are needed (run mutants-4). `make signoff` has not yet run end to
+end from a clean checkout. **The design is not signed off.** The figures
+below come from commit `af88d00` and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | mutants-2, bench `workload` |
-| Last lane word to staging write | at most 22 cycles | 15.56 cycles | mutants-2, bench `latency` |
-| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +34.1 / +88.6 / +114.3 ps (sign-off, extracted) | port-route-3 |
-| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +14.4 / +6.8 / +0.5 ps | port-route-3 |
-| Setup / hold, dce_port, shift | slack at least 0 | +562.1 / +14.4 ps at SS, hold **−2.9 ps** at FF (one endpoint) | port-route-3 |
-| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk **−57.8 ps**, lanes −34.3 ps, on the routed partition's views | top-place-5 |
-| Setup, dce_top, core_clk, slow, after the tree | slack at least 0 | **−134.6 ps** on the placement of top-place-3, lane clocks +160.6 ps | top-cts-1 |
-| Hold, dce_top, func | slack at least 0 | **−86.2 ps** at FF (143 endpoints) and −60.0 ps at SS after the first tree, placement parasitics | top-cts-1 |
-| Starting utilization, dce_port | 58% | 58.0% (64.2% of the core after the tree, repair and routing) | port-place-2, port-route-3 |
-| Starting utilization, dce_top over the L | 52% | 52.5% | top-place-5 |
-| Channels between partitions | at most 12 um | 11.61 to 11.64 um (floorplan unchanged since) | top-place-2 |
-| SLVT share of cells | at most 28% | dce_port 5.69%, dce_top 10.9% | port-route-3, top-place-5 |
-| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 63.8 and 60.7 / 231.6 and 237.8 ps | port-route-3, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 85.5 / **355.5 ps**, over its 250 ps share; the top's own registers and SRAM pins: **547 / 702 to 1,249 ps** after the first tree; across the levels not measured | port-route-2, top-cts-1 |
-| Gray bus delay / spread, SS and FF | 600 / 150 ps | 293.1 / 9.2 ps at SS, 139.7 / 4.5 ps at FF (the four buses of one partition) | port-route-3, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.28%; top not measured | port-route-3 |
-| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 98.9% at the top | port-route-3, mutants-2 |
-| Cells, dce_port (estimate 24,000) | | 24,717 logic cells synthesized, 29,738 placed with taps and repair, at EB_DEPTH 12 | port-route-3 |
-| Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,441 placed (15,925 of them buffers and inverters) | top-place-5 |
+| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | port-route-4 sign-off, bench `workload` |
+| Last lane word to staging write | at most 22 cycles | 15.56 cycles | port-route-4 sign-off, bench `latency` |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +18.3 / +86.7 / +113.1 ps (sign-off, extracted) | port-route-4 |
+| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +29.8 / +13.6 / **−0.24 ps** (one endpoint) | port-route-4 |
+| Setup / hold, dce_port, shift | slack at least 0 | +565.9 / +29.8 ps at SS, hold **−1.7 ps** at FF (two endpoints) | port-route-4 |
+| Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-route-4 |
+| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
+| Setup, dce_top, slow, after the tree | slack at least 0 | core_clk +1.1 ps, lane clocks +220.0 ps, placement parasitics | top-cts-2 |
+| Hold, dce_top, func, after the tree | slack at least 0 | **−8.5 ps** at FF on five SRAM read address pins, +9.8 ps at SS | top-cts-2 |
+| Global route overflow, dce_top | none | 0 after 16 extra iterations | top-cts-2 |
+| Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
+| Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
+| Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
+| SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-route-4, top-place-6 |
+| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-route-4, `make check-clocks` |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; the top's own registers **504 to 757 ps** after the tree, the partitions' registers about 640 to 720 ps; across the levels on final parasitics not measured | port-route-4, top-cts-2 |
+| Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-route-4, `make check-gray` |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.27%; top not measured | port-route-4 |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-route-4, mutants-4 (`--only coverage`) |
+| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-route-4, mutants-4 |
+| No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-route-4, `make check-four-state` |
+| Cells, dce_port (estimate 24,000) | | 26,365 synthesized by the sign-off count, 32,300 placed with taps and repair, at EB_DEPTH 12 | port-route-4 |
+| Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,265 placed | top-place-5, top-place-6 |
 
-The partition's outline is 138.294 um x 70.2 um. The top's die is the L with
-vertices (0, 0), (430.056, 0), (430.056, 200.07), (220.536, 200.07),
-(220.536, 648.0) and (0, 648.0) um. The elastic buffer depth is 12, the
+The frozen outline (the specification, section 8.7): the partition is
+138.294 um x 70.2 um (9,708.2 um2, its cells filling 58.0% of the core). The
+top's die is the L with vertices (0, 0), (430.056, 0), (430.056, 200.07),
+(220.536, 200.07), (220.536, 648.0) and (0, 648.0) um, 184,826.0 um2 in a
+bounding box of 430.056 um x 648.0 um (278,676.3 um2), at 52.5%. The
+elastic buffer depth is 12, the
 nearest in the accepted range to the partition's size estimate (the
 specification, section 8.2, gives the counts). Open items are listed in
 `signoff/pending`, and the run records in `runs/` give each cause.
+
+The project's own four-state reset check runs on netlists (the top's
+synthesized netlist with the partition's final one), because Icarus 13
+cannot build the partition's RTL, whose CRC check holds a packed array
+parameter. Its run on the top's RTL is therefore not made.
 
 ## Using it
 
