@@ -68,3 +68,14 @@ IR drop reads 0.27% (1.0% allowed at this level) and power 12.09 mW on the
 workload. Coverage, bench, gate-level simulation, equivalence, DRC, LVS,
 crossings, clocks and the mutant check pass. The die is 9,708.2 um\ :sup:`2`
 and the synthesized netlist holds 26,365 cells by the tool's count.
+
+4 Second full run
+=================
+
+With the two slew rows removed from ``signoff/pending`` and the three hold
+endpoints listed, the full run was repeated without ``--record`` (``-j 4``,
+35 minutes). It passed 26 checks, among them ``record`` against the figures
+above, and the verdict was::
+
+    SIGNOFF OPEN dce_port (not signed off): 26 passed; open: slack; not applicable:
+    frozen, macros, antenna, rebuilt, levels, goals, faults

@@ -14,10 +14,11 @@ per-copy completion and the AHB-Lite registers.
 
 Both levels exist at full size and the RTL is frozen (the specification,
 section 8.7). The partition is routed to GDS (run port-route-4): its full
-sign-off run passes 24 checks, among them drc, lvs, routing, gatesim,
-equivalence, rtl, crossings, clocks, electrical limits, IR drop, power,
-coverage and mutants, and misses hold at the fast corner by under 2 ps on
-three of about 51,000 endpoints, which are listed in `signoff/pending`. The
+sign-off run gives SIGNOFF OPEN: 26 checks pass, among them drc, lvs,
+routing, gatesim, equivalence, rtl, crossings, clocks, electrical limits, IR
+drop, power, coverage, mutants and record, and the only open item is hold at
+the fast corner, missed by under 2 ps on three of about 51,000 endpoints
+(listed in `signoff/pending`). The
 top is placed within 2.8% of the core clock period (run top-place-6) and has
 its clock tree and a global route without overflow (run top-cts-2); it meets
 setup after the tree and misses fast-corner hold by 8.5 ps on five SRAM
