@@ -127,6 +127,14 @@ overflow after 16 extra iterations::
 
 The repair after global route fixed 150 slew and 2 capacitance misses and met
 setup again (+0.66 ps), and then found 2,590 hold endpoints (worst −52.4 ps,
-total −20.3 ns on global-route parasitics). That repair was still running at
-the time of this record, so detailed routing, GDS, the top's sign-off, its IR
-drop and flat timing across the levels have not run.
+total −20.3 ns on global-route parasitics). That repair was stopped after an hour, at its
+30th iteration with 56 buffers in and the worst hold still −32.9 ps (total
+−19.2 ns), now on SRAM write data inputs::
+
+    30 |  0 |  56 |  0 | +0.0% | -32.909 | -19205.127 | u_staging0.u_ram0.u_ram/wdata_in[29]
+
+On global-route parasitics the SRAM clocks and the registers' leaves moved
+apart again, so the SRAM buffers need their feed chosen after global route,
+or a hold margin on the SRAM inputs at the tree, before the next run.
+Detailed routing, GDS, the top's sign-off, its IR drop and flat timing
+across the levels have not run.

@@ -22,7 +22,8 @@ the fast corner, missed by under 2 ps on three of about 51,000 endpoints
 top is placed within 2.8% of the core clock period (run top-place-6) and has
 its clock tree and a global route without overflow (run top-cts-2); it meets
 setup after the tree and misses fast-corner hold by 8.5 ps on five SRAM
-pins. Its detailed route, GDS, full sign-off run, IR drop, views and the flat
+pins, and on global-route parasitics the SRAM inputs miss hold by up to
+33 ps, which the repair there did not close in an hour. Its detailed route, GDS, full sign-off run, IR drop, views and the flat
 timing across both levels have not run yet, and the clock tree misses its
 insertion and skew targets. The mutant check catches 25 of 30 at the top,
 where 26 are needed (run mutants-4). `make signoff` has not yet run end to
