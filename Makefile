@@ -74,9 +74,14 @@ define hand_off
 	@echo "views: $(VIEWS)/$(1)"
 endef
 
-views: port-final top-final
-	$(MAKE) port-views top-views
-	$(call hand_off,dce_port,$(PORT_RESULTS),$(PORT_VIEWS))
+# The top is placed on the partition's views, so they are written from its
+# final database before the top's synthesis reads them.
+views:
+	$(MAKE) port-eco
+	$(MAKE) port-views
+	$(MAKE) top-final
+	$(MAKE) top-views
+	$(call hand_off,dce_port,$(PORT_ECO_RESULTS),$(PORT_VIEWS))
 	$(call hand_off,dce_top,$(TOP_RESULTS),$(TOP_VIEWS))
 
 # -----------------------------------------------------------------------------

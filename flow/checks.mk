@@ -7,9 +7,11 @@ CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_WORK         ?= $(CHECKS_DIR)/build/checks
 CHECK_OPENROAD     := openroad -no_init -no_splash -threads 2 -exit
 
+# The partition's results are those of its hold ECO where that exists
 LEVEL              ?= dce_port
-CHECK_RESULTS      ?= $(CHECKS_DIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base
-CHECK_PORT_RESULTS ?= $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base
+PORT_ECO_FINAL     := $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/eco
+CHECK_PORT_RESULTS ?= $(if $(wildcard $(PORT_ECO_FINAL)/6_final.odb),$(PORT_ECO_FINAL),$(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base)
+CHECK_RESULTS      ?= $(if $(filter dce_port,$(LEVEL)),$(CHECK_PORT_RESULTS),$(CHECKS_DIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base)
 
 # Newest database of the level among the stages that a check can read
 newest    = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -1))
@@ -44,7 +46,7 @@ FOUR_STATE_LEVEL ?= dce_top
 # CRC check), so the top runs on its synthesized netlist with the
 # partition's final one
 FOUR_STATE_NETLIST ?= $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/base/1_2_yosys.v \
-                      $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base/6_final.v
+                      $(CHECK_PORT_RESULTS)/6_final.v
 
 check-four-state:
 	LEVEL=$(FOUR_STATE_LEVEL) NETLIST='$(or $(NETLIST),$(FOUR_STATE_NETLIST))' CHECK_WORK=$(CHECK_WORK) \

@@ -148,12 +148,59 @@ port-final: port-route
 	  QT_QPA_PLATFORM=offscreen $(PORT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(call port_timing,6_final)
 
-# Abstract for the top, one corner per session, from the latest database.
-# CI places the partition only through global placement, so the views fall
-# back to 3_3_place_gp.odb when no later database exists.
+# -----------------------------------------------------------------------------
+# Partition dce_port, hold ECO
+# -----------------------------------------------------------------------------
+
+# The ECO is the ORFS variant eco beside base. Its endpoints are found in
+# one session per mode on the final database, with sign-off's parasitics
+# where sign-off judged that database.
+PORT_ECO_RESULTS := $(PORT_WORK)/results/asap7/dce_port/eco
+PORT_ECO_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/dce_port
+PORT_ECO_THREADS := 4
+
+PORT_ECO_INPUTS = $(PORT_STAMPS)/final \
+  $(PROJECT_ROOT)/flow/dce_port/eco.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/eco_swap.tcl
+
+PORT_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=eco \
+  DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+# $(1) step, $(2) mode, $(3) database, $(4) further settings
+define port_eco_run
+$(PORT_ECO) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_port/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(2) \
+  ECO_STEP=$(1) ECO_MODE=$(2) ECO_DB=$(3) ECO_SDC=$(PROJECT_ROOT)/flow/dce_port/$(2).sdc \
+  ECO_SIGNOFF_DIR=$(PORT_ECO_SIGNOFF) ECO_FLOW_SDC=$(PORT_RESULTS)/6_final.sdc $(4)
+endef
+
+# The variant takes the synthesis netlist and the final SDC from base,
+# which the ECO leaves as they are.
+port-eco: port-final
+	$(call run_stage,$(PORT_STAMPS)/eco,$(PORT_ECO_INPUTS),$(PORT_ECO_RESULTS)/6_final.gds,\
+	  mkdir -p $(PORT_ECO_RESULTS) && \
+	  cp $(addprefix $(PORT_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.sdc) $(PORT_ECO_RESULTS)/ && \
+	  $(call port_eco_run,find,func,$(PORT_RESULTS)/6_final.odb) && \
+	  $(call port_eco_run,find,shift,$(PORT_RESULTS)/6_final.odb) && \
+	  $(call port_eco_run,fix,func,$(PORT_RESULTS)/6_final.odb,ECO_OUT=$(PORT_ECO_RESULTS)/6_eco_func.odb) && \
+	  $(call port_eco_run,fix,shift,$(PORT_ECO_RESULTS)/6_eco_func.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb \
+	    ECO_OUT=$(PORT_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(PORT_ECO_RESULTS)/6_1_fill.sdc) && \
+	  QT_QPA_PLATFORM=offscreen $(PORT_ECO) do-6_report do-gds && \
+	  $(call port_eco_run,check,func,$(PORT_ECO_RESULTS)/6_final.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb) && \
+	  $(call port_eco_run,check,shift,$(PORT_ECO_RESULTS)/6_final.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb))
+
+.PHONY: port-eco
+
+# Abstract for the top, one corner per session, from the latest database,
+# the hold ECO's where it exists. CI places the partition only through
+# global placement, so the views fall back to 3_3_place_gp.odb when no later
+# database exists.
 PORT_VIEWS   := $(PORT_WORK)/views
 PORT_LATEST   = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
-PORT_VIEW_DB  = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+PORT_VIEW_DB  = $(lastword $(wildcard $(addprefix $(PORT_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb) \
+                  $(PORT_ECO_RESULTS)/6_final.odb))
 
 # The platform has no list for the typical corner under the name that
 # read_liberty.tcl looks up, so it is passed as TYPICAL_LIB_FILES.
@@ -326,9 +373,14 @@ top-cts: top-place
 	  $(TOP_BACKEND) do-4_1_cts do-4_cts)
 	$(call top_timing,4_cts)
 
+# Hold is repaired after the tree. At global route the repair went on for
+# an hour at -33 ps on SRAM inputs (run top-cts-2), so there it repairs
+# setup and design rules only, and hold misses are left to the routed ECO.
+TOP_GRT_HOLD_MARGIN ?= -1000
+
 top-grt: top-cts
 	$(call run_stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
-	  $(TOP_BACKEND) do-5_1_grt)
+	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt)
 	$(call top_timing,5_1_grt)
 
 top-route: top-grt
@@ -340,6 +392,21 @@ top-final: top-route
 	$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,\
 	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(call top_timing,6_final)
+
+# Global-route congestion map of the top after the tree, as a grid file and
+# a picture. The GUI fills the heat map, so it runs off screen.
+TOP_CONGESTION := $(TOP_WORK)/congestion
+TOP_MAP_WINDOW ?= 185,120,300,199
+
+.PHONY: top-congestion
+top-congestion:
+	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-congestion: no clock tree database under $(TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(TOP_CONGESTION)
+	QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion \
+	  MAP_DB=$(TOP_RESULTS)/4_cts.odb MAP_FILE=$(TOP_CONGESTION)/dce_top.csv
+	MAP_FILE=$(TOP_CONGESTION)/dce_top.csv MAP_IMAGE=$(TOP_CONGESTION)/dce_top.png MAP_WINDOW=$(TOP_MAP_WINDOW) \
+	  python3 $(PROJECT_ROOT)/scripts/congestion_picture.py | tee $(TOP_CONGESTION)/figures.txt
 
 # Abstract and Liberty of the routed top, one corner per session
 TOP_VIEWS := $(TOP_WORK)/views

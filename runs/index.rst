@@ -22,6 +22,7 @@ means that the stage did not produce the figure.
    port-route-2       dce_port  final      +43.9           0           +3.4       0            0      5,867      port-route-2.rst
    port-route-3       dce_port  final      +43.0           0           +0.5       0            0      −          port-route-3.rst
    port-route-4       dce_port  final      +39.7           0           −0.2       0            0      −          port-route-4.rst
+   port-eco-1         dce_port  eco        +18.3           0           +5.6       −            −      −          port-eco-1.rst
    top-place-1        dce_top   place      −271.3          −2,770      −          −            −      7,043      top-place-1.rst
    top-place-2        dce_top   place      −895.8          −288,819    −          −            −      7,044      top-place-2.rst
    top-place-3        dce_top   place      −435.5          −31,997     −          −            −      7,206      top-place-3.rst
@@ -30,6 +31,7 @@ means that the stage did not produce the figure.
    top-place-6        dce_top   place      −26.2           −206        −          −            −      7,767      top-place-6.rst
    top-cts-1          dce_top   grt        −134.6          −32,105     −86.2      71,035       −      −          top-cts-1.rst
    top-cts-2          dce_top   grt        +1.1            0           −8.5       0            −      −          top-cts-2.rst
+   top-route-1        dce_top   grt        −2.0            −2          −57.9      0            −      −          top-route-1.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -45,3 +47,7 @@ partition, on which the top-place-3 database reads −235.4 ps and a TNS of
 
 The top-cts-2 slack figures are those after the tree, with the hold figure
 at the fast corner, and its overflow that of the second global route.
+The port-eco-1 figures are sign-off's, on its own parasitics: setup at SS
+in func mode and the worst hold at FF over both modes. The top-route-1
+figures are those after global route, with the hold figure at the fast
+corner.

@@ -6,10 +6,11 @@
 include = "signoff/dce_port.limits.toml"
 design  = "designs/dce_port.json"
 
+# The routed partition after its hold ECO (make port-eco)
 [files]
 synth = "build/dce_port/results/asap7/dce_port/base/1_2_yosys.v"
-odb   = "build/dce_port/results/asap7/dce_port/base/6_final.odb"
-gds   = "build/dce_port/results/asap7/dce_port/base/6_final.gds"
+odb   = "build/dce_port/results/asap7/dce_port/eco/6_final.odb"
+gds   = "build/dce_port/results/asap7/dce_port/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -23,7 +23,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "dce_port"
 lef  = "build/dce_port/views/dce_port.lef"
-gds  = "build/dce_port/results/asap7/dce_port/base/6_final.gds"
+gds  = "build/dce_port/results/asap7/dce_port/eco/6_final.gds"
 
 [macro.lib]
 slow    = "build/dce_port/views/dce_port_slow.lib"

@@ -13,46 +13,50 @@ per-copy completion and the AHB-Lite registers.
 ## Status
 
 Both levels exist at full size and the RTL is frozen (the specification,
-section 8.7). The partition is routed to GDS (run port-route-4): its full
-sign-off run gives SIGNOFF OPEN: 26 checks pass, among them drc, lvs,
-routing, gatesim, equivalence, rtl, crossings, clocks, electrical limits, IR
-drop, power, coverage, mutants and record, and the only open item is hold at
-the fast corner, missed by under 2 ps on three of about 51,000 endpoints
-(listed in `signoff/pending`). The
-top is placed within 2.8% of the core clock period (run top-place-6) and has
-its clock tree and a global route without overflow (run top-cts-2); it meets
-setup after the tree and misses fast-corner hold by 8.5 ps on five SRAM
-pins, and on global-route parasitics the SRAM inputs miss hold by up to
-33 ps, which the repair there did not close in an hour. Its detailed route, GDS, full sign-off run, IR drop, views and the flat
-timing across both levels have not run yet, and the clock tree misses its
-insertion and skew targets. The mutant check catches 25 of 30 at the top,
-where 26 are needed (run mutants-4). `make signoff` has not yet run end to
-end from a clean checkout. **The design is not signed off.** The figures
-below come from commit `af88d00` and the runs named beside them.
+section 8.7). **The partition `dce_port` is signed off**: after a hold ECO
+on its routed database (run port-eco-1, six threshold-voltage swaps, no new
+wiring) its full sign-off run gives SIGNOFF PASS, with all 26 applicable
+checks passing, among them slack at every corner in both modes, drc, lvs,
+routing, gatesim, equivalence, rtl, crossings, clocks, IR drop, power,
+coverage and mutants.
+
+**The top `dce_top` is not signed off.** It is placed within 2.8% of the
+core clock period (run top-place-6), has its clock tree (run top-cts-2) and
+a global route without overflow on which setup misses by 2.0 ps on one
+input and fast-corner hold by up to 57.9 ps on about 2,000 endpoints, left
+open there because hold repair at global route did not converge (run
+top-route-1). Its detailed route was running when these figures were taken
+and has no result here. The top's GDS, full sign-off run, IR drop, views and
+the flat timing across both levels have not run, and its clock tree misses
+the insertion and skew targets. The mutant check catches 25 of 30 at the
+top, where 26 are needed (run mutants-4). `make signoff` has not yet run end
+to end from a clean checkout. The figures below come from commit `COMMIT`
+and the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | port-route-4 sign-off, bench `workload` |
-| Last lane word to staging write | at most 22 cycles | 15.56 cycles | port-route-4 sign-off, bench `latency` |
-| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +18.3 / +86.7 / +113.1 ps (sign-off, extracted) | port-route-4 |
-| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +29.8 / +13.6 / **−0.24 ps** (one endpoint) | port-route-4 |
-| Setup / hold, dce_port, shift | slack at least 0 | +565.9 / +29.8 ps at SS, hold **−1.7 ps** at FF (two endpoints) | port-route-4 |
-| Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-route-4 |
+| Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | port-eco-1 sign-off, bench `workload` |
+| Last lane word to staging write | at most 22 cycles | 15.56 cycles | port-eco-1 sign-off, bench `latency` |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +18.3 / +199.3 / +260.9 ps (sign-off, extracted) | port-eco-1 sign-off |
+| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +37.7 / +21.6 / +10.3 ps | port-eco-1 sign-off |
+| Setup / hold, dce_port, shift | slack at least 0 | setup +6,630.4 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off |
+| Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-eco-1 sign-off |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup, dce_top, slow, after the tree | slack at least 0 | core_clk +1.1 ps, lane clocks +220.0 ps, placement parasitics | top-cts-2 |
 | Hold, dce_top, func, after the tree | slack at least 0 | **−8.5 ps** at FF on five SRAM read address pins, +9.8 ps at SS | top-cts-2 |
-| Global route overflow, dce_top | none | 0 after 16 extra iterations | top-cts-2 |
+| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−2.0 ps** at SS (one input), hold **−57.9 ps** at FF (2,007 of 5,000 endpoints sampled), **−33.3 ps** at SS | top-route-1 |
+| Global route overflow, dce_top | none | 0; at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-1, `make top-congestion` |
 | Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
-| SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-route-4, top-place-6 |
-| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-route-4, `make check-clocks` |
+| SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-eco-1, top-place-6 |
+| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-eco-1, `make check-clocks` |
 | core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; the top's own registers **504 to 757 ps** after the tree, the partitions' registers about 640 to 720 ps; across the levels on final parasitics not measured | port-route-4, top-cts-2 |
-| Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-route-4, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.27%; top not measured | port-route-4 |
-| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-route-4, mutants-4 (`--only coverage`) |
-| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-route-4, mutants-4 |
-| No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-route-4, `make check-four-state` |
+| Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top not measured | port-eco-1 sign-off |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
+| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-eco-1 sign-off, mutants-4 |
+| No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
 | Cells, dce_port (estimate 24,000) | | 26,365 synthesized by the sign-off count, 32,300 placed with taps and repair, at EB_DEPTH 12 | port-route-4 |
 | Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,265 placed | top-place-5, top-place-6 |
 
@@ -84,6 +88,8 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 | `bash .ci/run` | the whole CI sequence |
 | `make port-place`, `make top-place` | each level through detailed placement |
 | `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
+| `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps, no new wiring) |
+| `make top-congestion` | the top's global-route congestion map after the tree, with figures at the spine's turn |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) under `build/views` |
 | `make signoff` | both levels from RTL to GDS, `signoff` with `--record`, then the project's own checks |
 | `make flat-timing` | flat timing of the top with its eight partitions (own script) |
