@@ -30,7 +30,7 @@ and has no result here. The top's GDS, full sign-off run, IR drop, views and
 the flat timing across both levels have not run, and its clock tree misses
 the insertion and skew targets. The mutant check catches 25 of 30 at the
 top, where 26 are needed (run mutants-4). `make signoff` has not yet run end
-to end from a clean checkout. The figures below come from commit `COMMIT`
+to end from a clean checkout. The figures below come from commit `fc619ae`
 and the runs named beside them.
 
 | Target | Limit | Measured | Run |
