@@ -32,6 +32,7 @@ means that the stage did not produce the figure.
    top-cts-1          dce_top   grt        −134.6          −32,105     −86.2      71,035       −      −          top-cts-1.rst
    top-cts-2          dce_top   grt        +1.1            0           −8.5       0            −      −          top-cts-2.rst
    top-route-1        dce_top   grt        −2.0            −2          −57.9      0            −      −          top-route-1.rst
+   top-cts-3          dce_top   cts        +0.9            −           −          −            −      −          top-cts-3.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
