@@ -150,22 +150,25 @@ crosses into the core domain, and ends within 16 ``hclk`` cycles.
 
 The following items are open at the time of writing.
 
-- The partition is routed to GDS and meets setup at every corner with
-  extracted parasitics. Its last full sign-off run misses hold at the fast
-  corner by under 2 ps on three endpoints, and its core clock insertion
-  (348 ps) is over its 250 ps share of the 600 ps from the top pin.
+- The partition is routed to GDS and signed off: after its hold ECO (run
+  port-eco-1) its full sign-off run gives SIGNOFF PASS. Its core clock
+  insertion (348 ps) is over its 250 ps share of the 600 ps from the top
+  pin, which the project's own clock check reports.
 - The top is placed and has its clock tree and a global route without
-  overflow. It meets setup after the tree and misses fast-corner hold by
-  8.5 ps on five SRAM pins. The insertion of its own registers (504 to 757
-  ps) and their spread (253 ps) miss the 600 ps and 100 ps targets. Its
-  detailed route, GDS, IR drop, flat timing across the levels and hand-off
-  views are not built. The figures that exist are in the README's table,
+  overflow, on which setup misses by 2.0 ps on one input and fast-corner
+  hold by up to 57.9 ps on about 2,000 endpoints (run top-route-1). The
+  insertion of its own registers (504 to 757 ps) and their spread (253 ps)
+  miss the 600 ps and 100 ps targets. Its detailed route had not ended, and
+  its GDS, IR drop, flat timing across the levels and hand-off views are
+  not built. The figures that exist are in the README's table,
   each with the run that gave it.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)
-  is met by clocking each SRAM 20 ps ahead of the partitions' registers
-  (Dassie-CE Specification, section 5.2); it is checked only on placement
-  parasitics so far.
+  is met by clocking each SRAM 50 ps ahead of the partitions' registers at
+  the slow corner (Dassie-CE Specification, section 5.2). The lead of 20 ps
+  used up to run top-route-1 missed it by up to 36 ps at the fast corner on
+  global-route parasitics; the 50 ps lead has been tried only through the
+  tree (run top-cts-3).
 - The block is not signed off until one full run gives SIGNOFF PASS at both
   levels.

@@ -385,7 +385,10 @@ equal arms along the east edge of the stack, and buffers are added ahead of
 the branch or ahead of the top's tree until the partitions' registers (pin
 arrival plus 310 ps) meet the mean arrival of the top's registers. Last, each
 SRAM gets a clock buffer beside its pins, fed from the net of the top's tree
-whose arrival brings the SRAM 20 ps ahead of the partitions' registers.
+whose arrival brings the SRAM 50 ps ahead of the partitions' registers at
+the slow corner. With a lead of 20 ps the SRAM clock came 64 ps after those
+registers at the fast corner, and the write data missed the SRAM's 55 ps
+hold.
 
 5.3 Crossings
 -------------

@@ -47,6 +47,9 @@ wrote no database and its global route was not tried.
 
 The earlier SRAM clock lowers the hold misses that the repair starts from by
 at least a third, since the wider margin counts against this run, and costs
-no setup. It goes into the next build of the tree. A
+no setup. It is now the flow's setting (``SRAM_CLOCK_LEAD`` in
+``flow/dce_top/backend.mk``), so the next build of the top starts again
+from its tree. The databases of top-cts-2 and top-route-1 were built with
+the lead of 20 ps. A
 hold margin of 40 ps over the whole top is too wide for a repair that ends
 in reasonable time. The next trial sets the margin between the two.

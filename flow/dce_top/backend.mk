@@ -36,6 +36,12 @@ export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/pre_cts.tcl
 export PARTITION_CLOCK_LATENCY = 310
 export PARTITION_CLOCK_CELL    = BUFx12_ASAP7_75t_L
 
+# Lead of the SRAM clocks over the partitions' registers at the slow corner,
+# in ps. At 20 the SRAM inputs missed hold at the fast corner by up to 36 ps
+# after global route; 50 cut the hold misses before repair by at least a
+# third at no cost in setup (runs top-route-1, top-cts-3).
+export SRAM_CLOCK_LEAD = 50
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_TREE_SDC           = $(TOP_FLOW_DIR)/flow.sdc

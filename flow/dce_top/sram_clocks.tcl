@@ -68,11 +68,12 @@ proc best_feed {candidates x y own_delay target} {
 # Target
 # =============================================================================
 
-# The staging SRAMs are written by the partitions, so each is clocked 20 ps
-# ahead of the partitions' registers (pin arrival plus their latency), which
-# the partition branch has balanced to the top's registers. Hung on a leaf
-# as a plain sink, an SRAM arrived up to 200 ps late and every input missed
-# its 55 ps hold.
+# The staging SRAMs are written by the partitions, so each is clocked ahead
+# of the partitions' registers (pin arrival plus their latency), which the
+# partition branch has balanced to the top's registers. Hung on a leaf as a
+# plain sink, an SRAM arrived up to 200 ps late and every input missed its
+# 55 ps hold. A lead of 20 ps at the slow corner left the SRAM clock 64 ps
+# after those registers at the fast one (run top-route-1).
 set_case_analysis 0 [get_ports scan_mode]
 set part_sum 0.0
 set part_count 0
@@ -82,7 +83,7 @@ foreach inst [$block getInsts] {
     incr part_count
   }
 }
-set target [expr {$part_sum / $part_count + $::env(PARTITION_CLOCK_LATENCY) - 20.0}]
+set target [expr {$part_sum / $part_count + $::env(PARTITION_CLOCK_LATENCY) - $::env(SRAM_CLOCK_LEAD)}]
 
 # =============================================================================
 # Buffers
