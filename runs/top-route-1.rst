@@ -82,8 +82,9 @@ die::
 ================
 
 Detailed routing started from the global route without overflow, at 8
-threads, and was still running in its fifth iteration when this record was
-written. It used about 20 GB. Its first iterations are listed below.
+threads, and was still running in its sixth iteration (iteration 5) when
+this record was written. It used about 22 GB at its peak. Its first iterations are listed
+below.
 
 =========  ==========  ==========
 Iteration  Minutes     Violations
@@ -92,12 +93,13 @@ Iteration  Minutes     Violations
 1          95          5,988
 2          70          5,376
 3          53          1,240
+4          40          667
 =========  ==========  ==========
 
 The partition of port-route-4 had 12,682, 1,978, 1,377 and 54 markers after
 the same four iterations and ended clean after seven. At the top the count
 hardly fell in the third sweep (eolKeepOut on M2 and M4, metal spacing on
-M3, cut spacing on V3 and V4) and fell to 1,240 in the fourth. The router
-writes its first marker report only after iteration 5, so where the markers
-lie is not known yet. The top has no GDS, and its timing after routing, its
+M3, cut spacing on V3 and V4), fell to 1,240 in the fourth and to 667 in
+the fifth. The router writes its first marker report at the end of
+iteration 5, so where the markers lie is not known yet. The top has no GDS, and its timing after routing, its
 sign-off run, IR drop and views have not run.

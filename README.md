@@ -25,7 +25,7 @@ core clock period (run top-place-6), has its clock tree (run top-cts-2) and
 a global route without overflow on which setup misses by 2.0 ps on one
 input and fast-corner hold by up to 57.9 ps on about 2,000 endpoints, left
 open there because hold repair at global route did not converge (run
-top-route-1). Its detailed route was down to 1,240 markers after four
+top-route-1). Its detailed route was down to 667 markers after five
 iterations and still running when these figures were taken (run
 top-route-1), and a trial of the tree with the SRAMs clocked 50 ps earlier
 started its hold repair from at least a third less hold miss (run
