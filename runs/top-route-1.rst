@@ -83,8 +83,8 @@ die::
 
 Detailed routing started from the global route without overflow, at 8
 threads, and was still running in its sixth iteration (iteration 5) when
-this record was written. It used about 22 GB at its peak. Its first iterations are listed
-below.
+this record was written. It used about 22 GB at its peak. Its first
+iterations are listed below.
 
 =========  ==========  ==========
 Iteration  Minutes     Violations
