@@ -28,7 +28,9 @@ endef
 PORT_WORK     := $(PROJECT_ROOT)/build/dce_port
 PORT_RESULTS  := $(PORT_WORK)/results/asap7/dce_port/base
 PORT_STAMPS   := $(PORT_WORK)/stamps
-PORT_THREADS  ?= $(or $(THREADS),8)
+# Runs repeat exactly only at a fixed thread count: the partition's recorded
+# runs used 6 threads, the top's 8.
+PORT_THREADS  ?= 6
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list
 # is given here. DFFHQx4 has no scan twin and must not be mapped.
@@ -246,7 +248,7 @@ port-early:
 TOP_WORK     := $(PROJECT_ROOT)/build/dce_top
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/dce_top/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 TOP_DONT_USE := $(PORT_DONT_USE)
 
 # The partition's abstract; another one can be named for early work
@@ -352,7 +354,15 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
   $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl
 
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt
+# Detailed route runs 64 iterations. A trial may stop it earlier with
+# TOP_ROUTE_ITERATIONS; it then skips the antenna repair after detailed
+# route, since each round of that repair is another full detailed route. The
+# count is part of the stage's inputs, so that a full route follows a trial.
+TOP_ROUTE_ITERATIONS ?= 64
+TOP_ROUTE_SETTINGS   := $(TOP_STAMPS)/route_settings.txt
+TOP_ROUTE_ANTENNA_SKIP = $(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),0,1)
+
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_ROUTE_SETTINGS)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route \
   $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl
 
@@ -383,9 +393,17 @@ top-grt: top-cts
 	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt)
 	$(call top_timing,5_1_grt)
 
-top-route: top-grt
+.PHONY: $(TOP_ROUTE_SETTINGS)
+$(TOP_ROUTE_SETTINGS):
+	@mkdir -p $(dir $@)
+	@echo "iterations $(TOP_ROUTE_ITERATIONS)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+top-route: top-grt $(TOP_ROUTE_SETTINGS)
 	$(call run_stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
-	  $(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(TOP_BACKEND) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	  SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_ROUTE_ANTENNA_SKIP) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call top_timing,5_route)
 
 top-final: top-route

@@ -63,6 +63,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# Each iteration writes its markers (5_route_drc.rpt-N), so that a route
+# stopped early still shows where the router struggles.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1 -drc_report_iter_step 1
+
 # -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------

@@ -10,12 +10,16 @@
 # pins are moved into a band at the east edge across the span of the channel's
 # own pins, so that repair buffers the spine side instead. A fence was tried
 # first and made global placement diverge (GPL-0304) in regions this narrow.
+# At a band density of 0.45 global route overflowed in the bands only, all 401
+# overflowing cells between x 400 and 420 um after five extra iterations, and
+# ended with 1,712 full cells there (run top-route-1): the bands are filled to
+# 0.30, which makes them half as deep again.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set core    [$block getCoreArea]
 set site    [expr {round(0.054 * $dbu)}]
 set row     [expr {round(0.270 * $dbu)}]
-set density 0.45
+set density 0.30
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
