@@ -354,10 +354,12 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
   $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl
 
-# Detailed route runs 64 iterations. A trial may stop it earlier with
-# TOP_ROUTE_ITERATIONS; it then skips the antenna repair after detailed
-# route, since each round of that repair is another full detailed route. The
-# count is part of the stage's inputs, so that a full route follows a trial.
+# Detailed route ends at iteration 64. A trial may end it earlier with
+# TOP_ROUTE_ITERATIONS, the router's -droute_end_iter, whose iteration still
+# runs (1 ends after iterations 0 and 1); it then skips the antenna repair
+# after detailed route, since each round of that repair is another full
+# detailed route. The count is part of the stage's inputs, so that a full
+# route follows a trial.
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_ROUTE_SETTINGS   := $(TOP_STAMPS)/route_settings.txt
 TOP_ROUTE_ANTENNA_SKIP = $(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),0,1)

@@ -129,3 +129,13 @@ scheme = "reset"
 from   = ["lane_a_rst_n", "lane_b_rst_n"]
 modes  = ["shift"]
 reason = "lane resets stay asynchronous in shift mode and reach only their synchronizers"
+
+# -----------------------------------------------------------------------------
+# Goals beyond the specification's limits
+# -----------------------------------------------------------------------------
+
+# The frozen partition outline, 138.294 um x 70.2 um (the specification,
+# section 8.7)
+[[goal]]
+figure = "die_area_um2"
+max    = 9708.3
