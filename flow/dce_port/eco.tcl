@@ -51,7 +51,11 @@ if {$step ni {find fix check}} {
 # Sign-off's own SPEF is read only when its run judged this very database,
 # which its report names by hash, or the database whose wires the ECO
 # database keeps (ECO_WIRES_DB, after swaps only). Any other database is
-# extracted here. A cell swap on extracted parasitics crashed the tool.
+# extracted by the find step into a SPEF named by the wiring database's
+# hash, which the later steps read. The fix step never extracts: a cell swap
+# on extracted parasitics crashed the tool, and extract_parasitics drops the
+# router's patches, so that a database written after it lost 348 minimum
+# area patches on M4 in a clean rebuild (run clean-port-1).
 set mode $::env(ECO_MODE)
 set spef_files {}
 set wires_db [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : $::env(ECO_DB)}]
@@ -68,10 +72,15 @@ if {$signoff_dir ne "" && [file exists $signoff_report]} {
   }
 }
 if {$spef_files eq {}} {
-  set spef_file [file join $::env(RESULTS_DIR) eco_${step}.spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
+  set spef_file [file join $::env(RESULTS_DIR) eco_wires_[string range $db_hash 0 15].spef]
+  if {![file exists $spef_file]} {
+    if {$step eq "fix"} {
+      error "eco.tcl: no parasitics of $wires_db; the find step extracts them"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef_file
+  }
   set spef_files [list slow $spef_file fast $spef_file]
 }
 puts "eco: $mode parasitics from [lsort -unique [dict values $spef_files]]"
