@@ -365,8 +365,11 @@ TOP_ROUTE_SETTINGS   := $(TOP_STAMPS)/route_settings.txt
 TOP_ROUTE_ANTENNA_SKIP = $(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),0,1)
 
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_ROUTE_SETTINGS)
+# The partitions' layout in the top's GDS: the hold ECO's where it exists
+TOP_PORT_GDS = $(firstword $(wildcard $(PORT_ECO_RESULTS)/6_final.gds) $(PORT_RESULTS)/6_final.gds)
+
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route \
-  $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl
+  $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl $(TOP_PORT_GDS)
 
 TOP_TIMING := $(TOP_WORK)/timing
 
@@ -410,7 +413,8 @@ top-route: top-grt $(TOP_ROUTE_SETTINGS)
 
 top-final: top-route
 	$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,\
-	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) ADDITIONAL_GDS=$(TOP_PORT_GDS) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(call top_timing,6_final)
 
 # Global-route congestion map of the top after the tree, as a grid file and

@@ -87,9 +87,12 @@ reason = "scan flops and chains are inserted in the flow after synthesis"
 # -----------------------------------------------------------------------------
 
 # Scan data is static in func mode, because scan_en is held low
+# The register that ends each of the top's chains depends on placement: in
+# top-route-2 the hclk chain ends on a request field of the AHB slave and no
+# chain ends in the register file.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_port*.scan_out", "u_ahb_slave.request_wdata_held", "u_drain*", "u_regfile*", "u_staging*"]
+from   = ["scan_in", "u_port*.scan_out", "u_ahb_slave.request_*_held", "u_drain*", "u_staging*"]
 to     = ["scan_out", "u_port*.scan_in"]
 modes  = ["func"]
 reason = "scan chain data, static in func mode with scan_en low"
@@ -118,3 +121,21 @@ from   = ["gen_port_reset[*].u_leaf.rst_n_out"]
 to     = ["u_port*.core_rst_n"]
 modes  = ["func"]
 reason = "core reset of each partition, synchronized into the lane domains inside the partition"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# Fabric write addresses are 32-byte aligned (the interface, section 9.1):
+# bits 4 to 0 of every channel's address are always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["fab*_addr[0]", "fab*_addr[1]", "fab*_addr[2]", "fab*_addr[3]", "fab*_addr[4]"]
+reason = "fabric write addresses are 32-byte aligned, so their five low bits are tied to 0"
+
+# The AHB-Lite slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY
+# (the interface, section 11.1), so only htrans[1] is read.
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "only htrans[1] tells an active transfer from IDLE or BUSY; NONSEQ and SEQ are handled alike"

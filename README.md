@@ -8,7 +8,7 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top after its clock tree on the L, partitions blue, SRAMs grey, drain green (run top-cts-2)](runs/img/top-cts-2.png)
+![dce_top after global route on the L, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-2)](runs/img/top-route-2.png)
 
 ## Status
 
@@ -18,37 +18,50 @@ on its routed database (run port-eco-1, six threshold-voltage swaps, no new
 wiring) its full sign-off run gives SIGNOFF PASS, with all 26 applicable
 checks passing, among them slack at every corner in both modes, drc, lvs,
 routing, gatesim, equivalence, rtl, crossings, clocks, IR drop, power,
-coverage and mutants.
+coverage and mutants. Rebuilt from a clean checkout, the partition came out
+identical up to its final routed database, and its ECO made the same six
+swaps; the first such rebuild lost the router's patches in the ECO
+and failed routing and lvs (run clean-port-1), which the ECO script now
+avoids (run clean-port-2).
 
 **The top `dce_top` is not signed off.** It is placed within 2.8% of the
-core clock period (run top-place-6), has its clock tree (run top-cts-2) and
-a global route without overflow on which setup misses by 2.0 ps on one
-input and fast-corner hold by up to 57.9 ps on about 2,000 endpoints, left
-open there because hold repair at global route did not converge (run
-top-route-1). Its detailed route was down to 667 markers after five
-iterations and still running when these figures were taken (run
-top-route-1), and a trial of the tree with the SRAMs clocked 50 ps earlier
-started its hold repair from at least a third less hold miss (run
-top-cts-3). The top's GDS, full sign-off run, IR drop, views and
-the flat timing across both levels have not run, and its clock tree misses
-the insertion and skew targets. The mutant check catches 25 of 30 at the
-top, where 26 are needed (run mutants-4). `make signoff` has not yet run end
-to end from a clean checkout. The figures below come from commit `fc619ae`
-and the runs named beside them.
+core clock period (run top-place-6). Its latest layout (run top-route-2)
+has its clock tree, a global route without overflow, and a detailed route
+stopped on purpose after the router's second iteration with 4,571 markers,
+to find where the router struggles: nearly half of the markers lie in the
+register file cluster and most of the rest in the fabric output bands,
+while a full detailed route takes more than five hours (run top-route-1).
+On that unfinished route setup misses by 86.9 ps on 22 endpoints inside one
+output band and fast-corner hold by up to 58.9 ps on about 1,200 of 5,000
+endpoints sampled, because the tree clocks the output skid registers 160 ps
+after the spine stage that feeds them. The top's clock tree misses the
+insertion and skew targets. A first sign-off run of the physical and logic
+checks on that layout (without drc and the bench-based checks) also finds
+shift-mode hold misses of up to 226 ps at the top's scan inputs and chains,
+which the top's flow does not yet repair, 275 slew misses and a difference
+between the partition's LEF view and its layout (each in `signoff/pending`).
+The mutant check catches 25 of 30 at the top,
+where 26 are needed (run mutants-4). `make signoff` has not run end to end
+from a clean checkout, since the top's full route does not fit one
+session. The figures below come from commit `fc619ae` for the partition (and
+`399a0ef` for its clean rebuild, clean-port-2) and `cbc22a4` for
+top-route-2, with the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port, sustained workload | at least 106.0 Gb/s | 106.14 Gb/s | port-eco-1 sign-off, bench `workload` |
 | Last lane word to staging write | at most 22 cycles | 15.56 cycles | port-eco-1 sign-off, bench `latency` |
-| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +18.3 / +199.3 / +260.9 ps (sign-off, extracted) | port-eco-1 sign-off |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +18.3 / +86.7 / +113.1 ps (sign-off, extracted) | port-eco-1 sign-off, clean-port-2 |
 | Hold, dce_port, func, SS / TT / FF | slack at least 0 | +37.7 / +21.6 / +10.3 ps | port-eco-1 sign-off |
-| Setup / hold, dce_port, shift | slack at least 0 | setup +6,630.4 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off |
+| Setup / hold, dce_port, shift | slack at least 0 | setup +565.9 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off, clean-port-2 |
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-eco-1 sign-off |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup, dce_top, slow, after the tree | slack at least 0 | core_clk +1.1 ps, lane clocks +220.0 ps, placement parasitics | top-cts-2 |
 | Hold, dce_top, func, after the tree | slack at least 0 | **−8.5 ps** at FF on five SRAM read address pins, +9.8 ps at SS | top-cts-2 |
-| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−2.0 ps** at SS (one input), hold **−57.9 ps** at FF (2,007 of 5,000 endpoints sampled), **−33.3 ps** at SS | top-route-1 |
-| Global route overflow, dce_top | none | 0; at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-1, `make top-congestion` |
+| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−6.2 ps** at SS (five inputs `fab*_ready`), hold **−57.1 ps** at FF (994 of 5,000 endpoints sampled), **−24.4 ps** at SS | top-route-2 |
+| Setup / hold, dce_top, func, after two router iterations (OpenRCX) | slack at least 0 | setup **−86.9 ps** at SS (22 endpoints), hold **−58.9 ps** at FF (1,167 of 5,000 sampled), **−28.3 ps** at SS | top-route-2 |
+| Global route overflow, dce_top | none | 0; at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-1, top-route-2, `make top-congestion` |
+| Detailed route markers, dce_top | none | **4,571** after the router's iterations 0 and 1 (route stopped there on purpose) | top-route-2 |
 | Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
