@@ -180,11 +180,43 @@ Results of that run as far as it had come when this record was written::
                        into its synchronizer -311 ps
     FAIL  macros       lef/dce_port: 12 differences between the partition's
                        LEF view and its layout, not yet traced
+    PASS  power        (each partition counted at its own 12.09 mW)
+    FAIL  lvs          225 shorts left by the unfinished route, VDD to VSS
+                       among them
 
 The shift-mode misses are new information: the top's flow repairs hold in
 func mode only (the flow SDC with the scan enable free), while the
 partition has a shift-mode hold step of its own. Each miss is in
 ``signoff/pending`` with its figure.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists and SPEF (the top's
+of this run, the partition's of port-eco-1; 318,673 instances, every net
+annotated) in sta, one session per mode and corner. In func mode:
+
+=====================================  ==================  ==================
+Figure, func mode, flat                slow corner         fast corner
+=====================================  ==================  ==================
+setup, core_clk                        −86.9 ps            +195.3 ps
+hold, core_clk                         −28.3 ps            −58.9 ps
+hold, hclk                             +30.6 ps            +8.3 ps
+boundary setup, into / out of the      +263.9 / +71.8 ps   +430.5 / +388.8 ps
+partitions
+boundary hold, into / out of the       +45.8 / +82.9 ps    −4.1 / −0.8 ps
+partitions
+core_clk insertion from the top pin    791.0 ps (600)      527.0 ps
+core_clk skew across both levels       388.1 ps (100)      279.5 ps
+lane clock skew / insertion            55.7 to 58.6 /      −
+                                       218.2 to 223.1 ps
+=====================================  ==================  ==================
+
+The two boundary hold misses at the fast corner are a partition reset leaf
+into ``u_port4`` (−4.1 ps) and a partition's staging write data into an SRAM
+(−0.8 ps). The core clock misses both of its targets across the levels by
+far: its latest sinks are the output registers in the bands. The shift-mode
+sessions had not finished when this record was written.
 
 5 What follows from it
 ======================

@@ -67,7 +67,7 @@ top-route-2, with the runs named beside them.
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
 | SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-eco-1, top-place-6 |
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-eco-1, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; the top's own registers **504 to 757 ps** after the tree, the partitions' registers about 640 to 720 ps; across the levels on final parasitics not measured | port-route-4, top-cts-2 |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the unfinished top: skew **388.1 ps**, insertion **791.0 ps** at SS (279.5 / 527.0 ps at FF) | port-route-4, top-route-2 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top not measured | port-eco-1 sign-off |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
