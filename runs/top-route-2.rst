@@ -183,6 +183,9 @@ Results of that run as far as it had come when this record was written::
     PASS  power        (each partition counted at its own 12.09 mW)
     FAIL  lvs          225 shorts left by the unfinished route, VDD to VSS
                        among them
+    FAIL  ir           static drop 3.16% on VDD and 3.05% on VSS (1.5%
+                       allowed at the top), worst at an SRAM next to the
+                       partitions (u_staging1.u_ram2)
 
 The shift-mode misses are new information: the top's flow repairs hold in
 func mode only (the flow SDC with the scan enable free), while the
@@ -215,8 +218,11 @@ lane clock skew / insertion            55.7 to 58.6 /      −
 The two boundary hold misses at the fast corner are a partition reset leaf
 into ``u_port4`` (−4.1 ps) and a partition's staging write data into an SRAM
 (−0.8 ps). The core clock misses both of its targets across the levels by
-far: its latest sinks are the output registers in the bands. The shift-mode
-sessions had not finished when this record was written.
+far: its latest sinks are the output registers in the bands. In shift mode
+hold misses by 226.2 ps at SS (181.5 ps at FF) from ``scan_in[32]``,
+removal by 212.9 ps of ``lane0_rst_n`` into a partition's read reset
+synchronizer, and the maximum delay of ``core_rst_n`` into its synchronizer
+by 311.1 ps.
 
 5 What follows from it
 ======================

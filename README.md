@@ -38,7 +38,8 @@ after the spine stage that feeds them. The top's clock tree misses the
 insertion and skew targets. A first sign-off run of the physical and logic
 checks on that layout (without drc and the bench-based checks) also finds
 shift-mode hold misses of up to 226 ps at the top's scan inputs and chains,
-which the top's flow does not yet repair, 275 slew misses and a difference
+which the top's flow does not yet repair, a static IR drop of 3.2% against
+the top's 1.5% share, worst at the SRAMs, 275 slew misses and a difference
 between the partition's LEF view and its layout (each in `signoff/pending`).
 The mutant check catches 25 of 30 at the top,
 where 26 are needed (run mutants-4). `make signoff` has not run end to end
@@ -69,7 +70,7 @@ top-route-2, with the runs named beside them.
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-eco-1, `make check-clocks` |
 | core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the unfinished top: skew **388.1 ps**, insertion **791.0 ps** at SS (279.5 / 527.0 ps at FF) | port-route-4, top-route-2 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top not measured | port-eco-1 sign-off |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top **3.16%** (VDD) and **3.05%** (VSS) on the unfinished top | port-eco-1 sign-off, top-route-2 sign-off run (`--only`) |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
 | Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-eco-1 sign-off, mutants-4 |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
