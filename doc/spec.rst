@@ -329,6 +329,22 @@ supply pins on M6. The top adds its own rails and straps and an M8 and M9 mesh,
 which joins the M6 pins of the partitions. M6 connects to M7 with a cut pitch of
 0.078 um and M8 to M9 with 0.114 um.
 
+The top's grid is sized for the two SRAM columns, which draw about 80 mW in a
+strip about 30 um wide. It is given below for each net.
+
+=====  =========  =========  =====================================================
+Layer  Width      Pitch      Extent
+=====  =========  =========  =====================================================
+M5     0.216 um   5.4 um     the whole core
+M6     0.288 um   5.4 um     the whole core
+M7     0.544 um   10.8 um    the whole core
+M8     2.0 um     10.8 um    the whole core
+M9     1.6 um     21.6 um    the whole core, the block's supply pins
+M5     0.12 um    1.08 um    over each SRAM, joined to its M4 supply pins
+M6     0.288 um   2.7 um     over each SRAM
+M7     0.544 um   2.7 um     over each SRAM
+=====  =========  =========  =====================================================
+
 5 Clocks
 ========
 

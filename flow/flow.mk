@@ -349,7 +349,9 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
   $(PROJECT_ROOT)/flow/dce_top/pre_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_top/post_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_top/sram_clocks.tcl \
-  $(PROJECT_ROOT)/flow/dce_top/partition_clocks.tcl
+  $(PROJECT_ROOT)/flow/dce_top/partition_clocks.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/shift_hold.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/shift.sdc
 
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
   $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl
@@ -365,6 +367,11 @@ TOP_ROUTE_SETTINGS   := $(TOP_STAMPS)/route_settings.txt
 TOP_ROUTE_ANTENNA_SKIP = $(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),0,1)
 
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_ROUTE_SETTINGS)
+
+# Detailed route is most of the top's run time and scales with threads, so
+# it runs on 14, the rest of the top on TOP_THREADS. The count is fixed,
+# since the router's result depends on it.
+TOP_ROUTE_THREADS ?= 14
 # The partitions' layout in the top's GDS: the hold ECO's where it exists
 TOP_PORT_GDS = $(firstword $(wildcard $(PORT_ECO_RESULTS)/6_final.gds) $(PORT_RESULTS)/6_final.gds)
 
@@ -385,12 +392,17 @@ endef
 
 top-cts: top-place
 	$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,\
-	  $(TOP_BACKEND) do-4_1_cts do-4_cts)
+	  $(TOP_BACKEND) do-4_1_cts do-4_cts && \
+	  cp $(PROJECT_ROOT)/flow/dce_top/shift.sdc $(TOP_RESULTS)/4_shift.sdc && \
+	  $(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
 	$(call top_timing,4_cts)
 
 # Hold is repaired after the tree. At global route the repair went on for
-# an hour at -33 ps on SRAM inputs (run top-cts-2), so there it repairs
-# setup and design rules only, and hold misses are left to the routed ECO.
+# an hour at -33 ps on SRAM inputs (run top-cts-2), and with the SRAM inputs
+# met it still managed only 230 of its iterations on 943 endpoints in a
+# quarter of an hour (run top-route-3), so there it repairs setup and design
+# rules only, and hold misses are left to the routed ECO.
 TOP_GRT_HOLD_MARGIN ?= -1000
 
 top-grt: top-cts
@@ -401,12 +413,12 @@ top-grt: top-cts
 .PHONY: $(TOP_ROUTE_SETTINGS)
 $(TOP_ROUTE_SETTINGS):
 	@mkdir -p $(dir $@)
-	@echo "iterations $(TOP_ROUTE_ITERATIONS)" > $@.new
+	@echo "iterations $(TOP_ROUTE_ITERATIONS) threads $(TOP_ROUTE_THREADS)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 top-route: top-grt $(TOP_ROUTE_SETTINGS)
 	$(call run_stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
-	  $(TOP_BACKEND) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	  $(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_ROUTE_ANTENNA_SKIP) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call top_timing,5_route)

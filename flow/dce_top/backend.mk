@@ -56,6 +56,12 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The routed top of run top-route-2 had 275 pins over the 320 ps slew limit at
+# the slow corner, on long nets that detailed route lengthened, so repair
+# works to tighter limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------

@@ -88,6 +88,12 @@ export MACRO_ROWS_HALO_Y        = 1.08
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+
+# The register file and completion counters packed to 2.6 cells per um2 and
+# held nearly half of the router's markers (run top-route-2), so every cell
+# keeps a free site on each side once legalized.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/notch_clamp.tcl
 

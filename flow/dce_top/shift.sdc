@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0.0    $scan_outputs
 # =============================================================================
 
 # Every top register runs on scan_clk here, so the functional ports take the scan budget
-set data_inputs [get_ports {lane*_valid lane*_ctrl lane*_data* lane*_rst_n fab*_ready
+set data_inputs [get_ports {lane*_valid lane*_ctrl lane*_data* fab*_ready
                             hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}$outside -max 2000.0 $data_inputs
 set_input_delay {*}$outside -min 0.0    $data_inputs
@@ -80,8 +80,10 @@ set_output_delay {*}$outside -min 0.0    $data_outputs
 # Resets
 # =============================================================================
 
-# Resets are asserted asynchronously and released through a synchronizer, so the pin path gets a bound and no hold check
-set reset_inputs [get_ports {core_rst_n hresetn}]
-set_input_delay {*}$outside 0.0 $reset_inputs
+# Every reset stays asynchronous in shift mode and is released through its
+# synchronizer, so only the flight time of the assertion is bounded. The
+# bound counts from the pin: an input delay against the mean scan_clk
+# arrival would add the tree's latency to it.
+set reset_inputs [get_ports {core_rst_n hresetn lane*_rst_n}]
 set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# shift_hold.tcl
+# Top hold repair against the shift constraints after the tree
+# -----------------------------------------------------------------------------
+
+# The flow repairs hold against the flow SDC, where the scan clock reaches
+# the top's registers through the clock muxes as in func mode. Shift mode
+# clocks them from the scan_clk pin, so the scan inputs, the top's chains
+# and the scan outputs are repaired here in a session of their own.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_shift.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair scope
+# The functional ports keep the func mode's repair only. Shift mode times
+# them against the mean arrival of every top register, the hclk tree's
+# among them, so its hold figure at an input runs ahead of func's, and a
+# delay cell there cost the func setup of fab0_ready 154 ps (run
+# top-route-3). The partitions' views are written in func mode, so shift
+# mode times their outputs from the core_clk pin while their registers
+# shift on their own scan_clk pin; the misses this gives into the SRAMs'
+# write data (about 100 ps over 2,048 pins) would cost the func paths into
+# the SRAMs the same time. These exclusions hold in this session only.
+set_false_path -hold -from [get_ports {lane*_valid lane*_ctrl lane*_data* fab*_ready
+                                       hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_false_path -hold -to [get_ports {fab*_valid fab*_addr* fab*_data* crd*_flit crd*_slot* crd*_link_up
+                                     hrdata* hreadyout hresp irq}]
+set_false_path -hold -from [get_cells u_port*]
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+detailed_placement
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
