@@ -8,7 +8,7 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top after global route on the L, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-2)](runs/img/top-route-2.png)
+![dce_top after global route on the L, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-3)](runs/img/top-route-3.png)
 
 ## Status
 
@@ -24,29 +24,34 @@ swaps; the first such rebuild lost the router's patches in the ECO
 and failed routing and lvs (run clean-port-1), which the ECO script now
 avoids (run clean-port-2).
 
-**The top `dce_top` is not signed off.** It is placed within 2.8% of the
-core clock period (run top-place-6). Its latest layout (run top-route-2)
-has its clock tree, a global route without overflow, and a detailed route
-stopped on purpose after the router's second iteration with 4,571 markers,
-to find where the router struggles: nearly half of the markers lie in the
-register file cluster and most of the rest in the fabric output bands,
-while a full detailed route takes more than five hours (run top-route-1).
-On that unfinished route setup misses by 86.9 ps on 22 endpoints inside one
-output band and fast-corner hold by up to 58.9 ps on about 1,200 of 5,000
-endpoints sampled, because the tree clocks the output skid registers 160 ps
-after the spine stage that feeds them. The top's clock tree misses the
-insertion and skew targets. A first sign-off run of the physical and logic
-checks on that layout (without drc and the bench-based checks) also finds
-shift-mode hold misses of up to 226 ps at the top's scan inputs and chains,
-which the top's flow does not yet repair, a static IR drop of 3.2% against
-the top's 1.5% share, worst at the SRAMs, 275 slew misses and a difference
-between the partition's LEF view and its layout (each in `signoff/pending`).
-The mutant check catches 25 of 30 at the top,
+**The top `dce_top` is not signed off.** It was rebuilt from synthesis on
+the partition's current views (run top-route-3, commit `58cbebc`) with
+padded placement, which loosened the register file cluster that held
+nearly half of the router's markers in top-route-2, a power grid with its
+own straps over the SRAMs (run top-grid-1: on the top-route-2 layout the
+sign-off command's drop solve fell from 3.16% to 1.35% on VDD), a
+shift-mode hold repair of the top's chains and scan ports, and slew and
+capacitance margins at global route. Its global route has no overflow,
+with setup 22.7 ps short at the slow corner on five `fab*_ready` inputs
+and fast-corner hold up to 36.3 ps short on 668 of 5,000 endpoints sampled
+(994 in top-route-2), since hold repair at global route proved too slow and
+is left to a routed ECO that the top does not have yet. Its detailed route
+on 14 threads was still running when these figures were written. The
+figures of the routed top and of its first sign-off run are those of the
+earlier layout top-route-2 (commit `cbc22a4`), whose detailed route was
+stopped after two router iterations with 4,571 markers: setup misses by
+86.9 ps and fast-corner hold by 58.9 ps there, the tree misses the
+insertion and skew targets across both levels (791.0 and 388.1 ps against
+600 and 100 ps), and sign-off also found shift-mode hold misses, 275 slew
+misses and the 3.16% drop, each in `signoff/pending`. Shift mode still
+times the partitions' outputs into the SRAMs about 150 ps short, because
+the partition views are written in func mode while the partitions shift on
+their own scan_clk pin. The mutant check catches 25 of 30 at the top,
 where 26 are needed (run mutants-4). `make signoff` has not run end to end
 from a clean checkout, since the top's full route does not fit one
 session. The figures below come from commit `fc619ae` for the partition (and
-`399a0ef` for its clean rebuild, clean-port-2) and `cbc22a4` for
-top-route-2, with the runs named beside them.
+`399a0ef` for its clean rebuild, clean-port-2), `cbc22a4` for top-route-2
+and `58cbebc` for top-route-3, with the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,11 +62,10 @@ top-route-2, with the runs named beside them.
 | Setup / hold, dce_port, shift | slack at least 0 | setup +565.9 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off, clean-port-2 |
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-eco-1 sign-off |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
-| Setup, dce_top, slow, after the tree | slack at least 0 | core_clk +1.1 ps, lane clocks +220.0 ps, placement parasitics | top-cts-2 |
-| Hold, dce_top, func, after the tree | slack at least 0 | **−8.5 ps** at FF on five SRAM read address pins, +9.8 ps at SS | top-cts-2 |
-| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−6.2 ps** at SS (five inputs `fab*_ready`), hold **−57.1 ps** at FF (994 of 5,000 endpoints sampled), **−24.4 ps** at SS | top-route-2 |
+| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−22.4 ps** at SS (two inputs `fab*_ready`), hold +3.7 ps at FF and +10.6 ps at SS, placement parasitics | top-route-3 |
+| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
 | Setup / hold, dce_top, func, after two router iterations (OpenRCX) | slack at least 0 | setup **−86.9 ps** at SS (22 endpoints), hold **−58.9 ps** at FF (1,167 of 5,000 sampled), **−28.3 ps** at SS | top-route-2 |
-| Global route overflow, dce_top | none | 0; at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-1, top-route-2, `make top-congestion` |
+| Global route overflow, dce_top | none | 0 (after 17 extra iterations); at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-3, top-route-1 (`make top-congestion`) |
 | Detailed route markers, dce_top | none | **4,571** after the router's iterations 0 and 1 (route stopped there on purpose) | top-route-2 |
 | Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
@@ -70,7 +74,7 @@ top-route-2, with the runs named beside them.
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-eco-1, `make check-clocks` |
 | core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the unfinished top: skew **388.1 ps**, insertion **791.0 ps** at SS (279.5 / 527.0 ps at FF) | port-route-4, top-route-2 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top **3.16%** (VDD) and **3.05%** (VSS) on the unfinished top | port-eco-1 sign-off, top-route-2 sign-off run (`--only`) |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top **3.16%** (VDD) and **3.05%** (VSS) on the unfinished top-route-2, and 1.35% (VDD) on that layout with the new grid (sign-off's solver, VDD only, a trial) | port-eco-1 sign-off, top-route-2 sign-off run (`--only`), top-grid-1 |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
 | Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-eco-1 sign-off, mutants-4 |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
