@@ -3,8 +3,8 @@ top-route-3: padded placement, new grid, hold and shift repair
 =====================================================================
 
 The top was rebuilt from synthesis (``make top-grt TOP_THREADS=8``, then
-``make top-route``), on the views of port-eco-1, with the changes that
-top-route-2 and its sign-off run called for:
+``make top-route``, commit ``58cbebc``), on the views of port-eco-1, with
+the changes that top-route-2 and its sign-off run called for:
 
 - every cell keeps a free site on each side once legalized, and two in
   global placement (``CELL_PAD_IN_SITES_*``), to spread the register file
@@ -104,11 +104,30 @@ clock pin slew, worst corner           −                   166.0 ps
 The worst hold paths now run inside the register file, from the write data
 register ``access_wdata`` into the copy table's base registers (two
 levels), and no longer from the spine stage into the output skid. The
-worst clock pin slew, 166 ps at ``u_drain0.u_output/fab_valid``, lies far
-over sign-off's 60 ps at the typical corner and is not yet traced.
+worst clock pin slew, 166 ps at ``u_drain0.u_output/fab_valid``, is one of
+four clock pins over 60 ps (sign-off's limit, which it applies at the
+typical corner). Each of the four hangs directly on a net of the tree's
+upper levels (``clknet_5_14__leaf_clk`` and the like) that also drives
+leaf buffers up to 80 um apart.
 
 4 Detailed route
 ================
 
 Detailed route was started on 14 threads (``TOP_ROUTE_THREADS``) from this
-global route, with the full iteration count.
+global route, with the full iteration count. Its iteration 0 took 44 min
+(73 min on 8 threads in top-route-2) with a peak of 25.5 GB, and left
+nearly as many markers as before, so the padding has not yet shown in the
+router's first count::
+
+    iteration 0     top-route-1 24,109    top-route-2 23,353    top-route-3 22,768
+
+    top-route-3     M2      M3      M4      M5      M6      M7    cuts
+    eolKeepOut    3,882     593   1,751     291      73      48
+    Recheck       2,903   2,020     863     398      92      12
+    Short         1,296     819     763     395     480      32     213
+    Spacing         403   1,197     623     379     116      60   1,402
+    EOL             628     224     360      60      12      16
+
+The router writes no marker file after iteration 0, so where these lie is
+known only from iteration 1 on. The route was still running when this
+record was written, and its result is not part of it.

@@ -36,7 +36,9 @@ with setup 22.7 ps short at the slow corner on five `fab*_ready` inputs
 and fast-corner hold up to 36.3 ps short on 668 of 5,000 endpoints sampled
 (994 in top-route-2), since hold repair at global route proved too slow and
 is left to a routed ECO that the top does not have yet. Its detailed route
-on 14 threads was still running when these figures were written. The
+on 14 threads left 22,768 markers after the router's first iteration
+(23,353 in top-route-2) and was still running when these figures were
+written. The
 figures of the routed top and of its first sign-off run are those of the
 earlier layout top-route-2 (commit `cbc22a4`), whose detailed route was
 stopped after two router iterations with 4,571 markers: setup misses by
@@ -66,7 +68,7 @@ and `58cbebc` for top-route-3, with the runs named beside them.
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
 | Setup / hold, dce_top, func, after two router iterations (OpenRCX) | slack at least 0 | setup **−86.9 ps** at SS (22 endpoints), hold **−58.9 ps** at FF (1,167 of 5,000 sampled), **−28.3 ps** at SS | top-route-2 |
 | Global route overflow, dce_top | none | 0 (after 17 extra iterations); at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-3, top-route-1 (`make top-congestion`) |
-| Detailed route markers, dce_top | none | **4,571** after the router's iterations 0 and 1 (route stopped there on purpose) | top-route-2 |
+| Detailed route markers, dce_top | none | **4,571** after the router's iterations 0 and 1 (route stopped there on purpose); **22,768** after iteration 0 of the rebuilt top, route still running | top-route-2, top-route-3 |
 | Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
