@@ -429,6 +429,52 @@ top-final: top-route
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(call top_timing,6_final)
 
+# -----------------------------------------------------------------------------
+# Top dce_top, hold ECO
+# -----------------------------------------------------------------------------
+
+# Like the partition's, the ECO is the ORFS variant eco beside base: hold
+# buffers on the final database, the touched nets routed again, then the
+# final report and GDS of the variant. It routes on the detailed route's
+# thread count. top-eco-check fails while hold misses at the fast corner
+# or setup at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dce_top/eco
+TOP_ECO_SETUP_FLOOR ?= 0
+
+TOP_ECO_INPUTS = $(TOP_STAMPS)/final \
+  $(PROJECT_ROOT)/flow/dce_top/eco.tcl
+
+TOP_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' PORT_VIEWS=$(TOP_BACKEND_VIEWS)
+
+# $(1) step, $(2) database, $(3) parasitics, $(4) further settings
+define top_eco_run
+$(TOP_ECO) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_top/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) \
+  ECO_STEP=$(1) ECO_DB=$(2) ECO_SPEF=$(3) ECO_SDC=$(PROJECT_ROOT)/flow/dce_top/func.sdc \
+  ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) $(4)
+endef
+
+.PHONY: top-eco top-eco-check
+
+top-eco: top-final
+	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,\
+	  mkdir -p $(TOP_ECO_RESULTS) && \
+	  cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.sdc) $(TOP_ECO_RESULTS)/ && \
+	  $(call top_eco_run,fix,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
+	    ECO_FLOW_SDC=$(TOP_RESULTS)/6_final.sdc) && \
+	  QT_QPA_PLATFORM=offscreen $(TOP_ECO) ADDITIONAL_GDS=$(TOP_PORT_GDS) do-6_report do-gds)
+
+# The check reads any variant's final database: TOP_ECO_CHECK_DIR=$(TOP_RESULTS)
+# judges the layout before the ECO.
+TOP_ECO_CHECK_DIR ?= $(TOP_ECO_RESULTS)
+
+top-eco-check:
+	$(call top_eco_run,check,$(TOP_ECO_CHECK_DIR)/6_final.odb,$(TOP_ECO_CHECK_DIR)/6_final.spef)
+
 # Global-route congestion map of the top after the tree, as a grid file and
 # a picture. The GUI fills the heat map, so it runs off screen.
 TOP_CONGESTION := $(TOP_WORK)/congestion

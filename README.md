@@ -112,6 +112,7 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 | `make port-place`, `make top-place` | each level through detailed placement |
 | `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
 | `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps, no new wiring) |
+| `make top-eco`, `make top-eco-check` | the top's fast-corner hold ECO on its routed database (hold buffers, the touched nets routed again), and its check, which fails on any hold miss at the fast corner or setup miss at the slow corner |
 | `make top-congestion` | the top's global-route congestion map after the tree, with figures at the spine's turn |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) under `build/views` |
 | `make signoff` | both levels from RTL to GDS, `signoff` with `--record`, then the project's own checks |
