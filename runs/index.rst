@@ -38,6 +38,7 @@ means that the stage did not produce the figure.
    top-grid-1         dce_top   grid       −               −           −          −            −      −          top-grid-1.rst
    top-cts-5          dce_top   cts        −214.1          −19,051     −217.5     −            −      −          top-cts-5.rst
    top-route-3        dce_top   grt        −22.7           −           −36.3      0            −      −          top-route-3.rst
+   top-grt-hold-1     dce_top   grt        −18.0           −           +4.1       −            −      −          top-grt-hold-1.rst
    top-eco-1          dce_top   eco        −86.9           −           −3.1       −            −      −          top-eco-1.rst
    clean-port-1       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-1.rst
    clean-port-2       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-2.rst
@@ -72,4 +73,6 @@ after the tree's repair, and its hold figure that of the fast corner on
 global-route parasitics before any repair there. The top-eco-1 figures
 are those of its hold repair on top-route-2's database, stopped before the
 route, with the new nets on estimated wires and the hold figure at the
-fast corner.
+fast corner. The top-grt-hold-1 figures are those of its hold repair on
+top-route-3's global route, read on global-route parasitics, with the hold
+figure at the fast corner.

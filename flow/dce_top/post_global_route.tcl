@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# post_global_route.tcl
+# Fast-corner hold repair of dce_top on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# The flow's own hold repair at global route estimates every net it touches
+# by routing it again, and managed only 230 of its iterations in a quarter
+# of an hour (run top-route-3). Here the global-route parasitics of every
+# net are written once as SPEF and read back, and only the nets that the
+# repair changes are estimated from placement, so that each move is cheap.
+# On the global route of top-route-3 this took fast hold from -36.7 ps on
+# 1,248 endpoints to +4.1 ps, read again on global-route parasitics, with
+# 943 hold buffers in 14 min and setup unchanged (trial top-grt-hold-1).
+# The new and resized cells are legalized around the others,
+# which stay where they are, and only the nets that changed are routed
+# again.
+
+set block [ord::get_db_block]
+set spef_stem [file join $::env(RESULTS_DIR) 5_1_grt_hold]
+
+proc hold_figures {label} {
+  set hold  [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0]
+  set setup [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
+  if {$hold eq "" || $setup eq ""} {
+    error "post_global_route.tcl: no timed path at one of the corners"
+  }
+  set count [llength [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  puts [format "hold repair: %s: hold at fast %.2f ps (%d endpoints under 0), setup at slow %.2f ps" \
+    $label [sta::time_sta_ui [$hold slack]] $count [sta::time_sta_ui [$setup slack]]]
+}
+
+# Parasitics: global route for every net, placement for the changed ones
+estimate_parasitics -global_routing -spef_file ${spef_stem}.spef
+hold_figures "before, global-route parasitics"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef_file ${spef_stem}_${corner}.spef
+  if {![file exists $spef_file]} {
+    error "post_global_route.tcl: estimate_parasitics wrote no $spef_file"
+  }
+  read_spef -corner $corner $spef_file
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# The flow bars the platform's hold-buffer cells (HB*xp67) with every *xp*
+# cell; hold repair may use them, as in the tree step.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_REPAIR_MARGIN) -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "hold repair: [dict size $changed] new or resized cells"
+
+# Only the new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+
+# Figures and guides of the repaired global route
+estimate_parasitics -global_routing
+hold_figures "after, global-route parasitics"
+write_guides $::env(RESULTS_DIR)/route.guide
