@@ -376,8 +376,19 @@ TOP_ROUTE_THREADS ?= 14
 # The partitions' layout in the top's GDS: the hold ECO's where it exists
 TOP_PORT_GDS = $(firstword $(wildcard $(PORT_ECO_RESULTS)/6_final.gds) $(PORT_RESULTS)/6_final.gds)
 
+# The GDS merge adds a cell to one of the same name. The partition's GDS
+# holds its own copies of the standard cells and its own vias, so the top's
+# standard cells got their shapes twice and a via named alike at both levels
+# got both drawings (run top-route-3). The merge is given a copy in which
+# the kit's cells are empty and the partition's own cells carry its name.
+KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+TOP_PORT_MACRO_GDS := $(TOP_WORK)/objects/dce_port_macro.gds
+top_port_macro_gds = $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/macro_gds.py $(TOP_PORT_GDS) dce_port \
+  $(TOP_PORT_MACRO_GDS) $(call flat_flow_variable,GDS_FILES)
+
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route \
-  $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl $(TOP_PORT_GDS)
+  $(PROJECT_ROOT)/flow/dce_top/pre_final_report.tcl $(TOP_PORT_GDS) \
+  $(PROJECT_ROOT)/scripts/macro_gds.py
 
 TOP_TIMING := $(TOP_WORK)/timing
 
@@ -432,7 +443,8 @@ top-route: top-grt $(TOP_ROUTE_SETTINGS)
 
 top-final: top-route
 	$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,\
-	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) ADDITIONAL_GDS=$(TOP_PORT_GDS) \
+	  mkdir -p $(dir $(TOP_PORT_MACRO_GDS)) && $(top_port_macro_gds) && \
+	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND) ADDITIONAL_GDS=$(TOP_PORT_MACRO_GDS) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(call top_timing,6_final)
 
@@ -442,18 +454,20 @@ top-final: top-route
 
 # Like the partition's, the ECO is the ORFS variant eco beside base: hold
 # buffers on the final database, the touched nets routed again, then the
-# final report and GDS of the variant. It routes on the detailed route's
-# thread count. top-eco-check fails while hold misses at the fast corner
-# or setup at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
+# final report and GDS of the variant. It routes on a
+# fixed thread count of TOP_ECO_THREADS, since the router's result depends
+# on it. top-eco-check fails while hold misses at the fast corner or setup
+# at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dce_top/eco
+TOP_ECO_THREADS := 8
 TOP_ECO_SETUP_FLOOR ?= 0
 
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final \
-  $(PROJECT_ROOT)/flow/dce_top/eco.tcl
+  $(PROJECT_ROOT)/flow/dce_top/eco.tcl $(PROJECT_ROOT)/scripts/macro_gds.py
 
 TOP_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=eco \
   DONT_USE_CELLS='$(TOP_DONT_USE)' PORT_VIEWS=$(TOP_BACKEND_VIEWS)
 
 # $(1) step, $(2) database, $(3) parasitics, $(4) further settings
@@ -473,7 +487,8 @@ top-eco: top-final
 	  $(call top_eco_run,fix,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_FLOW_SDC=$(TOP_RESULTS)/6_final.sdc) && \
-	  QT_QPA_PLATFORM=offscreen $(TOP_ECO) ADDITIONAL_GDS=$(TOP_PORT_GDS) do-6_report do-gds)
+	  mkdir -p $(dir $(TOP_PORT_MACRO_GDS)) && $(top_port_macro_gds) && \
+	  QT_QPA_PLATFORM=offscreen $(TOP_ECO) ADDITIONAL_GDS=$(TOP_PORT_MACRO_GDS) do-6_report do-gds)
 
 # The check reads any variant's final database: TOP_ECO_CHECK_DIR=$(TOP_RESULTS)
 # judges the layout before the ECO.

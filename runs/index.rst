@@ -37,7 +37,7 @@ means that the stage did not produce the figure.
    top-route-2        dce_top   route      −86.9           −480        −58.9      0            4,571  −          top-route-2.rst
    top-grid-1         dce_top   grid       −               −           −          −            −      −          top-grid-1.rst
    top-cts-5          dce_top   cts        −214.1          −19,051     −217.5     −            −      −          top-cts-5.rst
-   top-route-3        dce_top   grt        −22.7           −           −36.3      0            −      −          top-route-3.rst
+   top-route-3        dce_top   final      −48.4           −201        −44.1      0            0      −          top-route-3.rst
    top-grt-hold-1     dce_top   grt        −18.0           −           +4.1       −            −      −          top-grt-hold-1.rst
    top-eco-1          dce_top   eco        −86.9           −           −3.1       −            −      −          top-eco-1.rst
    clean-port-1       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-1.rst
@@ -64,8 +64,9 @@ corner. The top-route-2 figures are those after the router's iterations 0
 and 1 on OpenRCX parasitics of that unfinished route, with the hold figure
 at the fast corner and its markers in the DRC column. The top-cts-5 figures are
 those of its tree trial before repair, on placement parasitics, with the
-hold figure over both corners. The top-route-3 figures are those after
-global route, with the hold figure at the fast corner. The clean-port-1
+hold figure over both corners. The top-route-3 figures are those of its
+sign-off run on the routed top, with the hold figure at the fast corner and
+the router's final marker count in the DRC column. The clean-port-1
 figures are those of its ECO's own timing, equal to port-eco-1's; its
 sign-off run failed (see its record). The clean-port-2 figures are those
 of its sign-off run (SIGNOFF PASS). The top-cts-4 setup figure is that

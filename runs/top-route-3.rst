@@ -2,6 +2,10 @@
 top-route-3: padded placement, new grid, hold and shift repair
 =====================================================================
 
+The first top routed in full: detailed route ended with no marker, and
+sign-off passes routing, IR drop, macros and (on the re-merged GDS) lvs.
+Setup and hold still miss, each listed in ``signoff/pending``.
+
 The top was rebuilt from synthesis (``make top-grt TOP_THREADS=8``, then
 ``make top-route``, commit ``58cbebc``), on the views of port-eco-1, with
 the changes that top-route-2 and its sign-off run called for:
@@ -129,5 +133,123 @@ router's first count::
     EOL             628     224     360      60      12      16
 
 The router writes no marker file after iteration 0, so where these lie is
-known only from iteration 1 on. The route was still running when this
-record was written, and its result is not part of it.
+known only from iteration 1 on. That first run was stopped by the end of
+its session during iteration 1, and the route was started again from the
+same global route, on the same 14 threads; its iteration 0 gave the same
+22,768 markers. It then ended clean, with no marker and no antenna
+violation, after ten iterations in 4 h 14 min (peak 27.7 GB):
+
+=========  ==============  ========  =========
+Iteration  Kind            Markers   Time
+=========  ==============  ========  =========
+0          optimization    22,768    45.6 min
+1          optimization    3,900     60.6 min
+2          optimization    3,231     36.4 min
+3          optimization    225       25.3 min
+4          optimization    88        18.9 min
+5          guides tiles    38        21.1 min
+6          guides tiles    16        22.9 min
+7          guides tiles    3         6.7 min
+8          guides tiles    3         2.0 min
+9          stubborn tiles  0         14.2 min
+=========  ==============  ========  =========
+
+Top-route-1 had 1,240 markers after iteration 3 and top-route-2 4,571
+after iteration 1, so the padding showed from iteration 1 on. The wire
+length is 1,484,335 um with 827,219 vias.
+
+5 Routed timing
+===============
+
+The flow's own timing of the routed database (OpenRCX parasitics, func
+mode, ``build/dce_top/timing/5_route.rpt``, the same on ``6_final``):
+
+=====================================  ==================  ==================
+Figure, func mode, routed              top-route-2         top-route-3
+                                       (two iterations)    (full route)
+=====================================  ==================  ==================
+setup, slow, core_clk                  −86.9 ps            −48.4 ps (11 of
+                                                           5,000 endpoints)
+hold, fast, core_clk                   −58.9 ps, 1,167     −44.1 ps, 774 of
+                                       of 5,000            5,000
+hold, slow, core_clk                   −28.3 ps            −17.3 ps (15)
+setup / hold, lane clocks, hclk        met                 met (worst lane
+                                                           setup +212.9 ps,
+                                                           hold +40.3 ps)
+clock pin slew, worst corner           −                   184.5 ps
+=====================================  ==================  ==================
+
+The worst setup path runs inside channel 0's output stage, from a skid
+register through five levels into ``skid_live[0]``; the next are the
+``fab*_ready`` inputs into ``older`` and ``fab_valid``, as at global route.
+The worst fast hold paths again run from the spine stage into the output
+skid of channel 0, one and two levels, and the worst slow hold from the
+register file's write data into the copy table's base registers. Six
+clock pins are over 60 ps at the slow corner; the worst, ``fab_valid``
+of channel 0 at (386.1, 27.5) um, hangs with nine other sinks directly on
+``clknet_5_14__leaf_clk``, which a BUFx12 of the tree's fifth level drives,
+and the others (60.9 to 80.2 ps) are register file and slot registers.
+
+6 Final, GDS and sign-off
+=========================
+
+``make top-final`` took 17 min. Its GDS merge added the partition's GDS to
+the cells already there by name: the partition's GDS holds its own copies
+of the standard cells and its own vias, so every standard cell of the top's
+GDS came out with its shapes twice (INVx1 with 102 shapes for the kit's
+51), and a via named alike at both levels but drawn differently
+(``VIA_VIA45_1_2_58_58``) got both drawings. Sign-off's lvs stopped on it
+(``gds/cells``: dce_port is not drawn as in its library). The merge now
+takes a copy of the partition's GDS in which the kit's cells are empty and
+the partition's own cells carry its name (``scripts/macro_gds.py``, in the
+recipes of ``top-final`` and ``top-eco``; it fails on a library given as
+the block, its bad input). Merged so, the standard cells equal the kit's
+and the partition's cell equals its own GDS (344,724 shapes, 151 child
+cells), and sign-off's lvs passes all seven items on a copy of the same
+database. The GDS of this run was merged again in the same way
+(``do-gds`` alone, same size to the byte), and its drc run was started on
+it.
+
+Sign-off (``--only``, every check but drc and the function checks, on the
+first GDS) and the project's flat timing:
+
+=====================================  ============================================
+Check                                  top-route-3
+=====================================  ============================================
+size, structure, design, placement,    pass
+equiv, rtl, grid, parasitics,
+corners, power
+routing                                pass (was 4,571 markers in top-route-2)
+ir                                     pass: VDD 8.20 mV (1.17%), VSS 7.96 mV
+                                       (1.14%), against 1.5% (3.16% and 3.05%
+                                       in top-route-2)
+macros                                 pass (the partition view's differences of
+                                       top-route-2 are gone)
+lvs                                    first GDS: ``gds/cells`` fails (see above);
+                                       re-merged GDS: pass, 7 of 7
+crossings                              one item: 16 lane resets in shift mode
+                                       had no entry, now listed as synchronized
+                                       inside the partition
+electrical                             13 pins over the slew limit at SS (worst
+                                       0.549 ns in channel 0's output stage), 6
+                                       at TT, 5 at FF; one pin 24.09 fF over
+                                       23.04 fF (275 slew pins in top-route-2)
+slack, func                            setup SS −48.4 ps (11 endpoints); hold
+                                       SS −17.3 ps (15), TT −23.5 ps (314), FF
+                                       −44.1 ps (774)
+slack, shift                           hold SS −85.9 ps (1,822), TT −126.1 ps,
+                                       FF −152.4 ps (3,863), all partition
+                                       outputs into SRAM write data; output hold
+                                       of ``scan_out[1]`` −164.4 ps at SS;
+                                       recovery of the resets met (−311 ps in
+                                       top-route-2)
+=====================================  ============================================
+
+Flat timing across both levels (``make flat-timing``, both final
+netlists with their SPEF): func setup −56.7 ps at SS (``fab2_ready`` into
+``older``), hold −31.7 ps at SS and −44.1 ps at FF, the reset leaves into
+the partitions −41.9 ps at FF; core_clk insertion 767.8 ps and skew 334.7
+ps at SS (503.8 and 233.9 at FF) against 600 and 100 ps; lane clocks met.
+In shift mode the partition outputs into the SRAMs miss hold by 22.9 ps
+at FF in flat timing, against 152.4 ps on the views, which confirms that
+most of that miss comes from the func-mode views.

@@ -122,6 +122,15 @@ to     = ["u_port*.core_rst_n"]
 modes  = ["func"]
 reason = "core reset of each partition, synchronized into the lane domains inside the partition"
 
+# In shift mode the lane resets are bounded from their pins, with no clock
+# behind them, and reach the partitions' lane reset pins directly
+[[crossing]]
+scheme = "other"
+from   = ["lane*_rst_n"]
+to     = ["u_port*.lane_a_rst_n", "u_port*.lane_b_rst_n"]
+modes  = ["shift"]
+reason = "lane reset of each partition, asynchronous at the pin, synchronized into its lane domain inside the partition"
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------

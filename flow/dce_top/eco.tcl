@@ -107,10 +107,8 @@ if {$step eq "check"} {
 lassign [report_figures "before"] hold_before setup_before count_before
 
 # Masters before the repair, to find new and resized cells after it
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+source [file join [file dirname [info script]] .. common changed_cells.tcl]
+set masters_before [cell_masters]
 
 remove_fillers
 global_route -start_incremental
@@ -121,32 +119,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-set changed {}
-set changed_names [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    dict set changed_names $name 1
-  }
-}
+set changed [changed_cells $masters_before]
 puts "eco: [llength $changed] new or resized cells"
 report_figures "after the repair, new nets estimated"
 
-# Only the new and resized cells move: the others are locked around the
-# legalization and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only the new and resized cells move
+legalize_changed $changed
 
 # Every net on a new or resized cell is routed again
 set nets [dict create]
@@ -176,10 +154,61 @@ global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+
+# Iterm of a pin as the router names it, with or without escapes
+proc find_pin {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    set split [string last / $candidate]
+    set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  error "eco.tcl: no pin $name in the database"
+}
+
+# The router can stop on a pin of an untouched net that has lost its access
+# point to the new cells (DRT-1231). The wires of that pin's net are then
+# destroyed and the route runs again, a round for each such stop.
+proc route_nets {route_args} {
+  set route_log [file join $::env(REPORTS_DIR) eco_route.log]
+  for {set round 1} {$round <= 20} {incr round} {
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    if {[string first DRT-1231 $message] < 0} {
+      error $message
+    }
+    set channel [open $route_log r]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq {}} {
+      error "eco.tcl: the router stopped with DRT-1231 but named no pin in $route_log"
+    }
+    foreach {line pin} $pins {
+      set net [[find_pin $pin] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: round $round, $pin had no access point; the wires of [$net getName] are routed again"
+    }
+  }
+  error "eco.tcl: the router still stopped on pins without access point after 20 rounds"
+}
+
+route_nets $route_args
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_nets $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

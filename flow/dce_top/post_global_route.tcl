@@ -15,7 +15,6 @@
 # which stay where they are, and only the nets that changed are routed
 # again.
 
-set block [ord::get_db_block]
 set spef_stem [file join $::env(RESULTS_DIR) 5_1_grt_hold]
 
 proc hold_figures {label} {
@@ -42,10 +41,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef_file
 }
 
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+source [file join [file dirname [info script]] .. common changed_cells.tcl]
+set masters_before [cell_masters]
 
 global_route -start_incremental
 
@@ -55,28 +52,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_REPAIR_MARGIN) -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  }
-}
-puts "hold repair: [dict size $changed] new or resized cells"
+set changed [changed_cells $masters_before]
+puts "hold repair: [llength $changed] new or resized cells"
 
 # Only the new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $changed
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt

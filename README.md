@@ -8,7 +8,7 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top after global route on the L, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-3)](runs/img/top-route-3.png)
+![dce_top placed on the L and routed, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-3)](runs/img/top-route-3.png)
 
 ## Status
 
@@ -24,36 +24,44 @@ swaps; the first such rebuild lost the router's patches in the ECO
 and failed routing and lvs (run clean-port-1), which the ECO script now
 avoids (run clean-port-2).
 
-**The top `dce_top` is not signed off.** It was rebuilt from synthesis on
-the partition's current views (run top-route-3, commit `58cbebc`) with
-padded placement, which loosened the register file cluster that held
-nearly half of the router's markers in top-route-2, a power grid with its
-own straps over the SRAMs (run top-grid-1: on the top-route-2 layout the
-sign-off command's drop solve fell from 3.16% to 1.35% on VDD), a
-shift-mode hold repair of the top's chains and scan ports, and slew and
-capacitance margins at global route. Its global route has no overflow,
-with setup 22.7 ps short at the slow corner on five `fab*_ready` inputs
-and fast-corner hold up to 36.3 ps short on 668 of 5,000 endpoints sampled
-(994 in top-route-2), since hold repair at global route proved too slow and
-is left to a routed ECO that the top does not have yet. Its detailed route
-on 14 threads left 22,768 markers after the router's first iteration
-(23,353 in top-route-2) and was still running when these figures were
-written. The
-figures of the routed top and of its first sign-off run are those of the
-earlier layout top-route-2 (commit `cbc22a4`), whose detailed route was
-stopped after two router iterations with 4,571 markers: setup misses by
-86.9 ps and fast-corner hold by 58.9 ps there, the tree misses the
-insertion and skew targets across both levels (791.0 and 388.1 ps against
-600 and 100 ps), and sign-off also found shift-mode hold misses, 275 slew
-misses and the 3.16% drop, each in `signoff/pending`. Shift mode still
-times the partitions' outputs into the SRAMs about 150 ps short, because
-the partition views are written in func mode while the partitions shift on
-their own scan_clk pin. The mutant check catches 25 of 30 at the top,
-where 26 are needed (run mutants-4). `make signoff` has not run end to end
-from a clean checkout, since the top's full route does not fit one
-session. The figures below come from commit `fc619ae` for the partition (and
-`399a0ef` for its clean rebuild, clean-port-2), `cbc22a4` for top-route-2
-and `58cbebc` for top-route-3, with the runs named beside them.
+**The top `dce_top` is not signed off.** Its layout top-route-3 (flow of
+commit `58cbebc`) is the first top routed in full: padded placement
+loosened the register file cluster that held nearly half of the router's
+markers before, and detailed route on 14 threads ended with no marker
+after ten iterations (4 h 14 min). Its sign-off run (run top-route-3,
+`--only`, every check but drc and the function checks) passes routing,
+static IR drop (1.17% on VDD and 1.14% on VSS against the top's 1.5%, with
+the grid of run top-grid-1), macros, grid, placement, power, equivalence
+and the logic checks. Its first GDS drew every standard cell twice, since
+the GDS merge added the partition's own copies to the kit's; the merge now
+takes a copy of the partition's GDS with the kit's cells left empty
+(`scripts/macro_gds.py`), and on the GDS so merged lvs passes all seven
+items and crossings passes with the shift-mode lane resets listed. Still
+open: setup misses by 48.4 ps at the slow corner (11 endpoints in the
+output stages) and fast-corner hold by 44.1 ps (774 endpoints), 13 pins
+over the slew limit at the slow corner, shift-mode hold of the partitions'
+outputs into the SRAMs (152.4 ps at FF on the func-mode partition views,
+22.9 ps in flat timing), the tree's insertion and skew across both levels
+(767.8 and 334.7 ps against 600 and 100 ps) and the drc run, which was
+started again on the re-merged GDS and had not ended when these figures
+were written. Each stands in `signoff/pending` with its cause.
+
+The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
+the final database, only the touched nets routed again). On top-route-3
+its repair reached +8.0 ps before routing, but its route first stopped on
+a pin that the new cells had left without access (DRT-1231), which the
+script now mends by routing that pin's net again, and then ran out of
+memory beside the sign-off runs; it had no result when these figures
+were written. The next rebuild
+repairs hold right after global route instead, on the global route's
+parasitics written once (trial top-grt-hold-1: −36.3 to +4.1 ps with 943
+buffers in 12 min, where the flow's own repair had managed 230 iterations
+in 15 min). The mutant check catches 25 of 30 at the top, where 26 are
+needed (run mutants-4). `make signoff` has not run end to end from a clean
+checkout, since the top's full route alone takes over four hours. The
+figures below come from commit `fc619ae` for the partition (and `399a0ef`
+for its clean rebuild, clean-port-2) and `58cbebc` for top-route-3, with
+the runs named beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,20 +71,23 @@ and `58cbebc` for top-route-3, with the runs named beside them.
 | Hold, dce_port, func, SS / TT / FF | slack at least 0 | +37.7 / +21.6 / +10.3 ps | port-eco-1 sign-off |
 | Setup / hold, dce_port, shift | slack at least 0 | setup +565.9 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off, clean-port-2 |
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-eco-1 sign-off |
+| Slew, capacitance, dce_top | Liberty and SDC limits | **13** pins over the slew limit at SS (worst 0.549 ns against 0.32), 6 at TT, 5 at FF; **1** pin at 24.09 fF against 23.04 | top-route-3 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−22.4 ps** at SS (two inputs `fab*_ready`), hold +3.7 ps at FF and +10.6 ps at SS, placement parasitics | top-route-3 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
-| Setup / hold, dce_top, func, after two router iterations (OpenRCX) | slack at least 0 | setup **−86.9 ps** at SS (22 endpoints), hold **−58.9 ps** at FF (1,167 of 5,000 sampled), **−28.3 ps** at SS | top-route-2 |
+| Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−48.4 ps** at SS (11 endpoints), hold **−17.3 / −23.5 / −44.1 ps** at SS / TT / FF (15 / 314 / 774 endpoints) | top-route-3 sign-off run (`--only`) |
+| Hold, dce_top, shift, routed (sign-off) | slack at least 0 | **−85.9 / −126.1 / −152.4 ps** at SS / TT / FF, partition outputs into the SRAMs on func-mode views (−22.9 ps at FF in flat timing); output hold of `scan_out[1]` **−164.4 ps** | top-route-3 sign-off run, `make flat-timing` |
 | Global route overflow, dce_top | none | 0 (after 17 extra iterations); at the spine's turn 15 of 27,738 gcells at 90% or more | top-route-3, top-route-1 (`make top-congestion`) |
-| Detailed route markers, dce_top | none | **4,571** after the router's iterations 0 and 1 (route stopped there on purpose); **22,768** after iteration 0 of the rebuilt top, route still running | top-route-2, top-route-3 |
+| Detailed route markers, dce_top | none | 0 after ten iterations (4,571 after two in top-route-2); sign-off routing passes, drc not yet run to its end | top-route-3 |
+| LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` | top-route-3 (lvs run on a copy of its database) |
 | Starting utilization, dce_port | 58% | 58.0% | port-route-4 |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
 | SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-eco-1, top-place-6 |
 | Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 57.1 and 60.3 / 227.1 and 235.7 ps | port-eco-1, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the unfinished top: skew **388.1 ps**, insertion **791.0 ps** at SS (279.5 / 527.0 ps at FF) | port-route-4, top-route-2 (`make flat-timing`) |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the routed top: skew **334.7 ps**, insertion **767.8 ps** at SS (233.9 / 503.8 ps at FF) | port-route-4, top-route-3 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top **3.16%** (VDD) and **3.05%** (VSS) on the unfinished top-route-2, and 1.35% (VDD) on that layout with the new grid (sign-off's solver, VDD only, a trial) | port-eco-1 sign-off, top-route-2 sign-off run (`--only`), top-grid-1 |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top 1.17% (VDD, 8.20 mV) and 1.14% (VSS, 7.96 mV) | port-eco-1 sign-off, top-route-3 sign-off run (`--only`) |
 | Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
 | Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-eco-1 sign-off, mutants-4 |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
