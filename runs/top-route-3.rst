@@ -210,8 +210,9 @@ database. The GDS of this run was merged again in the same way
 (``do-gds`` alone, same size to the byte), and its drc run was started on
 it.
 
-Sign-off (``--only``, every check but drc and the function checks, on the
-first GDS) and the project's flat timing:
+Sign-off (``--only``, every check but drc, gatesim and the function checks,
+on the first GDS; the goals check had no bench figures to read, since the
+bench was not part of the run) and the project's flat timing:
 
 =====================================  ============================================
 Check                                  top-route-3
@@ -219,6 +220,7 @@ Check                                  top-route-3
 size, structure, design, placement,    pass
 equiv, rtl, grid, parasitics,
 corners, power
+sdc, constrained, exceptions, levels   pass
 routing                                pass (was 4,571 markers in top-route-2)
 ir                                     pass: VDD 8.20 mV (1.17%), VSS 7.96 mV
                                        (1.14%), against 1.5% (3.16% and 3.05%
@@ -234,6 +236,11 @@ electrical                             13 pins over the slew limit at SS (worst
                                        0.549 ns in channel 0's output stage), 6
                                        at TT, 5 at FF; one pin 24.09 fF over
                                        23.04 fF (275 slew pins in top-route-2)
+clocks                                 port registers' arrival up to 120.8
+                                       ps from their mean at SS against 47.1
+                                       ps (922 of 1,200 over), 101.8 ps at TT,
+                                       90.4 ps at FF; clock pin slew 174.4 ps
+                                       at TT against 60 ps on two pins
 slack, func                            setup SS −48.4 ps (11 endpoints); hold
                                        SS −17.3 ps (15), TT −23.5 ps (314), FF
                                        −44.1 ps (774)

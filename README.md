@@ -27,24 +27,27 @@ avoids (run clean-port-2).
 **The top `dce_top` is not signed off.** Its layout top-route-3 (flow of
 commit `58cbebc`) is the first top routed in full: padded placement
 loosened the register file cluster that held nearly half of the router's
-markers before, and detailed route on 14 threads ended with no marker
-after ten iterations (4 h 14 min). Its sign-off run (run top-route-3,
-`--only`, every check but drc and the function checks) passes routing,
+markers before, and detailed route on 14 threads ended with no marker after
+ten iterations (4 h 14 min). Its sign-off run (run top-route-3, `--only`,
+every check but drc, gatesim and the function checks) passes routing,
 static IR drop (1.17% on VDD and 1.14% on VSS against the top's 1.5%, with
-the grid of run top-grid-1), macros, grid, placement, power, equivalence
-and the logic checks. Its first GDS drew every standard cell twice, since
-the GDS merge added the partition's own copies to the kit's; the merge now
-takes a copy of the partition's GDS with the kit's cells left empty
-(`scripts/macro_gds.py`), and on the GDS so merged lvs passes all seven
-items and crossings passes with the shift-mode lane resets listed. Still
-open: setup misses by 48.4 ps at the slow corner (11 endpoints in the
-output stages) and fast-corner hold by 44.1 ps (774 endpoints), 13 pins
-over the slew limit at the slow corner, shift-mode hold of the partitions'
-outputs into the SRAMs (152.4 ps at FF on the func-mode partition views,
-22.9 ps in flat timing), the tree's insertion and skew across both levels
-(767.8 and 334.7 ps against 600 and 100 ps) and the drc run, which was
-started again on the re-merged GDS and had not ended when these figures
-were written. Each stands in `signoff/pending` with its cause.
+the grid of run top-grid-1), macros, grid, placement, power, equivalence,
+the logic checks, sdc, constrained and exceptions. Its first GDS drew every
+standard cell twice, since the GDS merge added the partition's own copies
+to the kit's; the merge now takes a copy of the partition's GDS with the
+kit's cells left empty (`scripts/macro_gds.py`), and on the GDS so merged
+lvs passes all seven items and crossings passes with the shift-mode lane
+resets listed. Still open: setup misses by 48.4 ps at the slow corner (11
+endpoints in the output stages) and fast-corner hold by 44.1 ps (774
+endpoints), 13 pins over the slew limit at the slow corner, the clock check
+(port registers' arrival up to 120.8 ps from their mean against 47.1 ps,
+and two clock pins at 174.4 ps against 60 ps at the typical corner),
+shift-mode hold of the partitions' outputs into the SRAMs (152.4 ps at FF
+on the func-mode partition views, 22.9 ps in flat timing), the tree's
+insertion and skew across both levels (767.8 and 334.7 ps against 600 and
+100 ps) and the drc run, which was started again on the re-merged GDS and
+had not ended when these figures were written. Each stands in
+`signoff/pending` with its cause.
 
 The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
 the final database, only the touched nets routed again). On top-route-3
