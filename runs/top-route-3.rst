@@ -260,3 +260,32 @@ ps at SS (503.8 and 233.9 at FF) against 600 and 100 ps; lane clocks met.
 In shift mode the partition outputs into the SRAMs miss hold by 22.9 ps
 at FF in flat timing, against 152.4 ps on the views, which confirms that
 most of that miss comes from the func-mode views.
+
+7 DRC, first reading
+====================
+
+The drc check of sign-off runs the deck in 572 windows, about 22 min a
+window on four threads here, so a full run takes some 3.6 h. When this
+record was written it had read 149 windows and found 180,248 markers:
+
+======================  ========  ==============================================
+Rule                    Markers   Where (100 sampled markers of each)
+======================  ========  ==============================================
+V7.M8.AUX.2             57,066    all on M8 straps (2.0 um, top-grid-1)
+V2.M3.AUX.2             49,526    94 on M2 rails: the M2 to M5 stacks under the
+                                  0.216 um M5 straps of top-grid-1
+V5.M6.AUX.2             25,227    21 on M6 straps of 0.28 um or wider
+V6.M7.AUX.2             17,993    all on M7 straps
+LIG.S.4-5               8,257     none at the grid
+M4.S.5                  7,724     none at the grid
+V1.S.4, M5.S.5          3,074     not sampled
+======================  ========  ==============================================
+
+The AUX.2 rules want each via exactly as wide as the metal across it, so a
+via array inside a strap wider than one via breaks them at every cut. The
+partition, whose M5 straps are 0.12 um and which has no M7 or M8, passes
+drc with the same deck. At one marker of V2.M3.AUX.2 (337.24, 147.42 um)
+six V2 cuts stand in a row on the M2 rail under M3 pads 0.198 by 0.034 um.
+The grid that top-grid-1 chose for its drop (1.35% there, 1.17% on this
+layout) has to be redrawn with vias that the deck accepts before drc can
+pass; the markers away from the grid were not traced in this session.
