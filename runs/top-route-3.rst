@@ -264,9 +264,9 @@ most of that miss comes from the func-mode views.
 7 DRC, first reading
 ====================
 
-The drc check of sign-off runs the deck in 572 windows, about 22 min a
-window on four threads here, so a full run takes some 3.6 h. When this
-record was written it had read 149 windows and found 180,248 markers:
+The drc check of sign-off runs the deck in 572 windows, four at a time
+here; it read 149 in its first hour, so a full run takes some 3.7 h. When
+this record was written it had found 180,248 markers in those 149:
 
 ======================  ========  ==============================================
 Rule                    Markers   Where (100 sampled markers of each)
