@@ -40,6 +40,7 @@ means that the stage did not produce the figure.
    top-route-3        dce_top   final      −48.4           −201        −44.1      0            0      −          top-route-3.rst
    top-grt-hold-1     dce_top   grt        −18.0           −           +4.1       −            −      −          top-grt-hold-1.rst
    top-eco-1          dce_top   eco        −86.9           −           −3.1       −            −      −          top-eco-1.rst
+   top-eco-2          dce_top   eco        −48.4           −           +8.0       −            5,801  −          top-eco-2.rst
    clean-port-1       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-1.rst
    clean-port-2       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-2.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
@@ -74,6 +75,9 @@ after the tree's repair, and its hold figure that of the fast corner on
 global-route parasitics before any repair there. The top-eco-1 figures
 are those of its hold repair on top-route-2's database, stopped before the
 route, with the new nets on estimated wires and the hold figure at the
-fast corner. The top-grt-hold-1 figures are those of its hold repair on
+fast corner. The top-eco-2 figures are those of its repair before routing,
+with the new nets on estimated wires, and its DRC column the markers after
+the first iteration of its route, which was stopped there. The
+top-grt-hold-1 figures are those of its hold repair on
 top-route-3's global route, read on global-route parasitics, with the hold
 figure at the fast corner.

@@ -55,9 +55,10 @@ The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
 the final database, only the touched nets routed again). On top-route-3
 its repair reached +8.0 ps before routing, but its route first stopped on
 a pin that the new cells had left without access (DRT-1231), which the
-script now mends by routing that pin's net again, and then ran out of
-memory beside the sign-off runs; it had no result when these figures
-were written. The next rebuild
+script now mends by routing that pin's net again; a later attempt left
+5,801 markers after the router's first iteration of 80 min, since the
+router did not keep to the touched nets, and was stopped (run top-eco-2),
+so the ECO has no result yet. The next rebuild
 repairs hold right after global route instead, on the global route's
 parasitics written once (trial top-grt-hold-1: −36.3 to +4.1 ps with 943
 buffers in 12 min, where the flow's own repair had managed 230 iterations
