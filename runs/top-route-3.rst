@@ -289,3 +289,28 @@ six V2 cuts stand in a row on the M2 rail under M3 pads 0.198 by 0.034 um.
 The grid that top-grid-1 chose for its drop (1.35% there, 1.17% on this
 layout) has to be redrawn with vias that the deck accepts before drc can
 pass; the markers away from the grid were not traced in this session.
+
+8 DRC, the first reading corrected
+==================================
+
+The drc run above did not finish: it stopped with its session after the
+149 windows. Its markers were read from the deck's own report, which lists
+every rule that the deck runs. The sign-off command's description of drc
+for this kit ('signoff help decks', ASAP7) says that it fails only on rules
+that stock blocks don't break, and counts the others as stock markers
+without judging them. All seven rules in the table above are among those:
+the via-width rules ``V2.M3``, ``V5.M6``, ``V6.M7`` and ``V7.M8 AUX.2``,
+which the platform's own grid breaks too, and ``LIG.S.4-5``, ``M4.S.5``,
+``V1.S.4`` and ``M5.S.5``. They hold 168,867 of the 180,248 markers; the
+rules of the other 11,381 were not recorded. The conclusion of section 7,
+that the grid must be redrawn for drc, was therefore wrong, and the grid
+stays as top-grid-1 drew it.
+
+A probe of the grid alone (the top's grid over one SRAM on a 120 um die,
+streamed by KLayout and run through the via rules of the flow's deck)
+confirms the cause of the via-width markers: every cut of a via under a
+horizontal M6 or M8 strap breaks ``V5.M6`` or ``V7.M8 AUX.2`` unless it
+touches the end of the strap, the platform's own 0.12 um M5 straps
+included, and a V6 cut passes ``V6.M7 AUX.2`` only where it touches a long
+edge of the M7 strap. The judged verdict of drc is known only from a
+complete run on a routed top.
