@@ -350,6 +350,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
   $(PROJECT_ROOT)/flow/dce_top/post_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_top/sram_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/partition_clocks.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/port_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/shift_hold.tcl \
   $(PROJECT_ROOT)/flow/dce_top/shift.sdc
 

@@ -42,6 +42,17 @@ export PARTITION_CLOCK_CELL    = BUFx12_ASAP7_75t_L
 # third at no cost in setup (runs top-route-1, top-cts-3).
 export SRAM_CLOCK_LEAD = 50
 
+# Port registers within 5% of the period of the mean register arrival
+# (port_clocks.tcl): clock gates of late ones move up the tree, early ones
+# get delay buffers of this cell, to a window of -20 to +30 ps at the slow
+# corner after the tree. A BUFx4 gave 25 to 40 ps a stage in trial
+# top-cts-6. Register clock pins over 55 ps at the slow corner get a buffer
+# of their own, for the 60 ps that sign-off allows at the typical corner.
+export PORT_CLOCK_CELL     = BUFx4_ASAP7_75t_L
+export PORT_CLOCK_EARLY_PS = 20
+export PORT_CLOCK_LATE_PS  = 30
+export PORT_CLOCK_SLEW_PS  = 55
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_TREE_SDC           = $(TOP_FLOW_DIR)/flow.sdc

@@ -20,6 +20,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
+# Port registers to the mean arrival, and clock pins far from their driver
+source $::env(TOP_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] port_clocks.tcl]
+
 # Port budgets against the mean register arrival
 source $::env(TOP_TREE_SDC)
 set_propagated_clock [all_clocks]

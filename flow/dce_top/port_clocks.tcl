@@ -1,0 +1,306 @@
+# -----------------------------------------------------------------------------
+# port_clocks.tcl
+# Port registers brought to the mean register arrival, and clock pins far
+# from their driver given a buffer
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, and
+# sign-off holds the registers on port paths to within 5% of the period of
+# that mean at every corner. The tree builder balances gated branches
+# against free ones coarsely: after the tree of trial top-cts-6 the output
+# registers behind the four output stages' clock gates came 37 to 85 ps
+# after the mean, one output stage apart from the next, and the free port
+# registers (the fab*_valid flags, the ready inputs) up to 100 ps before it.
+# In rounds, at the slow corner and in func mode, for core_clk and hclk:
+#   - a clock gate whose port registers are late takes its clock from one
+#     level further up the tree;
+#   - a clock gate whose port registers are early gets a delay buffer ahead
+#     of its clock pin;
+#   - free port registers that are early get a delay buffer ahead of them on
+#     their leaf net.
+# Sourced from post_cts.tcl with the SDC read, the clocks propagated and
+# placement parasitics estimated; the SDC is read again after it, since the
+# port budgets' reference pins follow the arrivals.
+
+set block [ord::get_db_block]
+set port_clocks     {core_clk hclk}
+set port_clock_cell $::env(PORT_CLOCK_CELL)
+# Target window around the mean, in ps: the limit is 47.1 ps at every corner
+set port_early_ps   $::env(PORT_CLOCK_EARLY_PS)
+set port_late_ps    $::env(PORT_CLOCK_LATE_PS)
+set port_rounds     8
+
+# The odb pin of an STA pin name, through STA, since the two spell the
+# brackets of bit-blasted register names differently
+proc port_iterm {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return NULL
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc port_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Register clock pins on port paths: the capturing registers of the data
+# inputs and the launching registers of the outputs, as sign-off finds them.
+# Clock inputs, the resets (bounded by set_max_delay) and the scan controls
+# are left out.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[sta::is_clock_src [sta::get_port_pin $port]] || [string match *rst_n* $name] ||
+        [string match scan_* $name]} {
+      continue
+    }
+    lappend inputs $port
+  }
+  set found {}
+  set block [ord::get_db_block]
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    set iterm [port_iterm [get_full_name $pin]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set found [$inst getName]/CLK 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[string match */CLK $name]} {
+      dict set found $name 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# {mean {pin ps}} of the clock at the slow corner, as the SDC helper finds them
+proc port_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set corner [lindex [dict keys $means] 0]
+  foreach candidate [dict keys $means] {
+    if {[string match *slow* $candidate]} {
+      set corner $candidate
+    }
+  }
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners $corner]}]
+  }
+  return [list [expr {1e12 * [dict get $means $corner]}] $arrivals]
+}
+
+proc port_report {label mean arrivals ports} {
+  set early 0
+  set late 0
+  set worst 0.0
+  foreach pin $ports {
+    if {![dict exists $arrivals $pin]} {
+      continue
+    }
+    set off [expr {[dict get $arrivals $pin] - $mean}]
+    if {abs($off) > abs($worst)} {
+      set worst $off
+    }
+    if {$off < -$::port_early_ps} {
+      incr early
+    }
+    if {$off > $::port_late_ps} {
+      incr late
+    }
+  }
+  puts [format "port_clocks: %s: mean %.1f ps, %d port registers, %d early, %d late, worst %+.1f ps" \
+    $label $mean [llength $ports] $early $late $worst]
+  # Offsets from the mean in bins of 20 ps
+  set bins {}
+  foreach pin $ports {
+    if {[dict exists $arrivals $pin]} {
+      dict incr bins [expr {20 * int(floor(([dict get $arrivals $pin] - $mean) / 20.0))}]
+    }
+  }
+  puts "port_clocks:   offsets (ps: count) [lsort -integer -stride 2 -index 0 $bins]"
+}
+
+# The instance that drives the net of an instance's input pin
+proc port_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# The clock gate above a register, or "" for a free register
+proc port_gate {clock_iterm} {
+  set iterm $clock_iterm
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [port_driver $iterm]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set ports [port_register_pins]
+
+# =============================================================================
+# Clock pins far from their driver
+# =============================================================================
+
+# A register that the placer puts far from the rest of its leaf, such as a
+# valid flag beside its output pin, can hang alone on a long net of the
+# tree's upper levels: fab_valid of channel 0 read 216 ps at its clock pin
+# after the tree, against 60 ps allowed at the typical corner. It gets a
+# buffer of its own beside it.
+set far_slew_ps $::env(PORT_CLOCK_SLEW_PS)
+set far_groups {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $far_slew_ps} {
+    set name [get_full_name $pin]
+    set iterm [port_iterm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend far_groups [[$iterm getNet] getName] $name
+    }
+  }
+}
+set far_added 0
+dict for {net_name pins} $far_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[port_iterm $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
+  insert_buffer -buffer_cell $port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
+    -location $location -buffer_name clock_pin_buffer -net_name clock_pin_buffer
+  incr far_added
+}
+puts "port_clocks: $far_added buffers beside clock pins over $far_slew_ps ps"
+if {$far_added} {
+  estimate_parasitics -placement
+}
+
+# =============================================================================
+# Port registers of each clock
+# =============================================================================
+
+# A clock gate whose port registers are late takes its clock from one level
+# further up the tree, and one whose port registers are early gets a delay
+# buffer ahead of its clock pin; free port registers that are early get a
+# delay buffer ahead of them on their leaf net. Each round measures again.
+proc port_balance {clock ports} {
+  global block port_clock_cell port_early_ps port_late_ps port_rounds
+  set moved 0
+  set added 0
+  lassign [port_arrivals $clock] mean arrivals
+  port_report "$clock after the tree" $mean $arrivals $ports
+  for {set round 0} {$round < $port_rounds} {incr round} {
+    # Port registers by their clock gate, or by their leaf net if free
+    set gate_offsets {}
+    set free_early {}
+    foreach pin $ports {
+      if {![dict exists $arrivals $pin]} {
+        continue
+      }
+      set iterm [port_iterm $pin]
+      if {$iterm eq "NULL"} {
+        error "port_clocks.tcl: no pin $pin in the database"
+      }
+      set offset [expr {[dict get $arrivals $pin] - $mean}]
+      set gate [port_gate $iterm]
+      if {$gate ne ""} {
+        dict lappend gate_offsets [$gate getName] $offset
+      } elseif {$offset < -$port_early_ps} {
+        dict lappend free_early [[$iterm getNet] getName] $pin
+      }
+    }
+    # Moves first, then the buffers once parasitics follow the moves
+    set changed 0
+    set delayed {}
+    dict for {gate_name offsets} $gate_offsets {
+      set worst [tcl::mathfunc::max {*}$offsets]
+      set least [tcl::mathfunc::min {*}$offsets]
+      set gate [$block findInst $gate_name]
+      set clock_iterm [$gate findITerm CLK]
+      if {$worst > $port_late_ps} {
+        set parent [port_driver $clock_iterm]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+          puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, at the top of the tree already" $gate_name $least $worst]
+          continue
+        }
+        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, moved up a level" \
+          $gate_name [llength $offsets] $least $worst]
+        set upper_net [[$parent findITerm A] getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $upper_net
+        incr moved
+        incr changed
+      } elseif {$least < -$port_early_ps} {
+        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, delayed" \
+          $gate_name [llength $offsets] $least $worst]
+        lappend delayed $gate_name
+      }
+    }
+    if {$changed} {
+      estimate_parasitics -placement
+    }
+    foreach gate_name $delayed {
+      set clock_iterm [[$block findInst $gate_name] findITerm CLK]
+      lassign [$clock_iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $port_clock_cell -net [get_nets [[$clock_iterm getNet] getName]] \
+        -load_pins [get_pins $gate_name/CLK] -location [list [port_um $x] [port_um $y]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr added
+      incr changed
+    }
+    dict for {net_name pins} $free_early {
+      # At the loads' centre
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[port_iterm $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $pins]
+      set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
+      insert_buffer -buffer_cell $port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
+        -location $location -buffer_name port_clock_delay -net_name port_clock_delay
+      incr added
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [port_arrivals $clock] mean arrivals
+    port_report "$clock round $round" $mean $arrivals $ports
+  }
+  puts "port_clocks: $clock: $moved clock gates moved up the tree, $added delay buffers"
+}
+
+foreach clock $port_clocks {
+  port_balance $clock $ports
+}
