@@ -78,3 +78,17 @@ corner are about 60% of those at the slow one), shift mode, in which all
 registers run on scan_clk and the mean takes in the hclk tree, and what
 routing does to these arrivals. The top's rebuild carries the script and
 measures them at global route.
+
+Shift mode
+==========
+
+Measured in the same session with the shift constraints, the scan clock's
+mean arrival over the top's registers was 882.7 ps at the slow corner, and
+the core registers on port paths lay as in func mode, but the 39 AHB
+registers on port paths, which scan_clk reaches through the hclk entry mux
+and the short hclk tree, lay 107 to 109 ps before the mean. The script's
+last part puts delay buffers ahead of the scan input of the hclk entry mux,
+which func mode does not pass: four BUFx4 brought those registers from
+−112.6 / −109.3 ps to −16.8 / −13.5 ps from the scan clock's mean (24 ps a
+buffer), with the flow's constraints, in which scan_clk reaches the top's
+registers as in shift mode.

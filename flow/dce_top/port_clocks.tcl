@@ -18,6 +18,8 @@
 #     of its clock pin;
 #   - free port registers that are early get a delay buffer ahead of them on
 #     their leaf net.
+# Then, for shift mode, the scan input of the hclk entry mux gets delay
+# buffers until the AHB registers are near the scan clock's mean.
 # Sourced from post_cts.tcl with the SDC read, the clocks propagated and
 # placement parasitics estimated; the SDC is read again after it, since the
 # port budgets' reference pins follow the arrivals.
@@ -303,4 +305,64 @@ proc port_balance {clock ports} {
 
 foreach clock $port_clocks {
   port_balance $clock $ports
+}
+
+# =============================================================================
+# Shift mode: the hclk registers against the scan clock's mean
+# =============================================================================
+
+# In shift mode every register runs on scan_clk, which reaches the core_clk
+# tree and the hclk tree through their entry muxes, and sign-off holds the
+# port registers to the mean of all of them. The hclk tree is short (its
+# registers came 150 ps after the hclk pin in trial top-cts-6), so the
+# AHB registers came 109 ps before the scan clock's mean there. The scan
+# input of the hclk entry mux gets delay buffers until they are near it;
+# func mode does not pass that pin.
+proc scan_entry_iterm {port} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq $port_net} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+      if {"scan_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        return $input
+      }
+    }
+  }
+  error "port_clocks.tcl: no entry cell on $port takes scan_clk"
+}
+
+set hclk_registers [dict keys [lindex [port_arrivals hclk] 1]]
+set entry [scan_entry_iterm hclk]
+set entry_name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
+for {set round 0} {$round < $port_rounds} {incr round} {
+  lassign [port_arrivals scan_clk] mean arrivals
+  set offsets {}
+  foreach pin $ports {
+    if {$pin in $hclk_registers && [dict exists $arrivals $pin]} {
+      lappend offsets [expr {[dict get $arrivals $pin] - $mean}]
+    }
+  }
+  if {![llength $offsets]} {
+    break
+  }
+  set least [tcl::mathfunc::min {*}$offsets]
+  set worst [tcl::mathfunc::max {*}$offsets]
+  puts [format "port_clocks: scan_clk at the hclk port registers, round %d: %+.1f to %+.1f ps from the mean %.1f ps" \
+    $round $least $worst $mean]
+  if {$least >= -$port_early_ps || $worst > $port_late_ps} {
+    break
+  }
+  lassign [$entry getAvgXY] found x y
+  insert_buffer -buffer_cell $port_clock_cell -net [get_nets [[$entry getNet] getName]] \
+    -load_pins [get_pins $entry_name] -location [list [port_um $x] [port_um $y]] \
+    -buffer_name scan_entry_delay -net_name scan_entry_delay
+  estimate_parasitics -placement
 }
