@@ -24,13 +24,14 @@
 # placement parasitics estimated; the SDC is read again after it, since the
 # port budgets' reference pins follow the arrivals.
 
+# ORFS sources this file inside a procedure, so the settings are global
 set block [ord::get_db_block]
-set port_clocks     {core_clk hclk}
-set port_clock_cell $::env(PORT_CLOCK_CELL)
+set ::port_clocks     {core_clk hclk}
+set ::port_clock_cell $::env(PORT_CLOCK_CELL)
 # Target window around the mean, in ps: the limit is 47.1 ps at every corner
-set port_early_ps   $::env(PORT_CLOCK_EARLY_PS)
-set port_late_ps    $::env(PORT_CLOCK_LATE_PS)
-set port_rounds     8
+set ::port_early_ps   $::env(PORT_CLOCK_EARLY_PS)
+set ::port_late_ps    $::env(PORT_CLOCK_LATE_PS)
+set ::port_rounds     8
 
 # The odb pin of an STA pin name, through STA, since the two spell the
 # brackets of bit-blasted register names differently
@@ -195,7 +196,7 @@ dict for {net_name pins} $far_groups {
   }
   set count [llength $pins]
   set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
-  insert_buffer -buffer_cell $port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
+  insert_buffer -buffer_cell $::port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
     -location $location -buffer_name clock_pin_buffer -net_name clock_pin_buffer
   incr far_added
 }
@@ -213,12 +214,12 @@ if {$far_added} {
 # buffer ahead of its clock pin; free port registers that are early get a
 # delay buffer ahead of them on their leaf net. Each round measures again.
 proc port_balance {clock ports} {
-  global block port_clock_cell port_early_ps port_late_ps port_rounds
+  set block [ord::get_db_block]
   set moved 0
   set added 0
   lassign [port_arrivals $clock] mean arrivals
   port_report "$clock after the tree" $mean $arrivals $ports
-  for {set round 0} {$round < $port_rounds} {incr round} {
+  for {set round 0} {$round < $::port_rounds} {incr round} {
     # Port registers by their clock gate, or by their leaf net if free
     set gate_offsets {}
     set free_early {}
@@ -234,7 +235,7 @@ proc port_balance {clock ports} {
       set gate [port_gate $iterm]
       if {$gate ne ""} {
         dict lappend gate_offsets [$gate getName] $offset
-      } elseif {$offset < -$port_early_ps} {
+      } elseif {$offset < -$::port_early_ps} {
         dict lappend free_early [[$iterm getNet] getName] $pin
       }
     }
@@ -246,7 +247,7 @@ proc port_balance {clock ports} {
       set least [tcl::mathfunc::min {*}$offsets]
       set gate [$block findInst $gate_name]
       set clock_iterm [$gate findITerm CLK]
-      if {$worst > $port_late_ps} {
+      if {$worst > $::port_late_ps} {
         set parent [port_driver $clock_iterm]
         if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
           puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, at the top of the tree already" $gate_name $least $worst]
@@ -259,7 +260,7 @@ proc port_balance {clock ports} {
         $clock_iterm connect $upper_net
         incr moved
         incr changed
-      } elseif {$least < -$port_early_ps} {
+      } elseif {$least < -$::port_early_ps} {
         puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, delayed" \
           $gate_name [llength $offsets] $least $worst]
         lappend delayed $gate_name
@@ -271,7 +272,7 @@ proc port_balance {clock ports} {
     foreach gate_name $delayed {
       set clock_iterm [[$block findInst $gate_name] findITerm CLK]
       lassign [$clock_iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $port_clock_cell -net [get_nets [[$clock_iterm getNet] getName]] \
+      insert_buffer -buffer_cell $::port_clock_cell -net [get_nets [[$clock_iterm getNet] getName]] \
         -load_pins [get_pins $gate_name/CLK] -location [list [port_um $x] [port_um $y]] \
         -buffer_name port_clock_delay -net_name port_clock_delay
       incr added
@@ -288,7 +289,7 @@ proc port_balance {clock ports} {
       }
       set count [llength $pins]
       set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
-      insert_buffer -buffer_cell $port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
+      insert_buffer -buffer_cell $::port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
         -location $location -buffer_name port_clock_delay -net_name port_clock_delay
       incr added
       incr changed
@@ -303,7 +304,7 @@ proc port_balance {clock ports} {
   puts "port_clocks: $clock: $moved clock gates moved up the tree, $added delay buffers"
 }
 
-foreach clock $port_clocks {
+foreach clock $::port_clocks {
   port_balance $clock $ports
 }
 
@@ -342,7 +343,7 @@ proc scan_entry_iterm {port} {
 set hclk_registers [dict keys [lindex [port_arrivals hclk] 1]]
 set entry [scan_entry_iterm hclk]
 set entry_name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
-for {set round 0} {$round < $port_rounds} {incr round} {
+for {set round 0} {$round < $::port_rounds} {incr round} {
   lassign [port_arrivals scan_clk] mean arrivals
   set offsets {}
   foreach pin $ports {
@@ -357,11 +358,11 @@ for {set round 0} {$round < $port_rounds} {incr round} {
   set worst [tcl::mathfunc::max {*}$offsets]
   puts [format "port_clocks: scan_clk at the hclk port registers, round %d: %+.1f to %+.1f ps from the mean %.1f ps" \
     $round $least $worst $mean]
-  if {$least >= -$port_early_ps || $worst > $port_late_ps} {
+  if {$least >= -$::port_early_ps || $worst > $::port_late_ps} {
     break
   }
   lassign [$entry getAvgXY] found x y
-  insert_buffer -buffer_cell $port_clock_cell -net [get_nets [[$entry getNet] getName]] \
+  insert_buffer -buffer_cell $::port_clock_cell -net [get_nets [[$entry getNet] getName]] \
     -load_pins [get_pins $entry_name] -location [list [port_um $x] [port_um $y]] \
     -buffer_name scan_entry_delay -net_name scan_entry_delay
   estimate_parasitics -placement
