@@ -12,8 +12,8 @@
 # after the mean, one output stage apart from the next, and the free port
 # registers (the fab*_valid flags, the ready inputs) up to 100 ps before it.
 # In rounds, at the slow corner and in func mode, for core_clk and hclk:
-#   - a clock gate whose port registers are late takes its clock from one
-#     level further up the tree;
+#   - a clock gate whose port registers are late takes its clock from a tap
+#     buffer of its own, fed one level further up the tree at each round;
 #   - a clock gate whose port registers are early gets a delay buffer ahead
 #     of its clock pin;
 #   - free port registers that are early get a delay buffer ahead of them on
@@ -32,6 +32,8 @@ set ::port_clock_cell $::env(PORT_CLOCK_CELL)
 set ::port_early_ps   $::env(PORT_CLOCK_EARLY_PS)
 set ::port_late_ps    $::env(PORT_CLOCK_LATE_PS)
 set ::port_rounds     8
+set ::port_tap_cell   BUFx12_ASAP7_75t_L
+set ::port_tap_count  0
 
 # The odb pin of an STA pin name, through STA, since the two spell the
 # brackets of bit-blasted register names differently
@@ -213,6 +215,38 @@ if {$far_added} {
 # further up the tree, and one whose port registers are early gets a delay
 # buffer ahead of its clock pin; free port registers that are early get a
 # delay buffer ahead of them on their leaf net. Each round measures again.
+# A late clock gate is not hung on an upper net of the tree itself: its
+# long wire there slowed every other branch of that net (trial top-route-4,
+# first tree: five gates of the east edge on one net of the fourth level
+# delayed a neighbouring branch enough that hold repair broke setup by
+# 276 ps). It gets a tap buffer of its own beside the buffer that drove its
+# net, fed from that buffer's input, so the upper net grows by one short
+# pin; each further round moves the tap one level up.
+proc port_tap {clock_iterm parent} {
+  set block [ord::get_db_block]
+  set index [incr ::port_tap_count]
+  set master [[ord::get_db] findMaster $::port_tap_cell]
+  set tap [odb::dbInst_create $block $master port_clock_tap_$index]
+  set out [odb::dbNet_create $block port_clock_tap_${index}_clk]
+  $out setSigType CLOCK
+  [$tap findITerm A] connect [[$parent findITerm A] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $out
+  [$tap findITerm Y] connect $out
+  lassign [$parent getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $tap
+}
+
+proc port_tap_up {tap parent} {
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  lassign [$parent getLocation] x y
+  $tap setLocation $x $y
+}
+
 proc port_balance {clock ports} {
   set block [ord::get_db_block]
   set moved 0
@@ -248,16 +282,25 @@ proc port_balance {clock ports} {
       set gate [$block findInst $gate_name]
       set clock_iterm [$gate findITerm CLK]
       if {$worst > $::port_late_ps} {
-        set parent [port_driver $clock_iterm]
-        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-          puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, at the top of the tree already" $gate_name $least $worst]
-          continue
+        # The gate's own tap buffer, or a new one in place of its driver
+        set tap [port_driver $clock_iterm]
+        if {$tap eq "" || ![string match port_clock_tap* [$tap getName]]} {
+          set parent $tap
+          if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, not driven by a buffer, left" $gate_name $least $worst]
+            continue
+          }
+          set tap [port_tap $clock_iterm $parent]
+        } else {
+          set parent [port_driver [$tap findITerm A]]
+          if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, at the top of the tree already" $gate_name $least $worst]
+            continue
+          }
+          port_tap_up $tap $parent
         }
-        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, moved up a level" \
-          $gate_name [llength $offsets] $least $worst]
-        set upper_net [[$parent findITerm A] getNet]
-        $clock_iterm disconnect
-        $clock_iterm connect $upper_net
+        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, tapped above %s" \
+          $gate_name [llength $offsets] $least $worst [$parent getName]]
         incr moved
         incr changed
       } elseif {$least < -$::port_early_ps} {
@@ -301,7 +344,7 @@ proc port_balance {clock ports} {
     lassign [port_arrivals $clock] mean arrivals
     port_report "$clock round $round" $mean $arrivals $ports
   }
-  puts "port_clocks: $clock: $moved clock gates moved up the tree, $added delay buffers"
+  puts "port_clocks: $clock: $moved tap moves for late clock gates, $added delay buffers"
 }
 
 foreach clock $::port_clocks {
