@@ -1,0 +1,106 @@
+===========================================================================
+top-route-4: the top rebuilt with port registers at the mean clock arrival
+===========================================================================
+
+The top rebuilt from its committed flow on the partition of clean-port-3,
+to global route, with the tree's port clock step (``port_clocks.tcl``, run
+record top-cts-6) in ``post_cts.tcl``. Synthesis, floorplan and placement,
+whose inputs are those of commit ``fadd123``, ran once (40 minutes on 8
+threads);
+the tree ran three times, since the first stopped on a script error and the
+second was judged unfit for routing.
+
+1 First tree: gates hung on an upper net
+========================================
+
+The first tree that ran the step (commit ``ee13916``) moved the clock pins
+of the five late clock gates at the east edge (the four output stages' and
+one skid gate) up the tree, each to the net one level above the buffer that
+drove it, twice for four of them. All five ended on one net of the tree's
+fourth level, ``clknet_4_7_0_clk``. The step itself met its window (worst
+port register +38.6 ps from the mean of 622.2 ps at the slow corner, with
+placement parasitics), but the wires to the five gates lengthened that net
+and slowed every branch below it: the register file's gated registers,
+on another branch, came about 130 ps before the drain's lookup registers
+at the fast corner. Hold repair then found 2,610 endpoints under its 5 ps
+margin (worst −100.1 ps), could not mend the lookup registers (−27.7 ps
+left), and its delay cells on paths shared with long ones broke setup: the
+timing report of the tree's database read −276.4 ps at the slow corner,
+``u_drain3.u_read_tag`` into ``u_drain3.u_lookup`` through three HB4 delay
+cells of 110 to 137 ps. Global route was stopped.
+
+The step now gives a late gate a tap buffer of its own, placed beside the
+buffer that drove the gate's net and fed from that buffer's input, so that
+the upper net gains one short pin; each further round moves the tap one
+level up (commit ``d3c3c16``). On the trial tree of top-cts-6 this met the
+window in four rounds (worst +27.1 ps) with the mean unchanged at 614 ps,
+where hanging the gates on the upper nets had raised it by 10 ps.
+
+2 The tree with tap buffers
+===========================
+
+The third tree (commit ``d3c3c16``) gave six register clock pins over
+55 ps a buffer of their own, then met the port window in three rounds:
+
+=====================================  ==================  ==================
+core_clk, slow corner, placement RC    after the tree      after the step
+=====================================  ==================  ==================
+mean arrival                           617.7 ps            613.9 ps
+worst port register from the mean      +86.9 ps            +18.6 ps
+port registers outside −20 / +30 ps    1,194 of 1,286      none
+tap moves / delay buffers              −                   11 / 17
+scan_clk at the AHB port registers     −108.1 ps           −12.4 ps (four
+                                                           BUFx4 at the hclk
+                                                           entry mux)
+=====================================  ==================  ==================
+
+Timing repair after the tree started from −101.3 ps of setup at the slow
+corner (``u_drain0.u_output/skid_live[0]``, whose output registers now
+clock earlier) and ended at −0.8 ps, then repaired hold from −71.8 ps at
+1,523 endpoints to +5.0 ps with 16 buffers and 20 resized cells; the
+shift-mode hold repair added 13. The flow's report of the tree's database
+(``build/dce_top/timing/4_cts.rpt``, func mode, placement parasitics):
+
+=====================================  ==================  ==================
+Figure, after the tree                 top-route-3         top-route-4
+=====================================  ==================  ==================
+setup, slow, core_clk                  −22.4 ps            −3.0 ps (5
+                                                           endpoints:
+                                                           ``fab2_ready`` and
+                                                           ``fab0_ready``
+                                                           inputs, one
+                                                           lookup register,
+                                                           ``crd0_flit``)
+hold, fast / slow, core_clk            +3.7 / +10.6 ps     +5.0 / +17.9 ps
+=====================================  ==================  ==================
+
+Port registers against the mean clock arrival on the same database, in
+sessions of their own with the sign-off constraints of each mode loaded
+(``func.sdc``, ``shift.sdc``) and placement parasitics, measured as the
+constraints' helper measures latency (midway between early and late):
+
+=====================================  ==================  ==================
+Mode, clock                            slow corner         fast corner
+=====================================  ==================  ==================
+func, core_clk (1,194 port registers)  +13.7 ps            +20.7 ps
+func, hclk (39)                        +1.6 ps             +1.7 ps
+shift, scan_clk (1,233)                +13.8 ps            +25.7 ps
+=====================================  ==================  ==================
+
+The limit is 47.1 ps at every corner. The typical corner was not loaded in
+these sessions. The worst register clock pin slew, over both loaded
+corners, is now below 55 ps; the partitions' clock pins read up to
+132.6 ps at the slow corner.
+
+.. image:: img/top-route-4.png
+   :width: 300
+
+3 Global route
+==============
+
+Global route ended without overflow after 14 extra iterations (16 min 40 s,
+1,631,271 um of wire, usage 24% on M2 and 26% on M3). The stage's design
+and timing repair and the hold repair after it were still running when
+this record was written; its figures, the routed layout and the sign-off
+run are still to come. Detailed route of top-route-3 took 4 h 14 min on
+14 threads, so it is left for a session of its own.

@@ -22,7 +22,10 @@ coverage and mutants. Rebuilt from a clean checkout, the partition came out
 identical up to its final routed database, and its ECO made the same six
 swaps; the first such rebuild lost the router's patches in the ECO
 and failed routing and lvs (run clean-port-1), which the ECO script now
-avoids (run clean-port-2).
+avoids (run clean-port-2). Rebuilt once more on a machine that had not
+built it before, it again went through the same router marker counts and
+ECO figures, and its sign-off run gave SIGNOFF PASS with 28 checks (run
+clean-port-3).
 
 **The top `dce_top` is not signed off.** Its layout top-route-3 (flow of
 commit `58cbebc`) is the first top routed in full: padded placement
@@ -51,6 +54,27 @@ recorded from it (of 180,248) all lie in rules that sign-off counts as
 broken by stock blocks too and does not judge, most of them the via-width
 rules on the power grid's via arrays, so the grid stands as it is. Each stands in `signoff/pending` with its cause.
 
+The tree now brings the registers on port paths to the clock's mean
+arrival, which sign-off holds them to within 47.1 ps of at every corner
+(`flow/dce_top/port_clocks.tcl`, after the tree and before timing repair):
+a clock gate whose port registers are late gets a tap buffer of its own,
+fed one level further up the tree each round, early port registers get
+delay buffers, a register clock pin over 55 ps gets a buffer beside it, and
+the scan input of the hclk entry mux gets delay buffers until the AHB
+registers meet the scan clock's mean in shift mode. The top was rebuilt
+with it in this checkout on a new machine (run top-route-4, flow of commit
+`d3c3c16`): after the tree the worst port register lies +13.7 ps from the
+mean at the slow corner and +20.7 ps at the fast corner in func mode, and
++13.8 and +25.7 ps in shift mode (placement parasitics; +86.9 ps before the
+step), setup reads −3.0 ps at the slow corner (the `fab*_ready` inputs)
+against −22.4 ps in top-route-3, and fast hold +5.0 ps. A first version of
+the step that hung the late gates on the upper nets themselves slowed the
+neighbouring branches so much that hold repair broke setup by 276 ps; it
+was replaced before routing (see the record). Global route ended without
+overflow; the repair after it had not finished when these figures were
+written, and detailed route, the final stage and sign-off of top-route-4
+are still to run, so every routed top figure below is still top-route-3's.
+
 The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
 the final database, only the touched nets routed again). On top-route-3
 its repair reached +8.0 ps before routing, but its route first stopped on
@@ -66,8 +90,9 @@ in 15 min). The mutant check catches 25 of 30 at the top, where 26 are
 needed (run mutants-4). `make signoff` has not run end to end from a clean
 checkout, since the top's full route alone takes over four hours. The
 figures below come from commit `fc619ae` for the partition (and `399a0ef`
-for its clean rebuild, clean-port-2) and `58cbebc` for top-route-3, with
-the runs named beside them.
+for its clean rebuilds, clean-port-2 and clean-port-3), `58cbebc` for
+top-route-3 and `d3c3c16` for top-route-4, with the runs named beside
+them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,6 +105,8 @@ the runs named beside them.
 | Slew, capacitance, dce_top | Liberty and SDC limits | **13** pins over the slew limit at SS (worst 0.549 ns against 0.32), 6 at TT, 5 at FF; **1** pin at 24.09 fF against 23.04 | top-route-3 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−22.4 ps** at SS (two inputs `fab*_ready`), hold +3.7 ps at FF and +10.6 ps at SS, placement parasitics | top-route-3 |
+| Setup / hold, dce_top, func, after the tree, rebuilt with the port clock step | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints: `fab*_ready` inputs, one lookup register, `crd0_flit`), hold +5.0 ps at FF and +17.9 ps at SS, placement parasitics | top-route-4 |
+| Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | routed: **120.8 ps** at SS (top-route-3 sign-off); after the tree with the port clock step: +13.7 / +20.7 ps (func, SS / FF), +13.8 / +25.7 ps (shift), placement parasitics | top-route-3 sign-off run, top-route-4 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−48.4 ps** at SS (11 endpoints), hold **−17.3 / −23.5 / −44.1 ps** at SS / TT / FF (15 / 314 / 774 endpoints) | top-route-3 sign-off run (`--only`) |
 | Hold, dce_top, shift, routed (sign-off) | slack at least 0 | **−85.9 / −126.1 / −152.4 ps** at SS / TT / FF, partition outputs into the SRAMs on func-mode views (−22.9 ps at FF in flat timing); output hold of `scan_out[1]` **−164.4 ps** | top-route-3 sign-off run, `make flat-timing` |
