@@ -356,7 +356,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
 
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
   $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl \
-  $(PROJECT_ROOT)/flow/dce_top/post_global_route.tcl
+  $(PROJECT_ROOT)/flow/dce_top/post_global_route.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/grt_hold.tcl
 
 # Detailed route ends at iteration 64. A trial may end it earlier with
 # TOP_ROUTE_ITERATIONS, the router's -droute_end_iter, whose iteration still
@@ -416,7 +417,8 @@ top-cts: top-place
 # inputs met it still managed only 230 of its iterations on 943 endpoints
 # in a quarter of an hour (run top-route-3), so there it repairs setup and
 # design rules only. Hold is then repaired after global route by
-# post_global_route.tcl, to TOP_GRT_HOLD_REPAIR_MARGIN (ps) at the fast
+# post_global_route.tcl, in a session of its own (grt_hold.tcl), to
+# TOP_GRT_HOLD_REPAIR_MARGIN (ps) at the fast
 # corner, on the global route's parasitics written once (trial
 # top-grt-hold-1), and the routed ECO mends what routing changes.
 TOP_GRT_HOLD_MARGIN        ?= -1000
@@ -424,9 +426,10 @@ TOP_GRT_HOLD_REPAIR_MARGIN ?= 5
 
 top-grt: top-cts
 	$(call run_stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
-	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
-	  POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/dce_top/post_global_route.tcl \
-	  TOP_GRT_HOLD_REPAIR_MARGIN=$(TOP_GRT_HOLD_REPAIR_MARGIN) do-5_1_grt)
+	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt && \
+	  $(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
+	    TOP_GRT_HOLD_REPAIR_MARGIN=$(TOP_GRT_HOLD_REPAIR_MARGIN))
 	$(call top_timing,5_1_grt)
 
 .PHONY: $(TOP_ROUTE_SETTINGS)

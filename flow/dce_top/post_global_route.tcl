@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
 # post_global_route.tcl
-# Fast-corner hold repair of dce_top on global-route parasitics
+# Fast-corner hold repair of dce_top on global-route parasitics, sourced by
+# grt_hold.tcl
 # -----------------------------------------------------------------------------
 
 # The flow's own hold repair at global route estimates every net it touches
