@@ -99,8 +99,15 @@ corners, is now below 55 ps; the partitions' clock pins read up to
 ==============
 
 Global route ended without overflow after 14 extra iterations (16 min 40 s,
-1,631,271 um of wire, usage 24% on M2 and 26% on M3). The stage's design
-and timing repair and the hold repair after it were still running when
-this record was written; its figures, the routed layout and the sign-off
-run are still to come. Detailed route of top-route-3 took 4 h 14 min on
-14 threads, so it is left for a session of its own.
+1,631,271 um of wire, usage 24% on M2 and 26% on M3). The step's repair of
+design rules and setup then ended at −33.4 ps at the slow corner, on the
+enable of channel 1's output clock gate (``u_drain1.u_output/u_output.
+u_gate.u_icg/ENA``), whose clock now comes earlier. The hold repair of
+``post_global_route.tcl``, sourced as the step's hook, wrote its SPEF and
+then stopped on signal 11 inside OpenSTA's parasitics (``ConcretePiElmore``),
+45 minutes into the step, so no database was written. In trial
+top-grt-hold-1 the same commands had run on the written global route in a
+session of their own; the flow now does that (``grt_hold.tcl`` after the
+step, commit ``3360e05``), and the global route was started again. Detailed
+route of top-route-3 took 4 h 14 min on 14 threads, so it is left for a
+session of its own.

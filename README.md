@@ -71,9 +71,13 @@ against −22.4 ps in top-route-3, and fast hold +5.0 ps. A first version of
 the step that hung the late gates on the upper nets themselves slowed the
 neighbouring branches so much that hold repair broke setup by 276 ps; it
 was replaced before routing (see the record). Global route ended without
-overflow; the repair after it had not finished when these figures were
-written, and detailed route, the final stage and sign-off of top-route-4
-are still to run, so every routed top figure below is still top-route-3's.
+overflow and its setup repair at −33.4 ps (the output stage's clock gate
+enable of channel 1), but the hold repair that followed it as the step's
+hook crashed in OpenSTA; it now runs in a session of its own on the
+written global route, as in its trial, and the global route was running
+again when these figures were written. Detailed route, the final stage
+and sign-off of top-route-4 are still to run, so every routed top figure
+below is still top-route-3's.
 
 The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
 the final database, only the touched nets routed again). On top-route-3
