@@ -422,12 +422,16 @@ top-cts: top-place
 # corner, on the global route's parasitics written once (trial
 # top-grt-hold-1), and the routed ECO mends what routing changes.
 TOP_GRT_HOLD_MARGIN        ?= -1000
+# The repair ran on 4 threads in its trial; on 8 it stopped on signal 11 in
+# OpenSTA's parasitics twice, right after writing its SPEF, while the same
+# commands on 4 threads ran through on the same database (top-route-4).
+TOP_GRT_HOLD_THREADS       := 4
 TOP_GRT_HOLD_REPAIR_MARGIN ?= 5
 
 top-grt: top-cts
 	$(call run_stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
 	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt && \
-	  $(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  $(TOP_BACKEND) NUM_CORES=$(TOP_GRT_HOLD_THREADS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
 	    TOP_GRT_HOLD_REPAIR_MARGIN=$(TOP_GRT_HOLD_REPAIR_MARGIN))
 	$(call top_timing,5_1_grt)
