@@ -422,9 +422,9 @@ top-cts: top-place
 # corner, on the global route's parasitics written once (trial
 # top-grt-hold-1), and the routed ECO mends what routing changes.
 TOP_GRT_HOLD_MARGIN        ?= -1000
-# The repair ran on 4 threads in its trial; on 8 it stopped on signal 11 in
-# OpenSTA's parasitics twice, right after writing its SPEF, while the same
-# commands on 4 threads ran through on the same database (top-route-4).
+# The repair runs on 4 threads, as in its trial. (In top-route-4 it stopped
+# on signal 11 on 8 threads and on 4; the cause was a query that counted
+# the failing endpoints, now left out of post_global_route.tcl.)
 TOP_GRT_HOLD_THREADS       := 4
 TOP_GRT_HOLD_REPAIR_MARGIN ?= 5
 

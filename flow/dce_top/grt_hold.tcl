@@ -3,11 +3,11 @@
 # Hold repair after global route, in a session of its own
 # -----------------------------------------------------------------------------
 
-# Sourced as a hook at the end of the global-route step, the repair of
-# post_global_route.tcl crashed (signal 11 in OpenSTA's parasitics) right
-# after writing its SPEF, in run top-route-4, where that step had already
-# estimated the global-route parasitics once. Trial top-grt-hold-1 ran the
-# same commands on the written database in a session of its own, as here.
+# The repair of post_global_route.tcl runs on the written global route in
+# a session of its own, as in trial top-grt-hold-1, so that a failure leaves
+# the global route written. (Sourced as the step's hook in run top-route-4,
+# it stopped on signal 11 in a query that counted the failing endpoints,
+# which is now left out.)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 

@@ -24,10 +24,11 @@ proc hold_figures {label} {
   if {$hold eq "" || $setup eq ""} {
     error "post_global_route.tcl: no timed path at one of the corners"
   }
-  set count [llength [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
-    -group_path_count 100000 -endpoint_path_count 1]]
-  puts [format "hold repair: %s: hold at fast %.2f ps (%d endpoints under 0), setup at slow %.2f ps" \
-    $label [sta::time_sta_ui [$hold slack]] $count [sta::time_sta_ui [$setup slack]]]
+  # No count of failing endpoints here: that query (find_timing_paths with
+  # -group_path_count 100000) stopped the session on signal 11 three times
+  # in run top-route-4; repair_timing reports the count itself.
+  puts [format "hold repair: %s: hold at fast %.2f ps, setup at slow %.2f ps" \
+    $label [sta::time_sta_ui [$hold slack]] [sta::time_sta_ui [$setup slack]]]
 }
 
 # Parasitics: global route for every net, placement for the changed ones
