@@ -423,8 +423,8 @@ top-cts: top-place
 # top-grt-hold-1), and the routed ECO mends what routing changes.
 TOP_GRT_HOLD_MARGIN        ?= -1000
 # The repair runs on 4 threads, as in its trial. (In top-route-4 it stopped
-# on signal 11 on 8 threads and on 4; the cause was a query that counted
-# the failing endpoints, now left out of post_global_route.tcl.)
+# on signal 11 on 8 threads and on 4: its report read a path's slack after
+# the next query had freed it, which post_global_route.tcl no longer does.)
 TOP_GRT_HOLD_THREADS       := 4
 TOP_GRT_HOLD_REPAIR_MARGIN ?= 5
 

@@ -6,8 +6,8 @@
 # The repair of post_global_route.tcl runs on the written global route in
 # a session of its own, as in trial top-grt-hold-1, so that a failure leaves
 # the global route written. (Sourced as the step's hook in run top-route-4,
-# it stopped on signal 11 in a query that counted the failing endpoints,
-# which is now left out.)
+# it stopped on signal 11: its report read a path's slack after the next
+# query had freed it, which it no longer does.)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 

@@ -19,16 +19,20 @@
 set spef_stem [file join $::env(RESULTS_DIR) 5_1_grt_hold]
 
 proc hold_figures {label} {
-  set hold  [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0]
-  set setup [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
-  if {$hold eq "" || $setup eq ""} {
-    error "post_global_route.tcl: no timed path at one of the corners"
+  # Each slack is read at once: the next query frees the path ends of the
+  # one before, and reading them afterwards stopped the session on signal 11
+  # (run top-route-4).
+  set hold [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0]
+  if {$hold eq ""} {
+    error "post_global_route.tcl: no timed path at the fast corner"
   }
-  # No count of failing endpoints here: that query (find_timing_paths with
-  # -group_path_count 100000) stopped the session on signal 11 three times
-  # in run top-route-4; repair_timing reports the count itself.
-  puts [format "hold repair: %s: hold at fast %.2f ps, setup at slow %.2f ps" \
-    $label [sta::time_sta_ui [$hold slack]] [sta::time_sta_ui [$setup slack]]]
+  set hold_slack [sta::time_sta_ui [$hold slack]]
+  set setup [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
+  if {$setup eq ""} {
+    error "post_global_route.tcl: no timed path at the slow corner"
+  }
+  set setup_slack [sta::time_sta_ui [$setup slack]]
+  puts [format "hold repair: %s: hold at fast %.2f ps, setup at slow %.2f ps" $label $hold_slack $setup_slack]
 }
 
 # Parasitics: global route for every net, placement for the changed ones
