@@ -45,7 +45,7 @@ means that the stage did not produce the figure.
    clean-port-2       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-2.rst
    clean-port-3       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-3.rst
    top-cts-6          dce_top   cts        −               −           −          −            −      −          top-cts-6.rst
-   top-route-4        dce_top   cts        −3.0            −           +5.0       −            −      −          top-route-4.rst
+   top-route-4        dce_top   grt        −45.2           −           −14.6      0            −      −          top-route-4.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst

@@ -105,9 +105,36 @@ enable of channel 1's output clock gate (``u_drain1.u_output/u_output.
 u_gate.u_icg/ENA``), whose clock now comes earlier. The hold repair of
 ``post_global_route.tcl``, sourced as the step's hook, wrote its SPEF and
 then stopped on signal 11 inside OpenSTA's parasitics (``ConcretePiElmore``),
-45 minutes into the step, so no database was written. In trial
-top-grt-hold-1 the same commands had run on the written global route in a
-session of their own; the flow now does that (``grt_hold.tcl`` after the
-step, commit ``3360e05``), and the global route was started again. Detailed
-route of top-route-3 took 4 h 14 min on 14 threads, so it is left for a
-session of its own.
+45 minutes into the step, so no database was written. The step ran again with the repair in a session of its own, which stopped
+the same way twice more (on 8 threads and on 4). Traced command by command
+on the written global route, the session stopped in the report before the
+repair: it read a path's slack after the next ``find_timing_paths`` had
+freed that path. The report now reads each slack at once (commit
+``c729894``), and the repair then ran through on 4 threads in 12 minutes
+on the global route that the step had written (the second half of the
+step's recipe, run alone; the stage's stamp matches the committed files):
+
+=====================================  ==================  ==================
+Figure, global-route parasitics        before the repair   after the repair
+=====================================  ==================  ==================
+hold, fast                             −69.74 ps (2,277    −14.60 ps
+                                       endpoints)
+setup, slow                            −33.58 ps           −33.58 ps
+new or resized cells                   −                   1,799
+=====================================  ==================  ==================
+
+The flow's timing report of the global route (``5_1_grt.rpt``, func mode):
+setup −45.2 ps at the slow corner on 34 endpoints, all from the
+``fab*_ready`` inputs (into channel 1's output clock gate enable, the
+output skid's ``skid_live`` and ``fab_valid``); hold +23.0 ps at the slow
+corner and −14.6 ps at the fast corner on 35 endpoints (the register
+file's base registers into the drain's lookup registers, row-valid flags
+into SRAM read addresses). Global route has no overflow.
+
+The ready inputs now reach registers and a clock gate that clock at or
+before the mean, since their output stage's registers moved to the mean:
+the input budget counts from the mean, and the clock gate takes its clock
+one subtree ahead of its registers. That setup and the remaining fast
+hold are the open timing of this database. Detailed route of top-route-3
+took 4 h 14 min on 14 threads, so top-route-4's detailed route, final
+stage and sign-off are left for a session of their own.

@@ -71,13 +71,14 @@ against −22.4 ps in top-route-3, and fast hold +5.0 ps. A first version of
 the step that hung the late gates on the upper nets themselves slowed the
 neighbouring branches so much that hold repair broke setup by 276 ps; it
 was replaced before routing (see the record). Global route ended without
-overflow and its setup repair at −33.4 ps (the output stage's clock gate
-enable of channel 1), but the hold repair that followed it as the step's
-hook crashed in OpenSTA; it now runs in a session of its own on the
-written global route, as in its trial, and the global route was running
-again when these figures were written. Detailed route, the final stage
-and sign-off of top-route-4 are still to run, so every routed top figure
-below is still top-route-3's.
+overflow; after its hold repair (now in a session of its own, and no
+longer reading a freed path in its report, which had stopped it on signal
+11) the flow reads setup −45.2 ps at the slow corner, all from the
+`fab*_ready` inputs into the output stages, whose registers and clock gate
+now clock at or before the mean, and fast hold −14.6 ps on 35 endpoints,
+with global-route parasitics. Detailed route, the final stage and
+sign-off of top-route-4 are still to run, so every routed top figure below
+is still top-route-3's.
 
 The top's hold is left to a routed ECO (`make top-eco`: hold buffers on
 the final database, only the touched nets routed again). On top-route-3
@@ -110,6 +111,7 @@ them.
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−22.4 ps** at SS (two inputs `fab*_ready`), hold +3.7 ps at FF and +10.6 ps at SS, placement parasitics | top-route-3 |
 | Setup / hold, dce_top, func, after the tree, rebuilt with the port clock step | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints: `fab*_ready` inputs, one lookup register, `crd0_flit`), hold +5.0 ps at FF and +17.9 ps at SS, placement parasitics | top-route-4 |
+| Setup / hold, dce_top, func, global route, rebuilt with the port clock step | slack at least 0 | setup **−45.2 ps** at SS (34 endpoints, all from `fab*_ready`), hold **−14.6 ps** at FF (35 endpoints), +23.0 ps at SS | top-route-4 |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | routed: **120.8 ps** at SS (top-route-3 sign-off); after the tree with the port clock step: +13.7 / +20.7 ps (func, SS / FF), +13.8 / +25.7 ps (shift), placement parasitics | top-route-3 sign-off run, top-route-4 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−48.4 ps** at SS (11 endpoints), hold **−17.3 / −23.5 / −44.1 ps** at SS / TT / FF (15 / 314 / 774 endpoints) | top-route-3 sign-off run (`--only`) |
