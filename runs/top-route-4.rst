@@ -131,6 +131,17 @@ corner and −14.6 ps at the fast corner on 35 endpoints (the register
 file's base registers into the drain's lookup registers, row-valid flags
 into SRAM read addresses). Global route has no overflow.
 
+Port registers against the mean clock arrival on the repaired global
+route, measured as after the tree but with global-route parasitics:
+
+=====================================  ==================  ==================
+Mode, clock                            slow corner         fast corner
+=====================================  ==================  ==================
+func, core_clk (1,194 port registers)  +13.6 ps            +20.7 ps
+func, hclk (39)                        +1.8 ps             +1.7 ps
+shift, scan_clk (1,233)                +13.6 ps            +29.0 ps
+=====================================  ==================  ==================
+
 The ready inputs now reach registers and a clock gate that clock at or
 before the mean, since their output stage's registers moved to the mean:
 the input budget counts from the mean, and the clock gate takes its clock

@@ -112,7 +112,7 @@ them.
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−22.4 ps** at SS (two inputs `fab*_ready`), hold +3.7 ps at FF and +10.6 ps at SS, placement parasitics | top-route-3 |
 | Setup / hold, dce_top, func, after the tree, rebuilt with the port clock step | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints: `fab*_ready` inputs, one lookup register, `crd0_flit`), hold +5.0 ps at FF and +17.9 ps at SS, placement parasitics | top-route-4 |
 | Setup / hold, dce_top, func, global route, rebuilt with the port clock step | slack at least 0 | setup **−45.2 ps** at SS (34 endpoints, all from `fab*_ready`), hold **−14.6 ps** at FF (35 endpoints), +23.0 ps at SS | top-route-4 |
-| Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | routed: **120.8 ps** at SS (top-route-3 sign-off); after the tree with the port clock step: +13.7 / +20.7 ps (func, SS / FF), +13.8 / +25.7 ps (shift), placement parasitics | top-route-3 sign-off run, top-route-4 |
+| Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | routed: **120.8 ps** at SS (top-route-3 sign-off); with the port clock step, at global route: +13.6 / +20.7 ps (func, SS / FF), +13.6 / +29.0 ps (shift), global-route parasitics, not yet judged by sign-off | top-route-3 sign-off run, top-route-4 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−22.7 ps** at SS (five inputs `fab*_ready`), hold **−36.3 ps** at FF (668 of 5,000 endpoints sampled), **−10.2 ps** at SS | top-route-3 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−48.4 ps** at SS (11 endpoints), hold **−17.3 / −23.5 / −44.1 ps** at SS / TT / FF (15 / 314 / 774 endpoints) | top-route-3 sign-off run (`--only`) |
 | Hold, dce_top, shift, routed (sign-off) | slack at least 0 | **−85.9 / −126.1 / −152.4 ps** at SS / TT / FF, partition outputs into the SRAMs on func-mode views (−22.9 ps at FF in flat timing); output hold of `scan_out[1]` **−164.4 ps** | top-route-3 sign-off run, `make flat-timing` |
