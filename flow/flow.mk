@@ -460,12 +460,11 @@ top-final: top-route
 # Top dce_top, hold ECO
 # -----------------------------------------------------------------------------
 
-# Like the partition's, the ECO is the ORFS variant eco beside base: hold
-# buffers on the final database, the touched nets routed again, then the
-# final report and GDS of the variant. It routes on a
-# fixed thread count of TOP_ECO_THREADS, since the router's result depends
-# on it. top-eco-check fails while hold misses at the fast corner or setup
-# at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
+# Like the partition's, the ECO is the ORFS variant eco beside base:
+# threshold-voltage swaps on the final database for setup, then for hold,
+# with no new wiring, then the final report and GDS of the variant (the
+# report on TOP_ECO_THREADS). top-eco-check fails while hold misses at the
+# fast corner or setup at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dce_top/eco
 TOP_ECO_THREADS := 8
 TOP_ECO_SETUP_FLOOR ?= 0

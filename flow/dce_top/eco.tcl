@@ -1,17 +1,21 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Fast-corner hold ECO on the routed top: hold buffers and incremental route
+# Setup and hold ECO on the routed top by threshold-voltage swaps
 # -----------------------------------------------------------------------------
 
-# The top leaves its hold misses to this ECO, since hold repair at global
-# route ran too slowly (run top-route-3). Threshold-voltage swaps alone, as
-# in the partition's ECO, give a few ps a cell, so here the resizer inserts
-# hold buffers on the extracted database; the new and resized cells are
-# legalized around the others, which stay where they are, and only the nets
-# that they touch are routed again.
+# The swaps keep every footprint and pin, so the routed wires stay as they
+# are and no route runs. An ECO with hold buffers and an incremental route
+# cost about a full detailed route and did not end (run top-eco-2): the
+# router swept the whole top again, not only the touched nets.
 #
-# ECO_STEP fix  reads ECO_DB with ECO_SPEF, repairs and routes, and writes
-#               ECO_OUT (6_1_fill.odb of the variant eco) and ECO_OUT_SDC.
+# Setup misses at the slow corner are mended first, by moving cells of the
+# failing paths to a faster flavour (RVT to LVT to SLVT) where hold through
+# the cell keeps its margin at the fast corner. Hold misses at the fast corner
+# are then mended by moving cells to a slower flavour where setup through the
+# cell stays above the floor at the slow corner. Both run in func mode.
+#
+# ECO_STEP fix  reads ECO_DB with ECO_SPEF, swaps, and writes ECO_OUT
+#               (6_1_fill.odb of the variant eco) and ECO_OUT_SDC.
 # ECO_STEP check reads ECO_DB with ECO_SPEF and fails on a hold miss at the
 #               fast corner or a setup slack at the slow corner that is worse
 #               than ECO_SETUP_FLOOR.
@@ -21,8 +25,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set block [ord::get_db_block]
-set step  $::env(ECO_STEP)
+set step $::env(ECO_STEP)
 if {$step ni {fix check}} {
   error "eco.tcl: ECO_STEP must be fix or check, not $step"
 }
@@ -31,6 +34,10 @@ if {$step ni {fix check}} {
 # than alone, and the top's own paths are repaired with the same margin.
 set hold_margin  5.0
 set setup_floor  $::env(ECO_SETUP_FLOOR)
+
+# Rounds of each repair: a round swaps at most one cell of each failing path
+set setup_rounds 12
+set hold_rounds  6
 
 # =============================================================================
 # Timing
@@ -64,19 +71,19 @@ proc worst_slack {delay corner} {
   return [sta::time_sta_ui [$path_end slack]]
 }
 
-proc hold_endpoints {margin} {
-  return [llength [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+proc endpoints_under {delay corner margin} {
+  return [llength [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \
     -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
 }
 
 proc report_figures {label} {
-  global hold_margin
   set hold  [worst_slack min fast]
   set setup [worst_slack max slow]
-  set count [hold_endpoints 0.0]
-  puts [format "eco: %s: worst hold at fast %.2f ps (%d endpoints under 0), worst setup at slow %.2f ps" \
-    $label $hold $count $setup]
-  return [list $hold $setup $count]
+  set hold_count  [endpoints_under min fast 0.0]
+  set setup_count [endpoints_under max slow 0.0]
+  puts [format "eco: %s: worst hold at fast %.2f ps (%d endpoints under 0), worst setup at slow %.2f ps (%d under 0)" \
+    $label $hold $hold_count $setup $setup_count]
+  return [list $hold $setup $hold_count $setup_count]
 }
 
 # =============================================================================
@@ -84,10 +91,10 @@ proc report_figures {label} {
 # =============================================================================
 
 if {$step eq "check"} {
-  lassign [report_figures "check"] hold setup count
+  lassign [report_figures "check"] hold setup hold_count setup_count
   set failures 0
   if {$hold < 0} {
-    puts "eco: hold misses at fast on $count endpoints, worst [format %.2f $hold] ps"
+    puts "eco: hold misses at fast on $hold_count endpoints, worst [format %.2f $hold] ps"
     incr failures
   }
   if {$setup < $setup_floor} {
@@ -101,126 +108,143 @@ if {$step eq "check"} {
 }
 
 # =============================================================================
+# Flavours
+# =============================================================================
+
+# Next flavour of a cell, slower (SLVT to LVT to RVT) or faster, if the
+# platform has it. The flow uses all three flavours (ASAP7_USE_VT), and a
+# swap keeps the cell's function, so the flow's list of cells that repair
+# may not add (clock gates, scan flops among them) does not bar it.
+proc next_master {name direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [lsearch $order $flavour]
+  set index [expr {$direction eq "faster" ? $index + 1 : $index - 1}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set next ${stem}[lindex $order $index]
+  if {[[ord::get_db] findMaster $next] eq "NULL"} {
+    return ""
+  }
+  return $next
+}
+
+# Worst slack of one kind through an output pin
+proc slack_through {pin_name delay} {
+  set scene [expr {$delay eq "min" ? "fast" : "slow"}]
+  set path_end [lindex [find_timing_paths -through [get_pins $pin_name] -path_delay $delay -scenes $scene] 0]
+  if {$path_end eq ""} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+# Driving cells of a path's data part with their stage delays, from the
+# endpoint back to the launch
+proc path_drivers {path_end} {
+  set drivers {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin     [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set delay [sta::time_sta_ui [expr {$arrival - $previous}]]
+      set drivers [linsert $drivers 0 [list $inst [get_full_name $pin] $delay]]
+    }
+    set previous $arrival
+  }
+  return $drivers
+}
+
+# Swaps in this session, as {instance old new endpoint}
+set swaps {}
+
+# One repair: rounds over the endpoints under the target, each swapping at
+# most one cell of each path. $delay max (setup) moves cells faster and
+# guards hold; min (hold) moves them slower and guards setup.
+proc repair {delay target guard rounds} {
+  global swaps
+  set scene     [expr {$delay eq "min" ? "fast" : "slow"}]
+  set direction [expr {$delay eq "min" ? "slower" : "faster"}]
+  set other     [expr {$delay eq "min" ? "max" : "min"}]
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
+      -slack_max $target -group_path_count 2000 -endpoint_path_count 1]
+    if {$ends eq {}} {
+      break
+    }
+
+    # A swap frees the path ends, so each is read out before the first swap
+    set misses {}
+    foreach path_end $ends {
+      lappend misses [list [get_full_name [get_property $path_end endpoint]] \
+        [sta::time_sta_ui [$path_end slack]] [path_drivers $path_end]]
+    }
+
+    set changed 0
+    set touched [dict create]
+    foreach miss $misses {
+      lassign $miss endpoint slack drivers
+      # Setup takes the slowest stage first, hold the stage nearest the end
+      if {$delay eq "max"} {
+        set drivers [lsort -real -decreasing -index 2 $drivers]
+      }
+      foreach driver $drivers {
+        lassign $driver inst out_pin
+        set name [$inst getName]
+        if {[dict exists $touched $name]} {
+          break
+        }
+        set master [[$inst getMaster] getName]
+        set next [next_master $master $direction]
+        if {$next eq ""} {
+          continue
+        }
+        set before [slack_through $out_pin $other]
+        replace_cell $name $next
+        set after [slack_through $out_pin $other]
+        if {$after < $guard && $after < $before} {
+          replace_cell $name $master
+          continue
+        }
+        dict set touched $name 1
+        lappend swaps [list $name $master $next $endpoint]
+        puts [format "eco: %s %s %s to %s for %s (%.2f ps)" \
+          [expr {$delay eq "max" ? "setup" : "hold"}] $name $master $next $endpoint $slack]
+        incr changed
+        break
+      }
+    }
+    incr count $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $count
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 
-lassign [report_figures "before"] hold_before setup_before count_before
+lassign [report_figures "before"] hold_before setup_before
 
-# Masters before the repair, to find new and resized cells after it
-source [file join [file dirname [info script]] .. common changed_cells.tcl]
-set masters_before [cell_masters]
+set setup_swaps [repair max $setup_floor $hold_margin $setup_rounds]
+report_figures "after $setup_swaps setup swaps"
+set hold_swaps [repair min $hold_margin $setup_floor $hold_rounds]
+lassign [report_figures "after $hold_swaps hold swaps"] hold_after setup_after
 
-remove_fillers
-global_route -start_incremental
-
-# The flow bars the platform's hold-buffer cells (HB*xp67) with every *xp*
-# cell; hold repair may use them, as the top's shift-mode repair does.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-set changed [changed_cells $masters_before]
-puts "eco: [llength $changed] new or resized cells"
-report_figures "after the repair, new nets estimated"
-
-# Only the new and resized cells move
-legalize_changed $changed
-
-# Every net on a new or resized cell is routed again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $nets] nets on changed cells, $destroyed of them had wires"
-
-global_route -end_incremental
-
-# =============================================================================
-# Route
-# =============================================================================
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-
-# Iterm of a pin as the router names it, with or without escapes
-proc find_pin {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {\\ ""} $name]] {
-    set split [string last / $candidate]
-    set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
-      if {$iterm ne "NULL"} {
-        return $iterm
-      }
-    }
-  }
-  error "eco.tcl: no pin $name in the database"
-}
-
-# The router can stop on a pin of an untouched net that has lost its access
-# point to the new cells (DRT-1231). The wires of that pin's net are then
-# destroyed and the route runs again, a round for each such stop.
-proc route_nets {route_args} {
-  set route_log [file join $::env(REPORTS_DIR) eco_route.log]
-  for {set round 1} {$round <= 20} {incr round} {
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    if {[string first DRT-1231 $message] < 0} {
-      error $message
-    }
-    set channel [open $route_log r]
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$pins eq {}} {
-      error "eco.tcl: the router stopped with DRT-1231 but named no pin in $route_log"
-    }
-    foreach {line pin} $pins {
-      set net [[find_pin $pin] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: round $round, $pin had no access point; the wires of [$net getName] are routed again"
-    }
-  }
-  error "eco.tcl: the router still stopped on pins without access point after 20 rounds"
-}
-
-route_nets $route_args
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-  repair_antennas
-  route_nets $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco.tcl: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+set channel [open [file join $::env(REPORTS_DIR) eco_swaps.txt] w]
+puts $channel [join $swaps "\n"]
+close $channel
 
 orfs_write_db $::env(ECO_OUT)
 file copy -force $::env(ECO_FLOW_SDC) $::env(ECO_OUT_SDC)
-puts [format "eco: before the route: hold at fast %.2f ps on %d endpoints, setup at slow %.2f ps" \
-  $hold_before $count_before $setup_before]
+puts [format "eco: hold at fast %.2f to %.2f ps, setup at slow %.2f to %.2f ps, %d swaps" \
+  $hold_before $hold_after $setup_before $setup_after [llength $swaps]]
 exit
