@@ -460,7 +460,8 @@ top-final: top-route
 # Top dce_top, hold ECO
 # -----------------------------------------------------------------------------
 
-# Like the partition's, the ECO is the ORFS variant eco beside base:
+# Like the partition's, the ECO is the ORFS variant eco beside base: nets
+# named apart from their instances and extracted again, then
 # threshold-voltage swaps on the final database for setup, then for hold,
 # with no new wiring, then the final report and GDS of the variant (the
 # report on TOP_ECO_THREADS). top-eco-check fails while hold misses at the
@@ -491,7 +492,9 @@ top-eco: top-final
 	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.sdc) $(TOP_ECO_RESULTS)/ && \
-	  $(call top_eco_run,fix,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+	  $(call top_eco_run,names,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_0_names.spef,\
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_0_names.odb) && \
+	  $(call top_eco_run,fix,$(TOP_ECO_RESULTS)/6_0_names.odb,$(TOP_ECO_RESULTS)/6_0_names.spef,\
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_FLOW_SDC=$(TOP_RESULTS)/6_final.sdc) && \
 	  mkdir -p $(dir $(TOP_PORT_MACRO_GDS)) && $(top_port_macro_gds) && \

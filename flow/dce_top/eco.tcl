@@ -14,6 +14,9 @@
 # are then mended by moving cells to a slower flavour where setup through the
 # cell stays above the floor at the slow corner. Both run in func mode.
 #
+# ECO_STEP names reads ECO_DB, gives every net that shares its name with an
+#               instance a name of its own, writes ECO_OUT, and then writes
+#               its extracted parasitics to ECO_SPEF.
 # ECO_STEP fix  reads ECO_DB with ECO_SPEF, swaps, and writes ECO_OUT
 #               (6_1_fill.odb of the variant eco) and ECO_OUT_SDC.
 # ECO_STEP check reads ECO_DB with ECO_SPEF and fails on a hold miss at the
@@ -26,8 +29,41 @@ read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set step $::env(ECO_STEP)
-if {$step ni {fix check}} {
-  error "eco.tcl: ECO_STEP must be fix or check, not $step"
+if {$step ni {names fix check}} {
+  error "eco.tcl: ECO_STEP must be names, fix or check, not $step"
+}
+
+# =============================================================================
+# Net names
+# =============================================================================
+
+# insert_buffer numbered the port clock step's buffers and their nets alike
+# in top-route-4, and a parasitics reader takes a net's inner nodes
+# (NAME:N) for pins of an instance of the same name and drops them, so the
+# clock nets of those buffers were read short (1,180 warnings in its final
+# report). Renaming keeps every wire. The database is written before the
+# extraction, since a database written after extract_parasitics lost the
+# router's patches on the partition (run clean-port-1).
+if {$step eq "names"} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      if {[$block findNet $new_name] ne "NULL"} {
+        error "eco.tcl: $new_name exists already"
+      }
+      $net rename $new_name
+      incr renamed
+    }
+  }
+  puts "eco: $renamed nets renamed apart from their instances"
+  orfs_write_db $::env(ECO_OUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  exit
 }
 
 # Margins (ps). Hold inside a partition read 4 to 6 ps worse in flat timing
