@@ -79,10 +79,10 @@ endef
 views:
 	$(MAKE) port-eco
 	$(MAKE) port-views
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) top-views
 	$(call hand_off,dce_port,$(PORT_ECO_RESULTS),$(PORT_VIEWS))
-	$(call hand_off,dce_top,$(TOP_RESULTS),$(TOP_VIEWS))
+	$(call hand_off,dce_top,$(TOP_ECO_RESULTS),$(TOP_VIEWS))
 
 # -----------------------------------------------------------------------------
 # Sign-off

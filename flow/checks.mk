@@ -7,11 +7,13 @@ CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_WORK         ?= $(CHECKS_DIR)/build/checks
 CHECK_OPENROAD     := openroad -no_init -no_splash -threads 2 -exit
 
-# The partition's results are those of its hold ECO where that exists
+# Each level's results are those of its ECO where that exists
 LEVEL              ?= dce_port
 PORT_ECO_FINAL     := $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/eco
 CHECK_PORT_RESULTS ?= $(if $(wildcard $(PORT_ECO_FINAL)/6_final.odb),$(PORT_ECO_FINAL),$(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base)
-CHECK_RESULTS      ?= $(if $(filter dce_port,$(LEVEL)),$(CHECK_PORT_RESULTS),$(CHECKS_DIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base)
+TOP_ECO_FINAL      := $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/eco
+CHECK_TOP_RESULTS  ?= $(if $(wildcard $(TOP_ECO_FINAL)/6_final.odb),$(TOP_ECO_FINAL),$(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/base)
+CHECK_RESULTS      ?= $(if $(filter dce_port,$(LEVEL)),$(CHECK_PORT_RESULTS),$(CHECK_TOP_RESULTS))
 
 # Newest database of the level among the stages that a check can read
 newest    = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -1))

@@ -529,12 +529,12 @@ define top_view
 	$(TOP_BACKEND) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	  CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(TOP_BACKEND_VIEWS)/dce_port_typical.lib' \
-	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT_ROOT)/flow/dce_top/views.sdc VIEW_DIR=$(TOP_VIEWS)
+	  VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT_ROOT)/flow/dce_top/views.sdc VIEW_DIR=$(TOP_VIEWS)
 endef
 
 .PHONY: top-views
 top-views:
-	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-views: no routed database under $(TOP_RESULTS)"; exit 1; }
+	@test -f $(TOP_ECO_RESULTS)/6_final.odb || { echo "top-views: no ECO database under $(TOP_ECO_RESULTS)"; exit 1; }
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_view,slow)
 	$(call top_view,typical)

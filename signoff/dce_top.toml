@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/dce_top/results/asap7/dce_top/base/1_2_yosys.v"
-odb   = "build/dce_top/results/asap7/dce_top/base/6_final.odb"
-gds   = "build/dce_top/results/asap7/dce_top/base/6_final.gds"
+odb   = "build/dce_top/results/asap7/dce_top/eco/6_final.odb"
+gds   = "build/dce_top/results/asap7/dce_top/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
