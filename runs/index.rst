@@ -45,7 +45,7 @@ means that the stage did not produce the figure.
    clean-port-2       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-2.rst
    clean-port-3       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-3.rst
    top-cts-6          dce_top   cts        −               −           −          −            −      −          top-cts-6.rst
-   top-route-4        dce_top   grt        −45.2           −           −14.6      0            −      −          top-route-4.rst
+   top-route-4        dce_top   eco        −54.0           −97         −24.4      0            0      −          top-route-4.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -83,4 +83,8 @@ with the new nets on estimated wires, and its DRC column the markers after
 the first iteration of its route, which was stopped there. The
 top-grt-hold-1 figures are those of its hold repair on
 top-route-3's global route, read on global-route parasitics, with the hold
-figure at the fast corner.
+figure at the fast corner. The top-route-4 figures are those of the sign-off run
+on its routed ECO database (``--only``, drc not run), with TNS as the sum
+of its setup misses at SS, the hold figure at the fast corner and the
+router's final marker count in the DRC column; at global route it read
+−45.2 ps of setup and −14.6 ps of fast hold.

@@ -146,6 +146,120 @@ The ready inputs now reach registers and a clock gate that clock at or
 before the mean, since their output stage's registers moved to the mean:
 the input budget counts from the mean, and the clock gate takes its clock
 one subtree ahead of its registers. That setup and the remaining fast
-hold are the open timing of this database. Detailed route of top-route-3
-took 4 h 14 min on 14 threads, so top-route-4's detailed route, final
-stage and sign-off are left for a session of their own.
+hold are the open timing of this database.
+
+4 Detailed route and final stage
+================================
+
+``make top-final`` on the same checkout, later, started at detailed route
+(every earlier stage's stamp matched the committed files). On 14 threads
+the router ended with no marker after 19 iterations in 2 h 32 min (peak
+28.0 GB); this machine ran it faster than the one of top-route-3:
+
+==========  ================  =========  ========
+Iteration   Kind              Markers    Time
+==========  ================  =========  ========
+0           optimization      26,159     26.7 min
+1           optimization      5,015      32.7 min
+2           optimization      3,670      20.3 min
+3           optimization      304        14.4 min
+4           optimization      64         9.7 min
+5           guides tiles      7          22.7 min
+6           guides tiles      7          6.7 min
+7           stubborn tiles    1          17.2 min
+8 to 18     (alternating)     1          about 3 min
+19          stubborn tiles    0          0.2 min
+==========  ================  =========  ========
+
+Wire length 1,485,519 um, 851,853 vias. The final stage took about 20 min. The
+flow's report of the final database (``6_final.rpt``, func mode, extracted
+parasitics) read setup −57.9 ps at the slow corner on 31 endpoints
+(channel 0's ``older`` register into its output registers, and the
+``fab*_ready`` inputs as at global route) and fast hold −33.7 ps on 231
+endpoints (channel 0's command copies into its output stage, the row-valid
+flags of staging 0 among themselves). Routing made both worse than the
+global route's −45.2 and −14.6 ps.
+
+That report also warned 1,180 times that a node of the parasitics names a
+pin that does not exist: ``port_clock_delay28733:8`` and the like. The port
+clock step's ``insert_buffer`` had numbered each buffer and its output net
+alike, and the reader takes the net's inner nodes (``NAME:N``) for pins of
+the instance of the same name and drops them, so those 24 clock nets were
+read short. The step now names the nets apart (on the next rebuild), and
+the ECO below renames the 24 nets of this database before it extracts it
+again.
+
+5 ECO
+=====
+
+``make top-eco`` (commit ``71d70ae``), on the final database, with no new
+wiring: 24 nets renamed apart from their instances and the database
+extracted again, then threshold-voltage swaps, setup first:
+
+=====================================  ==================  ==================
+Figure, func mode, extracted           before the swaps    after the swaps
+=====================================  ==================  ==================
+setup, slow                            −59.13 ps (32       −56.45 ps (4)
+                                       endpoints)
+hold, fast                             −33.71 ps (231)     −24.35 ps (139)
+swaps                                  −                   45 for setup, 608
+                                                           for hold
+=====================================  ==================  ==================
+
+Renaming the nets moved setup by 1.2 ps. The worst setup endpoints have
+no cell left that a faster flavour helps, and the worst hold endpoints
+none that a slower one helps within the setup guard: the swaps alone do
+not close this layout. The ECO's final report and GDS are those of the
+variant ``eco``, which sign-off now reads.
+
+
+6 Sign-off
+==========
+
+``signoff run signoff/dce_top.toml -j 6 --only`` with every check but
+drc, gatesim, coverage, mutants, faults and rebuilt, on the ECO variant
+(report ``build/signoff/dce_top``, 42 min): SIGNOFF PARTIAL, 22 checks
+passed, open: slack, clocks, electrical.
+
+=====================================  ======================  ======================
+Check                                  top-route-3             top-route-4 (ECO)
+=====================================  ======================  ======================
+lock, size, structure, placement,      pass                    pass
+design, crossings, equiv, bench, rtl,
+grid, macros, power, parasitics,
+corners, lvs, routing, exceptions,
+constrained, sdc, levels, goals
+ir                                     1.17% VDD               pass, 8.27 mV (1.18%)
+setup, func, SS                        −48.4 ps (11)           −54.0 ps (4), ``fab1_ready``
+                                                               into channel 1's output
+                                                               clock gate enable
+hold, func, SS / TT / FF               −17.3 / −23.5 / −44.1   +16.2 / −1.9 (1) /
+                                       ps                      −24.4 ps (139)
+hold, shift, SS / TT / FF              −85.9 / −126.1 /        −88.9 (1,378) / −125.9
+                                       −152.4 ps               (2,895) / −155.8 ps (3,264),
+                                                               partition outputs into the
+                                                               SRAMs and staging tags
+output hold, shift (``scan_out[1]``)   −164.4 ps at SS         −146.2 / −155.2 / −162.7 ps
+port registers from the mean           922 of 1,200 over       6 / 8 / 8 of 1,200 over
+(47.1 ps), SS / TT / FF                47.1 at SS, worst       47.1, worst 102.3 / 95.2 /
+                                       120.8 ps                90.6 ps (channel 2's
+                                                               ``fab_valid``, channel 1's
+                                                               ``older``)
+clock pin slew, TT (60 ps)             174.4 ps, 2 pins        61.8 ps, 2 pins
+slew, SS (0.32 ns)                     13 pins, 0.549 ns       83 pins, 0.485 ns (output
+                                                               stages)
+capacitance                            1 pin, 24.09 fF         1 pin, 24.33 fF
+clock skew / latency (sign-off's,      −                       311.0 / 786.9 ps
+top registers)
+power                                  −                       422.3 mW
+=====================================  ======================  ======================
+
+The port clock step took the port registers' spread from 922 registers
+outside the window to eight. The slew misses were in the base database
+too (98 slew and capacitance lines in a report of the final database
+against 84 after the ECO, same constraints), so routing, not the swaps,
+made them: the output stages' nets in the band at the east edge carry
+long wires that the repair at global route estimated shorter. The
+shift-mode hold is that of the func-mode partition views (trial
+top-views-1 gives its cause and the views that replace them). drc was not
+run: its run on top-route-3 had not ended in a session.
