@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # views.sdc
-# Functional constraints of dce_port for its timing views
+# Constraints of dce_port for its timing views, both clocking modes
 # -----------------------------------------------------------------------------
 
 if {[info exists ::env(PORT_SDC_DIR)]} {
@@ -12,4 +12,14 @@ if {[info exists ::env(PORT_SDC_DIR)]} {
 # The views leave the drivers out, because write_timing_model would add the
 # driving cell to every arc that starts at an input.
 set port_views 1
-source [file join $port_sdc_dir func.sdc]
+
+# The views are written from the flow constraints, which leave scan_mode and
+# scan_en free and define scan_clk beside the functional clocks. The model
+# then has arcs from the scan_clk pin as well as from core_clk and the lane
+# clock pins, so that the top times the partition's pins against the clock
+# that reaches its registers in each mode: a view written in func mode
+# alone timed the staging outputs from the core_clk pin in shift mode too,
+# and the top read their hold into the SRAMs 180 ps too pessimistic (trial
+# top-views-1). The clock groups of the flow constraints are not part of
+# the model; the top sets its own.
+source [file join $port_sdc_dir flow.sdc]

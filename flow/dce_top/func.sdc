@@ -44,6 +44,12 @@ set_clock_uncertainty -hold $hold_margin [all_clocks]
 if {![info exists ::scan_controls_free]} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # The partitions' views carry arcs from their scan_clk pin beside those
+  # from their functional clock pins, since the clock muxes that choose
+  # between them lie inside the partitions, where this case analysis does
+  # not reach a view. With scan_mode at 0 those muxes pass the functional
+  # clocks, so the views' scan_clk arcs are disabled here.
+  set_disable_timing -from scan_clk [get_cells u_port*]
 }
 
 # =============================================================================

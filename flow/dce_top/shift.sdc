@@ -12,12 +12,11 @@ source /opt/signoff/sdc.tcl
 set scan_period 10000.0
 set hold_margin 8.0
 
-# The partitions' views are written in func mode, where their registers are
-# clocked from core_clk and the lane clock pins. In shift mode the partitions'
-# own muxes clock those registers from scan_clk, so the clock is also defined
-# on the functional clock ports, which feed nothing else here.
-set clock_ports [get_ports {scan_clk core_clk lane*_clk}]
-create_clock -name scan_clk -period $scan_period $clock_ports
+# In shift mode the muxes of the top and of the partitions clock every
+# register from scan_clk, and the partitions' views carry arcs from their
+# scan_clk pin, so the clock is defined at its own port only. The functional
+# clock ports carry no clock here.
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold $hold_margin [get_clocks scan_clk]
 

@@ -15,17 +15,18 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Repair scope
-# The functional ports keep the func mode's repair only. Shift mode times
-# them against the mean arrival of every top register, the hclk tree's
-# among them, so its hold figure at an input runs ahead of func's, and a
-# delay cell there cost the func setup of fab0_ready 154 ps (run
-# top-route-3). The partitions' views are written in func mode, so shift
-# mode times their outputs from the core_clk pin while their registers
-# shift on their own scan_clk pin; the misses this gives into the SRAMs'
-# write data (about 100 ps over 2,048 pins) would cost the func paths into
-# the SRAMs the same time. These exclusions hold in this session only.
-set_false_path -hold -from [get_ports {lane*_valid lane*_ctrl lane*_data* fab*_ready
-                                       hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+# The fabric and lane ports keep the func mode's repair only. Shift mode
+# times them against the mean arrival of every top register, the hclk
+# tree's among them, so its hold figure at an input runs ahead of func's,
+# and a delay cell there cost the func setup of fab0_ready 154 ps (run
+# top-route-3). The AHB inputs are repaired here: their func setup against
+# hclk has over 400 ps to spare, and at global route of top-route-4 they
+# missed shift hold by up to 89 ps at the fast corner (trial top-views-1).
+# The partitions' paths are left to the flow's own repair against the flow
+# SDC, which sees their func arcs and, since the views carry them, their
+# scan_clk arcs at once, so that a hold buffer there never costs func setup
+# unseen. These exclusions hold in this session only.
+set_false_path -hold -from [get_ports {lane*_valid lane*_ctrl lane*_data* fab*_ready}]
 set_false_path -hold -to [get_ports {fab*_valid fab*_addr* fab*_data* crd*_flit crd*_slot* crd*_link_up
                                      hrdata* hreadyout hresp irq}]
 set_false_path -hold -from [get_cells u_port*]
