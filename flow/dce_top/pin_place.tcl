@@ -110,11 +110,19 @@ put_pin core_clk M5 south [expr {$notch_x + 1.5}] $notch_y
 
 # Test, AHB-Lite and resets take the south end. The channels follow in order
 # from the south, so that the southbound spine turns east without crossing.
+# Each channel's valid and ready sit in the middle of its address and data
+# pins, where its output stage keeps its control registers and clock gate.
+# At the south end of the channel (run top-route-4), ready ran 40 um north to
+# that logic and on to the clock gate's enable, which missed setup by 45 ps
+# at global route.
 set control [concat [bits scan_*] [bits h*] [bits irq] [bits core_rst_n]]
 set channels {}
 for {set channel 0} {$channel < 4} {incr channel} {
-  lappend channels [concat [bits fab${channel}_valid] [bits fab${channel}_ready] \
-                           [bits fab${channel}_addr*] [bits fab${channel}_data*]]
+  set wide   [concat [bits fab${channel}_addr*] [bits fab${channel}_data*]]
+  set middle [expr {[llength $wide] / 2}]
+  lappend channels [concat [lrange $wide 0 [expr {$middle - 1}]] \
+                           [bits fab${channel}_valid] [bits fab${channel}_ready] \
+                           [lrange $wide $middle end]]
 }
 
 set east_low  4.0
