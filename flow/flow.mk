@@ -416,8 +416,9 @@ top-cts: top-place
 # on for an hour at -33 ps on SRAM inputs (run top-cts-2), and with the SRAM
 # inputs met it still managed only 230 of its iterations on 943 endpoints
 # in a quarter of an hour (run top-route-3), so there it repairs setup and
-# design rules only. Hold is then repaired after global route by
-# post_global_route.tcl, in a session of its own (grt_hold.tcl), to
+# design rules only. Setup, against the project's SDC read again on the
+# global route's parasitics, and hold are then repaired after global route
+# by post_global_route.tcl, in a session of its own (grt_hold.tcl), hold to
 # TOP_GRT_HOLD_REPAIR_MARGIN (ps) at the fast
 # corner, on the global route's parasitics written once (trial
 # top-grt-hold-1), and the routed ECO mends what routing changes.

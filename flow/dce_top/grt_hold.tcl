@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # grt_hold.tcl
-# Hold repair after global route, in a session of its own
+# Setup and hold repair after global route, in a session of its own
 # -----------------------------------------------------------------------------
 
 # The repair of post_global_route.tcl runs on the written global route in
@@ -14,3 +14,5 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] post_global_route.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# The constraints as read again on the global route's parasitics
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

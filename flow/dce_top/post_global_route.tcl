@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # post_global_route.tcl
-# Fast-corner hold repair of dce_top on global-route parasitics, sourced by
-# grt_hold.tcl
+# Setup and fast-corner hold repair of dce_top on global-route parasitics,
+# sourced by grt_hold.tcl
 # -----------------------------------------------------------------------------
 
 # The flow's own hold repair at global route estimates every net it touches
@@ -37,15 +37,29 @@ proc hold_figures {label} {
 
 # Parasitics: global route for every net, placement for the changed ones
 estimate_parasitics -global_routing -spef_file ${spef_stem}.spef
-hold_figures "before, global-route parasitics"
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set spef_file ${spef_stem}_${corner}.spef
-  if {![file exists $spef_file]} {
-    error "post_global_route.tcl: estimate_parasitics wrote no $spef_file"
+proc read_grt_spef {} {
+  global spef_stem
+  foreach corner {slow fast} {
+    set spef_file ${spef_stem}_${corner}.spef
+    if {![file exists $spef_file]} {
+      error "post_global_route.tcl: estimate_parasitics wrote no $spef_file"
+    }
+    read_spef -corner $corner $spef_file
   }
-  read_spef -corner $corner $spef_file
 }
+read_grt_spef
+
+# The SDC that the step wrote names, for each port budget, the register
+# that was nearest the mean clock arrival after the tree, on placement
+# parasitics. On global-route parasitics the mean moves: on top-route-4 this
+# session read the fab*_ready setup 11.6 ps better than the flow's report,
+# which reads the project's SDC afresh (-33.6 against -45.2 ps). So the
+# project's SDC is read again here, then the parasitics for its port loads.
+source $::env(TOP_TREE_SDC)
+set_propagated_clock [all_clocks]
+read_grt_spef
+hold_figures "before, global-route parasitics"
 
 source [file join [file dirname [info script]] .. common changed_cells.tcl]
 set masters_before [cell_masters]
@@ -54,6 +68,11 @@ global_route -start_incremental
 
 # The flow bars the platform's hold-buffer cells (HB*xp67) with every *xp*
 # cell; hold repair may use them, as in the tree step.
+# Setup first, against the budgets as sign-off places them, so that the
+# hold repair after it guards the slack that the layout really has
+repair_timing -setup -max_buffer_percent 5
+hold_figures "after the setup repair, estimates for changed nets"
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_REPAIR_MARGIN) -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
