@@ -34,6 +34,10 @@ set ::port_late_ps    $::env(PORT_CLOCK_LATE_PS)
 set ::port_rounds     8
 set ::port_tap_cell   BUFx12_ASAP7_75t_L
 set ::port_tap_count  0
+# insert_buffer appends the same number to the buffer's name and to its
+# net's, so the two names differ here: where they were equal, a parasitics
+# reader took the net's inner nodes (NAME:N) for pins of the buffer and
+# dropped them, 1,180 times in the final report of top-route-4.
 
 # The odb pin of an STA pin name, through STA, since the two spell the
 # brackets of bit-blasted register names differently
@@ -199,7 +203,7 @@ dict for {net_name pins} $far_groups {
   set count [llength $pins]
   set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
   insert_buffer -buffer_cell $::port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
-    -location $location -buffer_name clock_pin_buffer -net_name clock_pin_buffer
+    -location $location -buffer_name clock_pin_buffer -net_name clock_pin_net
   incr far_added
 }
 puts "port_clocks: $far_added buffers beside clock pins over $far_slew_ps ps"
@@ -317,7 +321,7 @@ proc port_balance {clock ports} {
       lassign [$clock_iterm getAvgXY] found x y
       insert_buffer -buffer_cell $::port_clock_cell -net [get_nets [[$clock_iterm getNet] getName]] \
         -load_pins [get_pins $gate_name/CLK] -location [list [port_um $x] [port_um $y]] \
-        -buffer_name port_clock_delay -net_name port_clock_delay
+        -buffer_name port_clock_delay -net_name port_clock_delay_net
       incr added
       incr changed
     }
@@ -333,7 +337,7 @@ proc port_balance {clock ports} {
       set count [llength $pins]
       set location [list [port_um [expr {$sum_x / $count}]] [port_um [expr {$sum_y / $count}]]]
       insert_buffer -buffer_cell $::port_clock_cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
-        -location $location -buffer_name port_clock_delay -net_name port_clock_delay
+        -location $location -buffer_name port_clock_delay -net_name port_clock_delay_net
       incr added
       incr changed
     }
@@ -407,6 +411,6 @@ for {set round 0} {$round < $::port_rounds} {incr round} {
   lassign [$entry getAvgXY] found x y
   insert_buffer -buffer_cell $::port_clock_cell -net [get_nets [[$entry getNet] getName]] \
     -load_pins [get_pins $entry_name] -location [list [port_um $x] [port_um $y]] \
-    -buffer_name scan_entry_delay -net_name scan_entry_delay
+    -buffer_name scan_entry_delay -net_name scan_entry_net
   estimate_parasitics -placement
 }
