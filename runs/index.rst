@@ -46,6 +46,8 @@ means that the stage did not produce the figure.
    clean-port-3       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-3.rst
    top-cts-6          dce_top   cts        −               −           −          −            −      −          top-cts-6.rst
    top-route-4        dce_top   grt        −45.2           −           −14.6      0            −      −          top-route-4.rst
+   top-views-1        dce_top   grt        −45.2           −           −14.6      0            −      −          top-views-1.rst
+   top-route-5        dce_top   grt        −29.7           −           −49.4      0            −      −          top-route-5.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
