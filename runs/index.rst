@@ -46,6 +46,8 @@ means that the stage did not produce the figure.
    clean-port-3       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-3.rst
    top-cts-6          dce_top   cts        −               −           −          −            −      −          top-cts-6.rst
    top-route-4        dce_top   eco        −54.0           −97         −24.4      0            0      −          top-route-4.rst
+   top-views-1        dce_top   grt        −45.2           −           −14.6      0            −      −          top-views-1.rst
+   top-route-5        dce_top   grt        −29.7           −           −49.4      0            −      −          top-route-5.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -87,4 +89,8 @@ figure at the fast corner. The top-route-4 figures are those of the sign-off run
 on its routed ECO database (``--only``, drc not run), with TNS as the sum
 of its setup misses at SS, the hold figure at the fast corner and the
 router's final marker count in the DRC column; at global route it read
-−45.2 ps of setup and −14.6 ps of fast hold.
+−45.2 ps of setup and −14.6 ps of fast hold. The top-views-1 figures are
+those of top-route-4's global route timed with the partition views that
+carry scan_clk arcs, equal in func mode to those on the func-mode views.
+The top-route-5 figures are those of the flow's report of its global
+route, with the hold figure at the fast corner.
