@@ -19,7 +19,12 @@ top-route-4 (commits ``e74d8dc`` to the one that records this run):
 4. the port clock step names its buffers' nets apart from the buffers.
 
 The partition itself is that of clean-port-3; only its views were written
-again (``make port-views``). The run used a working folder of its own, so
+again (``make port-views``). The shift constraints of this run defined
+``scan_clk`` at its own port only; they now define it on the functional
+clock ports as well, with the views' functional clock arcs disabled (see
+top-views-1), which gives the same shift figures on this global route but
+is an input of the tree stage, so the next build of the top starts again
+at the tree. The run used a working folder of its own, so
 that top-route-4's databases stayed in place for its ECO and sign-off.
 
 1 Tree

@@ -46,8 +46,14 @@ as well, for example::
   func-mode views. Clock groups between ``scan_clk`` and the functional
   clocks gave the same figures but would also remove the bound that func
   mode keeps on the scan ports, so the disabled arcs were chosen.
-- shift: ``scan_clk`` is defined at its own port only; the functional
-  clock ports carry no clock, so the views' functional arcs are idle.
+- shift: with ``scan_mode`` at 1 the partitions' muxes pass ``scan_clk``
+  from their own ``scan_clk`` pin, so the views' arcs from ``core_clk`` and
+  the lane clock pins are disabled. ``scan_clk`` stays defined on the
+  functional clock ports as well, since sign-off's ``constrained`` check
+  wants a clock at every clock pin and no input delay on a clock port:
+  defined at its own port alone, an early run failed it on 24 partition
+  clock pins and 17 clock ports. Both forms gave the same shift figures
+  on the global route of top-route-5.
 - flow: unchanged. It already defines ``scan_clk`` beside the functional
   clocks with the two sides in exclusive groups, so its repair now sees
   the partitions' shift paths as well as their func paths.

@@ -13,10 +13,10 @@ set scan_period 10000.0
 set hold_margin 8.0
 
 # In shift mode the muxes of the top and of the partitions clock every
-# register from scan_clk, and the partitions' views carry arcs from their
-# scan_clk pin, so the clock is defined at its own port only. The functional
-# clock ports carry no clock here.
-create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+# register from scan_clk. The functional clock ports carry scan_clk too, so
+# that every clock pin has a clock; they feed nothing else here.
+set clock_ports [get_ports {scan_clk core_clk lane*_clk}]
+create_clock -name scan_clk -period $scan_period $clock_ports
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold $hold_margin [get_clocks scan_clk]
 
@@ -26,6 +26,15 @@ set_clock_uncertainty -hold $hold_margin [get_clocks scan_clk]
 
 # scan_clk at every mux of the top and the partitions
 set_case_analysis 1 [get_ports scan_mode]
+
+# The partitions' views carry arcs from their functional clock pins beside
+# those from their scan_clk pin, since the clock muxes that choose between
+# them lie inside the partitions, where this case analysis does not reach a
+# view. With scan_mode at 1 those muxes pass scan_clk from the partitions'
+# own scan_clk pin, so the views' functional clock arcs are disabled here.
+set_disable_timing -from core_clk [get_cells u_port*]
+set_disable_timing -from lane_a_clk [get_cells u_port*]
+set_disable_timing -from lane_b_clk [get_cells u_port*]
 
 # =============================================================================
 # Drivers, loads and derates
