@@ -60,7 +60,10 @@ broken by stock blocks too and does not judge. Flat timing of top-route-4
 across both levels (`make flat-timing`) reads the same misses and more:
 setup −116.8 ps at the slow corner on the same clock gate enable, whose
 input budget counts from a mean over the partitions' registers too, and
-`core_clk` insertion and skew of 792.1 and 389.8 ps against 600 and 100.
+`core_clk` insertion and skew of 792.1 and 389.8 ps against 600 and 100,
+and in shift mode hold −108.7 ps at the fast corner on the AHB inputs,
+which that build's shift-mode repair left out, and −37.3 ps on paths out
+of the partitions.
 Each open item stands in `signoff/pending` with its cause.
 
 The next layout, top-route-5, is rebuilt to global route on the
@@ -72,7 +75,9 @@ project's SDC again on the global route's parasitics. At global route it
 reads, on the flow's report: no overflow, setup −29.7 ps at the slow
 corner (top-route-4: −45.2), fast hold −49.4 ps on 5 endpoints, and
 shift-mode hold −62.5 ps on 14 endpoints (top-route-4: −213.6 ps on
-3,307); its detailed route is not yet part of the record.
+3,307); its detailed route is not yet part of the record. Its shift
+constraints have since changed form (the same figures, but an input of
+the tree stage), so the next build of the top starts again at the tree.
 
 The top's port budgets count from the mean clock arrival, so the tree
 brings the registers on port paths there (`flow/dce_top/port_clocks.tcl`,
