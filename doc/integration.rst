@@ -38,7 +38,10 @@ SDC             constraints of the ``func`` and ``shift`` modes
 
 Each Liberty view is written in a session with one corner loaded. The timing of
 the SRAMs rests on a typical-only view derated by 10%, so every SS and FF
-figure that depends on them is an estimate.
+figure that depends on them is an estimate. The partition's views carry arcs
+from its ``scan_clk`` pin beside those from ``core_clk`` and the lane clock
+pins, since its clock muxes lie inside it: the top's ``func`` constraints
+disable the ``scan_clk`` arcs and its ``shift`` constraints the others.
 
 3 Clocks and resets
 ===================
@@ -154,14 +157,18 @@ The following items are open at the time of writing.
   port-eco-1) its full sign-off run gives SIGNOFF PASS. Its core clock
   insertion (348 ps) is over its 250 ps share of the 600 ps from the top
   pin, which the project's own clock check reports.
-- The top is placed and has its clock tree and a global route without
-  overflow, on which setup misses by 2.0 ps on one input and fast-corner
-  hold by up to 57.9 ps on about 2,000 endpoints (run top-route-1). The
-  insertion of its own registers (504 to 757 ps) and their spread (253 ps)
-  miss the 600 ps and 100 ps targets. Its detailed route had not ended, and
-  its GDS, IR drop, flat timing across the levels and hand-off views are
-  not built. The figures that exist are in the README's table,
-  each with the run that gave it.
+- The top is routed to GDS (run top-route-4) and its sign-off run, with
+  every check but drc, gatesim and the function checks, passes 22 checks,
+  lvs and IR drop among them. Open there: setup by 54.0 ps at the slow
+  corner on the ``fab*_ready`` inputs, fast-corner hold by up to 24.4 ps,
+  shift-mode hold on the partitions' outputs into the SRAMs (from the
+  func-mode partition views of that build), eight port registers outside
+  the 47.1 ps window around the mean clock arrival, and 83 pins over the
+  slew limit in the output stages. The insertion of ``core_clk`` across
+  both levels (792 ps) and its skew (390 ps) miss the 600 ps and 100 ps
+  targets. drc has no complete run. The README's table gives every figure
+  with the run that gave it, and the next build (run top-route-5) carries
+  the fixes found so far.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)
