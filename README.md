@@ -39,8 +39,8 @@ SIGNOFF PARTIAL with 22 checks passing, among them routing, lvs (7 of 7),
 static IR drop (1.18%), equivalence, crossings, sdc, constrained and
 exceptions, and three open:
 
-- slack: setup −54.0 ps at the slow corner on 4 endpoints, from the
-  `fab*_ready` inputs into the output stages' clock gate enables; fast hold
+- slack: setup −54.0 ps at the slow corner on 4 endpoints, the worst from
+  `fab1_ready` into channel 1's output clock gate enable; fast hold
   −24.4 ps on 139 endpoints and −1.9 ps on one at the typical corner;
   shift-mode hold up to −155.8 ps, nearly all of it the partitions' outputs
   into the SRAMs, which the func-mode partition views time from the wrong
@@ -106,7 +106,7 @@ named beside them.
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints), hold +5.0 ps at FF, placement parasitics (top-route-5: −2.9 and +5.1 ps) | top-route-4, top-route-5 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | setup **−45.2 ps** at SS (34 endpoints, all from `fab*_ready`), hold **−14.6 ps** at FF (35); top-route-5: setup **−29.7 ps** (36), hold **−49.4 ps** (5) | top-route-4, top-route-5 |
-| Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−54.0 ps** at SS (4 endpoints, `fab*_ready` into the output clock gate enables), hold +16.2 / **−1.9 / −24.4 ps** at SS / TT / FF (0 / 1 / 139 endpoints) | top-route-4 sign-off run (`--only`) |
+| Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−54.0 ps** at SS (4 endpoints, the worst `fab1_ready` into an output clock gate enable), hold +16.2 / **−1.9 / −24.4 ps** at SS / TT / FF (0 / 1 / 139 endpoints) | top-route-4 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | routed: **−88.9 / −125.9 / −155.8 ps** at SS / TT / FF, partition outputs into the SRAMs on func-mode views; output hold of `scan_out[1]` **−146.2 / −155.2 / −162.7 ps**; at global route of top-route-5, on views with `scan_clk` arcs: **−62.5 ps** at FF on 14 endpoints (the `fab*_ready` inputs) | top-route-4 sign-off run, top-route-5 |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **102.3 / 95.2 / 90.6 ps** at SS / TT / FF, 6 / 8 / 8 of 1,200 over (922 over at SS in top-route-3) | top-route-4 sign-off run |
 | Clock pin slew at TT, dce_top | 60 ps | **61.8 ps** on 2 pins | top-route-4 sign-off run |
