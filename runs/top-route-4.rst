@@ -206,7 +206,12 @@ swaps                                  −                   45 for setup, 608
                                                            for hold
 =====================================  ==================  ==================
 
-Renaming the nets moved setup by 1.2 ps. The worst setup endpoints have
+Before the route, the swaps were tried once on the global route of this
+run (the figures in the script's commit message, fast hold −15.2 to
+−12.8 ps with 325 swaps); that trial read a parasitics file written
+before the global route's hold repair, so the nets of the repair's new
+cells had no parasitics, and it tested the script rather than the
+layout. Renaming the nets moved setup by 1.2 ps. The worst setup endpoints have
 no cell left that a faster flavour helps, and the worst hold endpoints
 none that a slower one helps within the setup guard: the swaps alone do
 not close this layout. The ECO's final report and GDS are those of the
