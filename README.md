@@ -156,6 +156,7 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 | `bash .ci/run` | the whole CI sequence |
 | `make port-place`, `make top-place` | each level through detailed placement |
 | `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
+| `make port-views` | the partition's abstract and timing views, one corner a session, which the top's stages read: run it before them whenever the partition or `flow/dce_port/views.sdc` changes (`make views` and `make signoff` do) |
 | `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps, no new wiring) |
 | `make top-eco`, `make top-eco-check` | the top's ECO on its routed database (nets named apart from their instances, then threshold-voltage swaps for setup and for hold, no new wiring), and its check, which fails on any hold miss at the fast corner or setup miss at the slow corner |
 | `make top-congestion` | the top's global-route congestion map after the tree, with figures at the spine's turn |
