@@ -199,6 +199,7 @@ Module                    Function
 ``dce_spine_stage``       clock-gated drain stage with abort drop and its own stall copy
 ``dce_drain_output``      fabric output register, two-entry skid and drain stall
 ``dce_gated_register``    register loaded through a clock gate
+``dce_sliced_register``   wide register with a clock gate for each slice of its bits
 ``dce_completion``        block counters and done flags of the 32 copies
 ``dce_regfile``           core-domain register file and register handshake
 ``dce_ahb_slave``         AHB-Lite slave on ``hclk``
@@ -236,8 +237,10 @@ dropped when its slot was freed in the meantime.
 
 The output register advances on ``fab<c>_ready`` taken from the pin into its
 clock gate enable, which is high when the register is empty or the fabric is
-ready. The upstream stages stall from the occupancy of the output register and
-the skid, never from a registered ready alone, so that ready held low with an
+ready. The register has a clock gate for every 38 bits, eight in all, so that
+each gate's clock comes only a shallow subtree ahead of its flops. The
+upstream stages stall from the occupancy of the output register and the
+skid, never from a registered ready alone, so that ready held low with an
 empty output never stops the spine. A fabric that waits for valid before it
 raises ready therefore works.
 
@@ -722,6 +725,14 @@ SRAM pairs and the spine, and the short leg takes the rest.
 
 The RTL is frozen at the RTL of run top-place-5, and with it the outline.
 Later RTL changes need a reason from a report, a review or a failing test.
+One such change followed. The sign-off run of the routed top of top-route-4
+read its worst setup slack (−54.0 ps at the slow corner) from
+``fab1_ready`` into the enable of channel 1's output clock gate, which took
+its clock a subtree of about 200 ps ahead of the 302 flops behind it. The
+output register now has a clock gate for every 38 bits (run rtl-ready-1).
+Its function is unchanged: the bench passes with the same figures, and a
+SAT proof finds the sliced register equal to the single-gate one, bit for
+bit, with each clock gate modelled as a load enable.
 The frozen figures are listed below.
 
 =====================================  =================================================

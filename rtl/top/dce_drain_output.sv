@@ -173,9 +173,10 @@ module dce_drain_output (
     );
   end
 
-  // The select comes from registered state, so fab_ready reaches only the gate.
-  // The register is stored inverted, so that the fabric pins need no inverter.
-  dce_gated_register #(.WIDTH(ENTRY), .INVERTED(1)) u_output (
+  // The select comes from registered state, so fab_ready reaches only the
+  // gates, one for every 38 bits. The register is stored inverted, so that the
+  // fabric pins need no inverter.
+  dce_sliced_register #(.WIDTH(ENTRY), .SLICE(38), .INVERTED(1)) u_output (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
