@@ -797,7 +797,10 @@ Run                 What it shows                                               
                     lane resets in mid-flit on every port, then lock, link,
                     error counts, a chunk and credits checked on every port
 ``crc_abort``       CRC errors, malformed codes, abort, slot release and slot   E1, R1, R4
-                    reuse
+                    reuse, then aborts and releases at random edges on every
+                    channel under a fabric that waits for valid, with the
+                    skid's beats alternating between two copies, and a
+                    deadlock check
 ``ready_random``    random fabric ready and a fabric that waits for valid,      O1, R3
                     every beat exactly once, and ``fab<c>_valid`` at every
                     edge against a model of the output register and skid

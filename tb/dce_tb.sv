@@ -1905,6 +1905,9 @@ module dce_tb;
       fail($sformatf("crc_abort: release gave %0d slot credits and %0d beats",
                      total_slot_credits(5) - credits, score.accepted[5]));
     end
+
+    // Aborts and releases at the output hand-off
+    abort_handoff();
   endtask
 
   // The sender of a port has sent everything and holds all its credits
@@ -1918,6 +1921,388 @@ module dce_tb;
       end
     end
     wait_credits_home(port, timeout_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Aborts and releases at the output hand-off
+  // ---------------------------------------------------------------------------
+
+  // Per channel and core edge, the copy of the beat accepted and of the beat
+  // first presented (-1 for none), and per slot the edge of its last credit
+  localparam int EDGE_RING = 512;
+
+  bit         edge_log  = 0;
+  longint     core_edge = 0;
+  logic [3:0] fab_held  = '0;
+  int         accepted_copy [CHANNELS][EDGE_RING];
+  int         presented_copy [CHANNELS][EDGE_RING];
+  longint     slot_edge [PORTS][SLOTS];
+
+  function automatic int beat_copy(addr_t where);
+    return score.copy_of.exists(where) ? score.copy_of[where] : -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (edge_log) begin
+      core_edge++;
+      for (int c = 0; c < CHANNELS; c++) begin
+        accepted_copy[c][core_edge % EDGE_RING]  = (fab_valid[c] && fab_ready[c]) ? beat_copy(fab_addr[c]) : -1;
+        presented_copy[c][core_edge % EDGE_RING] = (fab_valid[c] && !fab_held[c]) ? beat_copy(fab_addr[c]) : -1;
+        fab_held[c] = fab_valid[c] && !fab_ready[c];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (crd_slot[p][s]) begin
+            slot_edge[p][s] = core_edge;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic int accepted_at(int channel, longint at);
+    return accepted_copy[channel][at % EDGE_RING];
+  endfunction
+
+  // Edges from the effect of an abort or release at the output stage to its
+  // slot credit, by kind (0 abort, 1 release) and channel. The effect edge
+  // is not visible at the pins, so it is measured once on a backlog drained
+  // at one beat per cycle, where the last beat accepted marks it.
+  int effect_latency [2][CHANNELS];
+
+  task automatic measure_effect(bit by_release, int copy);
+    localparam int CHUNKS = 2;
+    string      kind;
+    longint     asked [CHANNELS];
+    longint     last;
+    longint     credit;
+    logic [3:0] held [CHANNELS];
+    int         port;
+    int         taken;
+
+    // Two chunks staged on one port of every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c] = READY_LOW;
+    end
+    program_copy(copy, CHANNELS * CHUNKS);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < CHUNKS; k++) begin
+        queue_chunk(weighted_chunk(2 * c + by_release, copy, CHUNKS * c + k, 2, 2, 2, 1, 1));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_drained_sent(2 * c + by_release, 4000.0);
+      for (int s = 0; s < SLOTS; s++) begin
+        held[c][s] = senders[2 * c + by_release].slot_busy[s];
+      end
+    end
+    repeat (10) @(posedge core_clk);
+
+    // Full-rate drain, cut by the abort on every channel at once or by a
+    // release on each channel in turn
+    score.copy_optional(copy);
+    kind = "abort";
+    if (by_release) begin
+      kind = "release";
+      for (int c = 0; c < CHANNELS; c++) begin
+        ready_policy[c] = READY_HIGH;
+        repeat (16) @(posedge core_clk);
+        asked[c] = core_edge;
+        reg_write(SLOT_RELEASE + 12'(4 * (2 * c + 1)), {28'd0, held[c]});
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        ready_policy[c] = READY_HIGH;
+      end
+      repeat (16) @(posedge core_clk);
+      for (int c = 0; c < CHANNELS; c++) begin
+        asked[c] = core_edge;
+      end
+      reg_write(ABORT, 32'(copy));
+      wait_abort_done(2000.0);
+    end
+    repeat (40) @(posedge core_clk);
+    score.copy_forbidden(copy);
+
+    // Last beat accepted and the slot credits
+    for (int c = 0; c < CHANNELS; c++) begin
+      port  = 2 * c + by_release;
+      last  = core_edge;
+      taken = 0;
+      while (last > asked[c] && accepted_at(c, last) != copy) begin
+        last--;
+      end
+      for (int e = 0; e < 3; e++) begin
+        taken += (accepted_at(c, last - e) == copy) ? 1 : 0;
+      end
+      credit = -1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (held[c][s] && (credit < 0 || slot_edge[port][s] < credit)) begin
+          credit = slot_edge[port][s];
+        end
+      end
+      if (taken != 3 || credit <= asked[c] || senders[port].free_slots() != SLOTS ||
+          score.accepted[copy] >= CHANNELS * CHUNKS * CHUNK_BLOCKS) begin
+        fail($sformatf("bench: %s on channel %0d cut no full-rate drain (%0d of the last 3 edges, credit at %0d)",
+                       kind, c, taken, credit - asked[c]));
+      end
+      effect_latency[by_release][c] = int'(credit - last);
+    end
+  endtask
+
+  // Each channel carries a long copy on one port and, on the other, short
+  // copies that are aborted or released at a random cycle while their rows
+  // drain, so that beats of the two ports alternate in the skid. The fabric
+  // raises ready only after valid, and rarely, so the skid is full most of
+  // the time.
+  localparam int HANDOFF_ROUNDS    = 24;
+  localparam int HANDOFF_READY     = 30;
+  localparam int HANDOFF_MIN_EDGES = 4;
+  localparam int STEADY_COPY       = 24;
+  localparam int STEADY_CHUNKS     = 24;
+  localparam int VICTIM_CHUNKS     = 2;
+  localparam int STALL_CYCLES      = 200;
+  localparam int UNREAD_ROWS       = 8;
+  localparam int RELEASE_ROWS      = 18;
+
+  int abort_owner      = -1;
+  int handoff_aborts   = 0;
+  int handoff_releases = 0;
+  int handoff_edges    = 0;
+  int handoff_crossed  = 0;
+  int handoff_unknown  = 0;
+
+  function automatic int steady_port(int channel);
+    return 2 * channel + channel % 2;
+  endfunction
+
+  function automatic int victim_port(int channel);
+    return 2 * channel + 1 - channel % 2;
+  endfunction
+
+  // With a fabric that waits for valid, a channel whose output stage waits
+  // for ready stays silent for good
+  task automatic watch_stall(int channel);
+    int steady;
+    int silent;
+    steady = STEADY_COPY + channel;
+    silent = 0;
+    while (score.accepted[steady] < CHUNK_BLOCKS * STEADY_CHUNKS) begin
+      @(posedge core_clk);
+      silent = fab_valid[channel] ? 0 : silent + 1;
+      if (silent > STALL_CYCLES) begin
+        fail($sformatf("channel %0d: deadlock, valid low for %0d cycles with %0d blocks of copy %0d still due and a fabric that waits for valid",
+                       channel, silent, CHUNK_BLOCKS * STEADY_CHUNKS - score.accepted[steady], steady));
+      end
+    end
+  endtask
+
+  function automatic int chunk_accepted(int copy, int chunk);
+    int count;
+    count = 0;
+    for (int b = 0; b < CHUNK_BLOCKS; b++) begin
+      count += (score.state[score.address(copy, chunk, b)] == ACCEPTED) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // A copy used again with its base kept. Writing COPY_LEN clears its count,
+  // done and aborted bits.
+  task automatic restart_copy(int copy, int chunks);
+    score.length[copy]   = chunks;
+    score.accepted[copy] = 0;
+    reg_write(copy_register(copy, LENGTH), 32'(chunks));
+  endtask
+
+  // Victims get chunk indices from their round, so that a copy ID used again
+  // gets new addresses under its old base
+  task automatic queue_victim(int channel, int round);
+    int victim;
+    victim = 2 * channel + round % 2;
+    if (round < 2) begin
+      program_copy(victim, VICTIM_CHUNKS);
+    end else begin
+      restart_copy(victim, VICTIM_CHUNKS);
+    end
+    for (int k = 0; k < VICTIM_CHUNKS; k++) begin
+      queue_chunk(weighted_chunk(victim_port(channel), victim, VICTIM_CHUNKS * round + k, 2, 2, 2, 1, 1));
+    end
+  endtask
+
+  task automatic handoff_rounds(int channel);
+    string      kind;
+    longint     asked;
+    longint     credit;
+    longint     effect;
+    real        limit;
+    logic [3:0] held;
+    int         steady;
+    int         victim;
+    int         port;
+    int         handed;
+    int         round;
+    bit         by_release;
+    bit         returned;
+    bit         more;
+
+    steady = STEADY_COPY + channel;
+    port   = victim_port(channel);
+    round  = 0;
+    queue_victim(channel, 0);
+    do begin
+      victim = 2 * channel + round % 2;
+
+      // Victim fully decoded, the next one already on the link while the
+      // long copy has chunks to come
+      wait_drained_sent(port, 2000.0);
+      more = (round + 1 < HANDOFF_ROUNDS) && (senders[steady_port(channel)].jobs.size() > 1);
+      if (more) begin
+        queue_victim(channel, round + 1);
+      end
+      repeat ($urandom_range(40)) @(posedge core_clk);
+
+      // Abort or release while most rows of the victim still wait. A release
+      // is only sent while every chunk of the victim has rows to spare, so
+      // that its slots are still held when the write has waited for the bus.
+      for (int s = 0; s < SLOTS; s++) begin
+        held[s] = senders[port].slot_busy[s] && senders[port].slot_copy[s] == victim;
+      end
+      by_release = (held != '0) && ($urandom_range(1) == 1);
+      for (int k = 0; k < VICTIM_CHUNKS; k++) begin
+        by_release &= (chunk_accepted(victim, VICTIM_CHUNKS * round + k) <= RELEASE_ROWS);
+      end
+      kind = "abort";
+      score.copy_optional(victim);
+      asked = core_edge;
+      if (by_release) begin
+        kind = "release";
+        handoff_releases++;
+        reg_write(SLOT_RELEASE + 12'(4 * port), {28'd0, held});
+
+        // A presented victim beat stays until it is taken
+        while (fab_valid[channel] && beat_copy(fab_addr[channel]) == victim) begin
+          @(posedge core_clk);
+        end
+      end else begin
+        handoff_aborts++;
+
+        // A write to ABORT while an abort is busy is ignored, so the
+        // channels take turns
+        while (abort_owner >= 0) begin
+          @(posedge core_clk);
+        end
+        abort_owner = channel;
+        reg_write(ABORT, 32'(victim));
+        wait_abort_done(2000.0);
+        abort_owner = -1;
+      end
+
+      // Slot credits, then every later victim beat is forbidden. The sender
+      // can take a returned slot again at once, so the credits are seen in
+      // the edge log and not in its slot state.
+      limit = $realtime + 200.0;
+      do begin
+        @(posedge core_clk);
+        returned = 1;
+        for (int s = 0; s < SLOTS; s++) begin
+          returned &= !held[s] || slot_edge[port][s] >= asked;
+        end
+        if ($realtime > limit) begin
+          fail($sformatf("port %0d: slots %b of copy %0d not returned after its %s", port, held, victim, kind));
+        end
+      end while (!returned);
+      score.copy_forbidden(victim);
+
+      // The last credit marks the effect edge only if a slot still held
+      // unread rows, which the rows never accepted show. Past that edge no
+      // beat of the victim may be loaded.
+      credit = -1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (held[s] && slot_edge[port][s] > credit) begin
+          credit = slot_edge[port][s];
+        end
+      end
+      if (held == '0 || score.accepted[victim] > VICTIM_CHUNKS * CHUNK_BLOCKS - UNREAD_ROWS) begin
+        handoff_unknown++;
+      end else begin
+        effect = credit - effect_latency[by_release][channel];
+        if (credit < asked || core_edge - effect >= EDGE_RING) begin
+          fail($sformatf("bench: no slot credit of the %s of copy %0d in the edge log", kind, victim));
+        end
+        for (longint e = effect + 1; e <= core_edge; e++) begin
+          if (presented_copy[channel][e % EDGE_RING] == victim) begin
+            fail($sformatf("channel %0d: beat of copy %0d loaded %0d cycles after its %s took effect (hand-off at that edge %0d)",
+                           channel, victim, e - effect - 1, kind, accepted_at(channel, effect) >= 0));
+          end
+        end
+        handed = accepted_at(channel, effect);
+        handoff_edges   += (handed >= 0) ? 1 : 0;
+        handoff_crossed += (handed == steady) ? 1 : 0;
+      end
+      expect_read(copy_register(victim, STATUS),
+                  {score.accepted[victim] == VICTIM_CHUNKS * CHUNK_BLOCKS, !by_release, 8'd0,
+                   22'(score.accepted[victim])}, '1);
+      round++;
+    end while (more);
+
+    // Rest of the long copy
+    ready_percent[channel] = 100;
+    limit = $realtime + 4000.0;
+    while (score.accepted[steady] < CHUNK_BLOCKS * STEADY_CHUNKS) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("channel %0d: copy %0d not drained 4000 ns after the last round", channel, steady));
+      end
+    end
+  endtask
+
+  task automatic handoff_channel(int channel);
+    fork
+      handoff_rounds(channel);
+      watch_stall(channel);
+    join
+  endtask
+
+  task automatic abort_handoff();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_edge[p][s] = -1;
+      end
+    end
+    edge_log = 1;
+    measure_effect(0, 28);
+    measure_effect(1, 29);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: slot credit %0d edges after an abort and %0d after a release at the output stage",
+               c, effect_latency[0][c], effect_latency[1][c]);
+    end
+
+    // Long copies under a fabric that waits for valid
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_policy[c]  = READY_AFTER_VALID;
+      ready_percent[c] = HANDOFF_READY;
+      program_copy(STEADY_COPY + c, STEADY_CHUNKS);
+      queue_copy(steady_port(c), STEADY_COPY + c, STEADY_CHUNKS, 2, 2, 2, 1, 1);
+    end
+    fork
+      handoff_channel(0);
+      handoff_channel(1);
+      handoff_channel(2);
+      handoff_channel(3);
+    join
+    wait_drained(2000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_copy(STEADY_COPY + c);
+      ready_policy[c] = READY_HIGH;
+    end
+    edge_log = 0;
+
+    $display("handoff: %0d aborts and %0d releases, %0d at a hand-off edge, %0d of them handing off the long copy's beat, %0d without a slot credit",
+             handoff_aborts, handoff_releases, handoff_edges, handoff_crossed, handoff_unknown);
+    if (handoff_edges < HANDOFF_MIN_EDGES || handoff_crossed == 0) begin
+      fail($sformatf("bench: %0d aborts and releases at a hand-off edge, %0d of them handing off the long copy's beat",
+                     handoff_edges, handoff_crossed));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
