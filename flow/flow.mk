@@ -220,6 +220,34 @@ port-views:
 	$(call port_view,typical)
 	$(call port_view,fast)
 
+# Views of the partition after its clock tree, for the top's synthesis and
+# placement, so that those start while the partition is routed. Their LEF
+# must equal the routed partition's: the power grid already covers M1 to M6,
+# so the abstract blocks the same layers, and top-cts compares the two
+# files before the top goes on with the final views. Their timing is that of
+# the tree on placement parasitics; the top's tree and every later stage read
+# the final views (TOP_BACKEND_VIEWS).
+PORT_EARLY_VIEWS := $(PORT_WORK)/views_cts
+
+PORT_EARLY_VIEWS_INPUTS = $(PORT_STAMPS)/cts \
+  $(PROJECT_ROOT)/flow/common/write_views.tcl \
+  $(PROJECT_ROOT)/flow/dce_port/views.sdc \
+  $(PROJECT_ROOT)/flow/dce_port/flow.sdc
+
+define port_early_view
+$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_cts_$(1) \
+  CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+  VIEW_DB=$(PORT_RESULTS)/4_cts.odb VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_EARLY_VIEWS)
+endef
+
+.PHONY: port-early-views
+port-early-views: port-cts
+	$(call run_stage,$(PORT_STAMPS)/early_views,$(PORT_EARLY_VIEWS_INPUTS),$(PORT_EARLY_VIEWS)/dce_port_fast.lib,\
+	  mkdir -p $(PORT_EARLY_VIEWS) && \
+	  $(call port_early_view,slow) && \
+	  $(call port_early_view,typical) && \
+	  $(call port_early_view,fast))
+
 # Cell classes, SLVT share and slow-corner timing of the latest database
 PORT_SLVT_LIMIT ?= 28
 
@@ -251,8 +279,12 @@ TOP_STAMPS   := $(TOP_WORK)/stamps
 TOP_THREADS  ?= 8
 TOP_DONT_USE := $(PORT_DONT_USE)
 
-# The partition's abstract; another one can be named for early work
-TOP_PORT_VIEWS ?= $(PORT_WORK)/views
+# The partition's abstract for synthesis and placement: the views after its
+# clock tree (port-early-views), so that the top need not wait for the
+# partition's detailed route. CI, which builds the partition only through
+# global placement, names the views of port-views instead.
+TOP_PORT_VIEWS ?= $(PORT_EARLY_VIEWS)
+TOP_PORT_VIEWS_TARGET = $(if $(filter $(PORT_EARLY_VIEWS),$(TOP_PORT_VIEWS)),port-early-views)
 TOP_PORT_FILES  = $(TOP_PORT_VIEWS)/dce_port.lef \
                   $(TOP_PORT_VIEWS)/dce_port_slow.lib \
                   $(TOP_PORT_VIEWS)/dce_port_fast.lib
@@ -280,14 +312,15 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth \
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 
 TOP_GPL_INPUTS = $(TOP_STAMPS)/floorplan \
+  $(PROJECT_ROOT)/flow/dce_top/post_global_place.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/stage_moves.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/output_stage.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/spine_stage.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/reset_leaves.tcl \
   $(PROJECT_ROOT)/flow/common/post_global_place.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/gpl \
-  $(PROJECT_ROOT)/flow/dce_top/pre_resize.tcl \
-  $(PROJECT_ROOT)/flow/dce_top/output_stage.tcl \
-  $(PROJECT_ROOT)/flow/dce_top/spine_stage.tcl \
-  $(PROJECT_ROOT)/flow/dce_top/reset_leaves.tcl \
   $(PROJECT_ROOT)/flow/dce_top/notch_clamp.tcl
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-report top-check
@@ -298,7 +331,7 @@ $(TOP_SETTINGS):
 	@{ echo "$(TOP_DONT_USE) $(TOP_PORT_VIEWS)"; yosys -V; openroad -version; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-top-synth: $(TOP_SETTINGS)
+top-synth: $(TOP_SETTINGS) $(TOP_PORT_VIEWS_TARGET)
 	$(call run_stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,\
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -332,9 +365,10 @@ top-check:
 
 # Stages after placement read backend.mk, which includes config.mk, so
 # that their settings never force synthesis to run again. They read the
-# partition's views from TOP_BACKEND_VIEWS, which is the abstract of the
-# placement unless a later one of the same outline is named.
-TOP_BACKEND_VIEWS ?= $(TOP_PORT_VIEWS)
+# partition's views from TOP_BACKEND_VIEWS, the final views of port-views,
+# whose LEF must be that of the placement's views, since the placed
+# database carries the partition's abstract.
+TOP_BACKEND_VIEWS ?= $(PORT_WORK)/views
 TOP_BACKEND_FILES  = $(TOP_BACKEND_VIEWS)/dce_port.lef \
                      $(TOP_BACKEND_VIEWS)/dce_port_slow.lib \
                      $(TOP_BACKEND_VIEWS)/dce_port_fast.lib
@@ -354,7 +388,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
   $(PROJECT_ROOT)/flow/dce_top/shift_hold.tcl \
   $(PROJECT_ROOT)/flow/dce_top/shift.sdc
 
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts \
+TOP_GRT_SETTINGS := $(TOP_STAMPS)/grt_settings.txt
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(TOP_GRT_SETTINGS) \
   $(PROJECT_ROOT)/flow/dce_top/pre_global_route.tcl \
   $(PROJECT_ROOT)/flow/dce_top/post_global_route.tcl \
   $(PROJECT_ROOT)/flow/dce_top/grt_hold.tcl
@@ -405,6 +440,8 @@ endef
 .PHONY: top-cts top-grt top-route top-final
 
 top-cts: top-place
+	@cmp $(TOP_PORT_VIEWS)/dce_port.lef $(TOP_BACKEND_VIEWS)/dce_port.lef || \
+	  { echo "top-cts: the partition's LEF in $(TOP_BACKEND_VIEWS) differs from that of the placement"; exit 1; }
 	$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,\
 	  $(TOP_BACKEND) do-4_1_cts do-4_cts && \
 	  cp $(PROJECT_ROOT)/flow/dce_top/shift.sdc $(TOP_RESULTS)/4_shift.sdc && \
@@ -427,9 +464,19 @@ TOP_GRT_HOLD_MARGIN        ?= -1000
 # on signal 11 on 8 threads and on 4: its report read a path's slack after
 # the next query had freed it, which post_global_route.tcl no longer does.)
 TOP_GRT_HOLD_THREADS       := 4
-TOP_GRT_HOLD_REPAIR_MARGIN ?= 5
+# Routing took some fast-corner hold paths about 30 ps below their global
+# route figure (top-route-4: -14.6 ps at global route, -33.7 ps routed), so
+# the repair aims 15 ps above zero.
+TOP_GRT_HOLD_REPAIR_MARGIN ?= 15
 
-top-grt: top-cts
+# The repair's settings are part of the stage's inputs
+.PHONY: $(TOP_GRT_SETTINGS)
+$(TOP_GRT_SETTINGS):
+	@mkdir -p $(dir $@)
+	@echo "hold margin $(TOP_GRT_HOLD_MARGIN) repair margin $(TOP_GRT_HOLD_REPAIR_MARGIN) threads $(TOP_GRT_HOLD_THREADS)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+top-grt: top-cts $(TOP_GRT_SETTINGS)
 	$(call run_stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
 	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt && \
 	  $(TOP_BACKEND) NUM_CORES=$(TOP_GRT_HOLD_THREADS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \

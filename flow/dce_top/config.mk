@@ -94,11 +94,11 @@ export PLACE_DENSITY = 0.60
 # keeps a free site on each side once legalized.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/notch_clamp.tcl
 
-# The top's own chains are scan_in[35:32] to scan_out[35:32]
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+# The top's own chains are scan_in[35:32] to scan_out[35:32], stitched after
+# the stage moves
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAIN_FIRST      = 32
 export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk hclk
 export SCAN_CHAIN_END_AVOID  = *_sync.meta*

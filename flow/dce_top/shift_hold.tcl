@@ -25,11 +25,16 @@ estimate_parasitics -placement
 # The partitions' paths are left to the flow's own repair against the flow
 # SDC, which sees their func arcs and, since the views carry them, their
 # scan_clk arcs at once, so that a hold buffer there never costs func setup
-# unseen. These exclusions hold in this session only.
+# unseen. That exclusion covers the partitions' paths into the top's
+# registers and SRAMs only: their scan outputs go straight to the scan_out
+# ports, whose output hold the flow SDC does not time, and which missed it by
+# up to 162.7 ps at sign-off (top-route-4), so they are repaired here. These
+# exclusions hold in this session only.
 set_false_path -hold -from [get_ports {lane*_valid lane*_ctrl lane*_data* fab*_ready}]
 set_false_path -hold -to [get_ports {fab*_valid fab*_addr* fab*_data* crd*_flit crd*_slot* crd*_link_up
                                      hrdata* hreadyout hresp irq}]
-set_false_path -hold -from [get_cells u_port*]
+# all_registers holds the SRAMs too, whose Liberty has clocked checks.
+set_false_path -hold -from [get_cells u_port*] -to [all_registers]
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose

@@ -1,7 +1,14 @@
 # -----------------------------------------------------------------------------
-# pre_resize.tcl
-# Cell moves after global placement, ahead of repair
+# stage_moves.tcl
+# Cell moves after global placement, ahead of the scan stitch and repair
 # -----------------------------------------------------------------------------
+
+# Sourced by post_global_place.tcl of the top. The moves ran ahead of repair
+# but after the scan stitch up to top-route-5, so the chains through the
+# moved stages kept the order of their old places: the scan inputs of the
+# output stages' flops were among the slew misses of the routed top
+# (top-route-4, worst at a skid flop's SI pin). The chains are now stitched
+# on the moved cells.
 
 source $::env(TOP_FLOW_DIR)/output_stage.tcl
 source $::env(TOP_FLOW_DIR)/spine_stage.tcl
@@ -41,6 +48,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $found] > 0} {
-  puts "pre_resize: removing [dict size $found] placement buffers"
+  puts "stage_moves: removing [dict size $found] placement buffers"
   remove_buffers {*}[dict keys $found]
 }
