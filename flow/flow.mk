@@ -464,7 +464,7 @@ TOP_GRT_HOLD_MARGIN        ?= -1000
 # on signal 11 on 8 threads and on 4: its report read a path's slack after
 # the next query had freed it, which post_global_route.tcl no longer does.)
 TOP_GRT_HOLD_THREADS       := 4
-# Routing took some fast-corner hold paths about 30 ps below their global
+# Routing took some fast-corner hold paths about 20 ps below their global
 # route figure (top-route-4: -14.6 ps at global route, -33.7 ps routed), so
 # the repair aims 15 ps above zero.
 TOP_GRT_HOLD_REPAIR_MARGIN ?= 15
