@@ -51,6 +51,7 @@ means that the stage did not produce the figure.
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
+   mutants-5          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described

@@ -134,3 +134,27 @@ catch the deskew marker flag. The five left are listed in
 The interface leaves open when a lane is out of reset after a core reset,
 so the margins of 6 and 8 word times before the first marker pair are the
 bench's own. Gate-level simulation of the new checks was not run.
+
+7 After the sliced output register (mutants-5)
+==============================================
+
+On the RTL of commit ``f5ef0b4`` (the output register with a clock gate for
+every 38 bits) and the bench with the hand-off phase of ``crc_abort``
+(commit ``bbb52df``), ``signoff run --only lock,design,bench,coverage,mutants
+-j 4`` catches 26 of 30 in the full draw (one more proved equivalent) and 19
+of 20 in the control draw, so the check passes, and the pending row is
+removed. The new phase catches the inverted reset value of bit 12 of a
+drain channel's command copy (``u_drain3``), a survivor since mutants-3:
+its copies 24 to 27 are aborted with that bit set. The four survivors left
+are four of the five of section 3 (the deskew marker-pair flag has been
+caught since mutants-4): the lane b read side of port 3 not held by the
+core reset, the core reset synchronizer into port 6's lane a without its
+reset, the staging SRAM write enable stuck at 1, and the reset of the
+status code error flag of staging 3.
+
+=======================================  ==========  ==========
+Figure                                   mutants-4   mutants-5
+=======================================  ==========  ==========
+top mutants, full draw (26 needed)       25 of 30    26 of 30
+top mutants, control draw (14 needed)    19 of 20    19 of 20
+=======================================  ==========  ==========
