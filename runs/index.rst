@@ -44,6 +44,7 @@ means that the stage did not produce the figure.
    clean-port-1       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-1.rst
    clean-port-2       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-2.rst
    clean-port-3       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-3.rst
+   clean-port-4       dce_port  eco        +18.3           0           +5.6       0            0      −          clean-port-4.rst
    top-cts-6          dce_top   cts        −               −           −          −            −      −          top-cts-6.rst
    top-route-4        dce_top   eco        −54.0           −97         −24.4      0            0      −          top-route-4.rst
    top-views-1        dce_top   grt        −45.2           −           −14.6      0            −      −          top-views-1.rst
@@ -76,7 +77,8 @@ sign-off run on the routed top, with the hold figure at the fast corner and
 the router's final marker count in the DRC column. The clean-port-1
 figures are those of its ECO's own timing, equal to port-eco-1's; its
 sign-off run failed (see its record). The clean-port-2 figures are those
-of its sign-off run (SIGNOFF PASS). The top-cts-4 setup figure is that
+of its sign-off run (SIGNOFF PASS), as are the clean-port-3 and
+clean-port-4 figures. The top-cts-4 setup figure is that
 after the tree's repair, and its hold figure that of the fast corner on
 global-route parasitics before any repair there. The top-eco-1 figures
 are those of its hold repair on top-route-2's database, stopped before the
