@@ -225,8 +225,12 @@ if {$far_added} {
 # delayed a neighbouring branch enough that hold repair broke setup by
 # 276 ps). It gets a tap buffer of its own beside the buffer that drove its
 # net, fed from that buffer's input, so the upper net grows by one short
-# pin; each further round moves the tap one level up.
-proc port_tap {clock_iterm parent} {
+# pin; each further round moves the tap one level up. The late gates that
+# hang on one buffer share one tap: the eight gates of a sliced output
+# register, each tapped alone, put 33 taps on one net of the fourth level
+# (top-route-6, first tree), which slowed its other branch into a setup miss
+# of 78 ps after hold repair.
+proc port_tap {clock_iterms parent} {
   set block [ord::get_db_block]
   set index [incr ::port_tap_count]
   set master [[ord::get_db] findMaster $::port_tap_cell]
@@ -234,8 +238,10 @@ proc port_tap {clock_iterm parent} {
   set out [odb::dbNet_create $block port_clock_tap_${index}_clk]
   $out setSigType CLOCK
   [$tap findITerm A] connect [[$parent findITerm A] getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $out
+  foreach clock_iterm $clock_iterms {
+    $clock_iterm disconnect
+    $clock_iterm connect $out
+  }
   [$tap findITerm Y] connect $out
   lassign [$parent getLocation] x y
   $tap setLocation $x $y
@@ -277,41 +283,55 @@ proc port_balance {clock ports} {
         dict lappend free_early [[$iterm getNet] getName] $pin
       }
     }
-    # Moves first, then the buffers once parasitics follow the moves
-    set changed 0
+    # Late gates by the buffer that drives them, early gates one by one
+    set late_by_driver {}
     set delayed {}
     dict for {gate_name offsets} $gate_offsets {
       set worst [tcl::mathfunc::max {*}$offsets]
       set least [tcl::mathfunc::min {*}$offsets]
       set gate [$block findInst $gate_name]
-      set clock_iterm [$gate findITerm CLK]
       if {$worst > $::port_late_ps} {
-        # The gate's own tap buffer, or a new one in place of its driver
-        set tap [port_driver $clock_iterm]
-        if {$tap eq "" || ![string match port_clock_tap* [$tap getName]]} {
-          set parent $tap
-          if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-            puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, not driven by a buffer, left" $gate_name $least $worst]
-            continue
-          }
-          set tap [port_tap $clock_iterm $parent]
-        } else {
-          set parent [port_driver [$tap findITerm A]]
-          if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-            puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, at the top of the tree already" $gate_name $least $worst]
-            continue
-          }
-          port_tap_up $tap $parent
+        set driver [port_driver [$gate findITerm CLK]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          puts [format "port_clocks:   gate %s: %+.1f to %+.1f ps, not driven by a buffer, left" $gate_name $least $worst]
+          continue
         }
-        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, tapped above %s" \
-          $gate_name [llength $offsets] $least $worst [$parent getName]]
-        incr moved
-        incr changed
+        dict lappend late_by_driver [$driver getName] [list $gate_name [llength $offsets] $least $worst]
       } elseif {$least < -$::port_early_ps} {
         puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, delayed" \
           $gate_name [llength $offsets] $least $worst]
         lappend delayed $gate_name
       }
+    }
+
+    # Moves first, then the buffers once parasitics follow the moves: a
+    # tap moves one level up with all its gates, and the late gates on a
+    # tree buffer get one new tap
+    set changed 0
+    dict for {driver_name gates} $late_by_driver {
+      set driver [$block findInst $driver_name]
+      if {[string match port_clock_tap* $driver_name]} {
+        set parent [port_driver [$driver findITerm A]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+          puts "port_clocks:   tap $driver_name: at the top of the tree already"
+          continue
+        }
+        port_tap_up $driver $parent
+      } else {
+        set parent $driver
+        set clock_iterms {}
+        foreach entry $gates {
+          lappend clock_iterms [[$block findInst [lindex $entry 0]] findITerm CLK]
+        }
+        port_tap $clock_iterms $parent
+      }
+      foreach entry $gates {
+        lassign $entry gate_name count least worst
+        puts [format "port_clocks:   gate %s: %d port registers %+.1f to %+.1f ps, tapped above %s" \
+          $gate_name $count $least $worst [$parent getName]]
+      }
+      incr moved
+      incr changed
     }
     if {$changed} {
       estimate_parasitics -placement
