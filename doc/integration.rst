@@ -36,7 +36,8 @@ SPEF            extracted parasitics at each corner
 SDC             constraints of the ``func`` and ``shift`` modes
 ==============  ==========================================================
 
-Each Liberty view is written in a session with one corner loaded. The timing of
+Each Liberty view is written in a session with one corner loaded. The
+LEF's routing blockages cover the whole outline on every layer they name. The timing of
 the SRAMs rests on a typical-only view derated by 10%, so every SS and FF
 figure that depends on them is an estimate. The partition's views carry arcs
 from its ``scan_clk`` pin beside those from ``core_clk`` and the lane clock
@@ -167,8 +168,10 @@ The following items are open at the time of writing.
   slew limit in the output stages. The insertion of ``core_clk`` across
   both levels (792 ps) and its skew (390 ps) miss the 600 ps and 100 ps
   targets. drc has no complete run. The README's table gives every figure
-  with the run that gave it, and the next build (run top-route-5) carries
-  the fixes found so far.
+  with the run that gave it. The current build (run top-route-6), with the
+  output register's clock gates sliced, reads −28.6 ps of setup and
+  −4.9 ps of fast hold at global route; its routed figures are not yet
+  recorded.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)

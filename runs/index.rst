@@ -49,6 +49,8 @@ means that the stage did not produce the figure.
    top-route-4        dce_top   eco        −54.0           −97         −24.4      0            0      −          top-route-4.rst
    top-views-1        dce_top   grt        −45.2           −           −14.6      0            −      −          top-views-1.rst
    top-route-5        dce_top   grt        −29.7           −           −49.4      0            −      −          top-route-5.rst
+   rtl-ready-1        dce_top   place      −108.8          −           −          −            −      −          rtl-ready-1.rst
+   top-route-6        dce_top   grt        −28.6           −           −4.9       0            −      −          top-route-6.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -95,5 +97,6 @@ router's final marker count in the DRC column; at global route it read
 −45.2 ps of setup and −14.6 ps of fast hold. The top-views-1 figures are
 those of top-route-4's global route timed with the partition views that
 carry scan_clk arcs, equal in func mode to those on the func-mode views.
-The top-route-5 figures are those of the flow's report of its global
-route, with the hold figure at the fast corner.
+The top-route-5 and top-route-6 figures are those of the flow's report
+of their global route, with the hold figure at the fast corner. The
+rtl-ready-1 figure is that of its dropped trial, placed.

@@ -8,36 +8,38 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top on the L after the clock tree, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-4)](runs/img/top-route-4.png)
+![dce_top on the L after the clock tree, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-6)](runs/img/top-route-6.png)
 
 ## Status
 
 Both levels exist at full size and the RTL is frozen (the specification,
-section 8.7). **The partition `dce_port` is signed off**: after a hold ECO
-on its routed database (run port-eco-1, six threshold-voltage swaps, no new
-wiring) its full sign-off run gives SIGNOFF PASS, with all 26 applicable
-checks passing, among them slack at every corner in both modes, drc, lvs,
-routing, gatesim, equivalence, rtl, crossings, clocks, IR drop, power,
-coverage and mutants. Rebuilt from a clean checkout, the partition came out
-identical up to its final routed database, and its ECO made the same six
-swaps; the first such rebuild lost the router's patches in the ECO
-and failed routing and lvs (run clean-port-1), which the ECO script now
-avoids (run clean-port-2). Rebuilt once more on a machine that had not
-built it before, it again went through the same router marker counts and
-ECO figures, and its sign-off run gave SIGNOFF PASS with 28 checks (run
-clean-port-3).
+section 8.7), with one later change for a sign-off report: the fabric
+output register now has a clock gate for every 38 bits (run rtl-ready-1).
+**The partition `dce_port` is signed off**: after a hold ECO on its routed
+database (run port-eco-1, six threshold-voltage swaps, no new wiring) its
+full sign-off run gives SIGNOFF PASS, with all applicable checks passing,
+among them slack at every corner in both modes, drc, lvs, routing, gatesim,
+equivalence, rtl, crossings, clocks, IR drop, power, coverage and mutants.
+Rebuilt from a clean checkout, the partition came out identical up to its
+final routed database, and its ECO made the same six swaps; the first such
+rebuild lost the router's patches in the ECO and failed routing and lvs
+(run clean-port-1), which the ECO script now avoids (run clean-port-2).
+Rebuilt on machines that had not built it before, it went through the same
+router marker counts and ECO figures twice more, and each sign-off run gave
+SIGNOFF PASS with 28 checks (runs clean-port-3 and clean-port-4, the latter
+in 1 h 41 min to its views on 6 threads).
 
-**The top `dce_top` is not signed off.** Its layout top-route-4 is routed
-end to end on this machine: the flow of commit `d3c3c16` to global route,
-detailed route clean after 19 iterations (2 h 32 min on 14 threads), the
-final stage, and the ECO of `make top-eco` (commit `71d70ae`: 24 clock
-nets renamed apart from the buffers that share their names, then 45
-threshold-voltage swaps for setup and 608 for hold, with no new wiring).
-Its sign-off run (`--only`, every check but drc, gatesim, coverage,
-mutants, faults and rebuilt; configuration of commit `a8a2eac`) gives
-SIGNOFF PARTIAL with 22 checks passing, among them routing, lvs (7 of 7),
-static IR drop (1.18%), equivalence, crossings, sdc, constrained and
-exceptions, and three open:
+**The top `dce_top` is not signed off.** Its last routed and signed
+layout is top-route-4, on the RTL before the sliced output register: the
+flow of commit `d3c3c16` to global route, detailed route clean after 19
+iterations (2 h 32 min on 14 threads), the final stage, and the ECO of
+`make top-eco` (commit `71d70ae`: 24 clock nets renamed apart from the
+buffers that share their names, then 45 threshold-voltage swaps for setup
+and 608 for hold, with no new wiring). Its sign-off run (`--only`, every
+check but drc, gatesim, coverage, mutants, faults and rebuilt;
+configuration of commit `a8a2eac`) gives SIGNOFF PARTIAL with 22 checks
+passing, among them routing, lvs (7 of 7), static IR drop (1.18%),
+equivalence, crossings, sdc, constrained and exceptions, and three open:
 
 - slack: setup −54.0 ps at the slow corner on 4 endpoints, the worst from
   `fab1_ready` into channel 1's output clock gate enable; fast hold
@@ -66,33 +68,39 @@ which that build's shift-mode repair left out, and −37.3 ps on paths out
 of the partitions.
 Each open item stands in `signoff/pending` with its cause.
 
-The next layout, top-route-5, is rebuilt to global route on the
-partition's views with arcs from its `scan_clk` pin (so that shift mode
-times the partitions' outputs from the clock that reaches their
-registers), with each fabric channel's `valid` and `ready` pins in the
-middle of its pins, and with the repair after global route reading the
-project's SDC again on the global route's parasitics. At global route it
-reads, on the flow's report: no overflow, setup −29.7 ps at the slow
-corner (top-route-4: −45.2), fast hold −49.4 ps on 5 endpoints, and
-shift-mode hold −62.5 ps on 14 endpoints (top-route-4: −213.6 ps on
-3,307); its detailed route is not yet part of the record. Its shift
-constraints have since changed form (the same figures, but an input of
-the tree stage), so the next build of the top starts again at the tree.
+The current layout, top-route-6 (commit `a2b2472`, rebuilt from synthesis
+on a replaced machine), carries the sliced output register and the fixes
+found since: partition views with arcs from its `scan_clk` pin, each
+fabric channel's `valid` and `ready` pins in the middle of its pins, the
+repair after global route on the project's SDC read again, the scan chains
+stitched after the output and spine stages are moved, the partitions' scan
+outputs in the shift-mode hold repair, a 15 ps hold target after global
+route, and one tap for the late clock gates on one tree buffer. It is
+placed on the partition's views after its tree, so the top no longer
+waits for the partition's detailed route. At global route it reads, on the
+flow's report: no overflow, setup −28.6 ps at the slow corner on 16
+endpoints (row-valid paths into SRAM read addresses, whose hold repair
+cost their setup; no ready input into a clock gate enable), and fast hold
+−4.9 ps on one endpoint (top-route-4: −45.2 ps on 34 and −14.6 ps on 35).
+Its detailed route, ECO and sign-off are not yet part of the record, so
+the open items above are those of top-route-4.
 
 The top's port budgets count from the mean clock arrival, so the tree
 brings the registers on port paths there (`flow/dce_top/port_clocks.tcl`,
-after the tree and before timing repair): a clock gate whose port
-registers are late gets a tap buffer of its own, fed one level further up
-the tree each round, early port registers get delay buffers, a register
-clock pin over 55 ps gets a buffer beside it, and the scan input of the
-hclk entry mux gets delay buffers until the AHB registers meet the scan
-clock's mean in shift mode. The mutant check catches 25 of 30 at the top,
-where 26 are needed (run mutants-4). `make signoff` has not run end to end
-from a clean checkout. The figures below come from commit `fc619ae` for
-the partition (and `399a0ef` for its clean rebuilds, clean-port-2 and
-clean-port-3), `58cbebc` for top-route-3, `d3c3c16` with the ECO of
-`71d70ae` for top-route-4, and `807a708` for top-route-5, with the runs
-named beside them.
+after the tree and before timing repair): the late clock gates on one
+tree buffer get a tap buffer of their own, fed one level further up the
+tree each round, early port registers get delay buffers, a register clock
+pin over 55 ps gets a buffer beside it, and the scan input of the hclk
+entry mux gets delay buffers until the AHB registers meet the scan clock's
+mean in shift mode. The mutant check catches 26 of 30 at the top, the
+number needed, since the bench drives aborts and releases at the output
+hand-off under a fabric that waits for valid (run mutants-5). `make
+signoff` has not run end to end from a clean checkout. The figures below
+come from commit `fc619ae` for the partition (and `399a0ef` for its clean
+rebuilds, clean-port-2 to clean-port-4), `58cbebc` for top-route-3,
+`d3c3c16` with the ECO of `71d70ae` for top-route-4, `807a708` for
+top-route-5 and `a2b2472` for top-route-6, with the runs named beside
+them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,14 +111,14 @@ named beside them.
 | Setup / hold, dce_port, shift | slack at least 0 | setup +565.9 ps at SS, hold +37.7 / +21.6 / +5.6 ps at SS / TT / FF | port-eco-1 sign-off, clean-port-2 |
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass | port-eco-1 sign-off |
 | Slew, capacitance, dce_top | Liberty and SDC limits | **83** pins over the slew limit at SS (worst 0.485 ns against 0.32), 62 at TT, 59 at FF, all in the output stages; **1** pin at 24.33 fF against 23.04 | top-route-4 sign-off run (`--only`) |
-| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views | top-place-6 |
-| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints), hold +5.0 ps at FF, placement parasitics (top-route-5: −2.9 and +5.1 ps) | top-route-4, top-route-5 |
-| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−45.2 ps** at SS (34 endpoints, all from `fab*_ready`), hold **−14.6 ps** at FF (35); top-route-5: setup **−29.7 ps** (36), hold **−49.4 ps** (5) | top-route-4, top-route-5 |
+| Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views; top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-place-6, top-route-6 |
+| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints), hold +5.0 ps at FF, placement parasitics (top-route-5: −2.9 and +5.1 ps; top-route-6: **−25.1 ps** on 29 and +5.0 ps) | top-route-4, top-route-5, top-route-6 |
+| Setup / hold, dce_top, func, global route | slack at least 0 | setup **−45.2 ps** at SS (34 endpoints, all from `fab*_ready`), hold **−14.6 ps** at FF (35); top-route-5: setup **−29.7 ps** (36), hold **−49.4 ps** (5); top-route-6: setup **−28.6 ps** (16, row valid into SRAM read addresses), hold **−4.9 ps** (1) | top-route-4, top-route-5, top-route-6 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−54.0 ps** at SS (4 endpoints, the worst `fab1_ready` into an output clock gate enable), hold +16.2 / **−1.9 / −24.4 ps** at SS / TT / FF (0 / 1 / 139 endpoints) | top-route-4 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | routed: **−88.9 / −125.9 / −155.8 ps** at SS / TT / FF, partition outputs into the SRAMs on func-mode views; output hold of `scan_out[1]` **−146.2 / −155.2 / −162.7 ps**; at global route of top-route-5, on views with `scan_clk` arcs: **−62.5 ps** at FF on 14 endpoints (the `fab*_ready` inputs) | top-route-4 sign-off run, top-route-5 |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **102.3 / 95.2 / 90.6 ps** at SS / TT / FF, 6 / 8 / 8 of 1,200 over (922 over at SS in top-route-3) | top-route-4 sign-off run |
 | Clock pin slew at TT, dce_top | 60 ps | **61.8 ps** on 2 pins | top-route-4 sign-off run |
-| Global route overflow, dce_top | none | 0 in top-route-4 and top-route-5; at the spine's turn 15 of 27,738 gcells at 90% or more (top-route-1) | top-route-4, top-route-5, top-route-1 (`make top-congestion`) |
+| Global route overflow, dce_top | none | 0 in top-route-4, top-route-5 and top-route-6; at the spine's turn 15 of 27,738 gcells at 90% or more (top-route-1) | top-route-4 to top-route-6, top-route-1 (`make top-congestion`) |
 | Detailed route markers, dce_top | none | 0 after 19 iterations; sign-off routing passes | top-route-4 |
 | DRC, dce_top | clean | no complete run; in the first 149 of 572 windows, 168,867 of 180,248 markers lie in seven rules that sign-off does not judge (stock: via-width rules V7.M8, V2.M3, V5.M6, V6.M7 AUX.2 on the grid's via arrays, LIG.S.4-5, M4.S.5, V1.S.4, M5.S.5), the rest not recorded | top-route-3 drc run (stopped) |
 | LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` | top-route-4 sign-off run |
@@ -122,8 +130,8 @@ named beside them.
 | core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 77.5 / **347.8 ps**, over its 250 ps share; across both levels, flat on the routed top: skew **389.8 ps**, insertion **792.1 ps** at SS (287.8 / 535.2 ps at FF) | port-route-4, top-route-4 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
 | Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top 1.18% (8.27 mV) on the worse rail | port-eco-1 sign-off, top-route-4 sign-off run (`--only`) |
-| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-4 (`--only coverage`) |
-| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top **25** / 19 | port-eco-1 sign-off, mutants-4 |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.6% / 99.6% at the top | port-eco-1 sign-off, mutants-5 (`--only coverage`) |
+| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top 26 / 19 | port-eco-1 sign-off, mutants-5 |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
 | Cells, dce_port (estimate 24,000) | | 26,365 synthesized by the sign-off count, 32,300 placed with taps and repair, at EB_DEPTH 12 | port-route-4 |
 | Cells, dce_top's own (estimate 15,000) | | 42,119 logic cells at the size check (ceiling 45,000), 56,265 placed | top-place-5, top-place-6 |
@@ -156,7 +164,8 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 | `bash .ci/run` | the whole CI sequence |
 | `make port-place`, `make top-place` | each level through detailed placement |
 | `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
-| `make port-views` | the partition's abstract and timing views, one corner a session, which the top's stages read: run it before them whenever the partition or `flow/dce_port/views.sdc` changes (`make views` and `make signoff` do) |
+| `make port-views` | the partition's final abstract and timing views, one corner a session, which the top's tree and later stages read: run it before them whenever the partition or `flow/dce_port/views.sdc` changes (`make views` and `make signoff` do) |
+| `make port-early-views` | the partition's views after its tree, which the top's synthesis and placement read (`make top-synth` runs it); the top's tree stage fails if their LEF differs from the final one |
 | `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps, no new wiring) |
 | `make top-eco`, `make top-eco-check` | the top's ECO on its routed database (nets named apart from their instances, then threshold-voltage swaps for setup and for hold, no new wiring), and its check, which fails on any hold miss at the fast corner or setup miss at the slow corner |
 | `make top-congestion` | the top's global-route congestion map after the tree, with figures at the spine's turn |
