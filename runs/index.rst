@@ -51,6 +51,7 @@ means that the stage did not produce the figure.
    top-route-5        dce_top   grt        −29.7           −           −49.4      0            −      −          top-route-5.rst
    rtl-ready-1        dce_top   place      −108.8          −           −          −            −      −          rtl-ready-1.rst
    top-route-6        dce_top   grt        −28.6           −           −4.9       0            −      −          top-route-6.rst
+   clock-trial-1      both      cts        −               −           −          −            −      −          clock-trial-1.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -99,4 +100,6 @@ those of top-route-4's global route timed with the partition views that
 carry scan_clk arcs, equal in func mode to those on the func-mode views.
 The top-route-5 and top-route-6 figures are those of the flow's report
 of their global route, with the hold figure at the fast corner. The
-rtl-ready-1 figure is that of its dropped trial, placed.
+rtl-ready-1 figure is that of its dropped trial, placed. clock-trial-1
+built clock trees alone on both levels' placed databases, to compare cells
+and settings by their core_clk insertion; it has no slack figure.

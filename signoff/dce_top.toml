@@ -7,10 +7,15 @@ include  = "signoff/dce_top.limits.toml"
 design   = "designs/dce_top.json"
 patience = 4
 
+# The layout judged is the ECO variant's; -D variant=base judges the final
+# database before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/dce_top/results/asap7/dce_top/base/1_2_yosys.v"
-odb   = "build/dce_top/results/asap7/dce_top/eco/6_final.odb"
-gds   = "build/dce_top/results/asap7/dce_top/eco/6_final.gds"
+odb   = "build/dce_top/results/asap7/dce_top/$variant/6_final.odb"
+gds   = "build/dce_top/results/asap7/dce_top/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
