@@ -113,7 +113,36 @@ Letting the tree builder balance the gates spread them more (554 to
 768 ps), as the tree settings' comment in ``flow/dce_top/backend.mk``
 records for an earlier tree.
 
-5 What follows
+5 The partition's tree stage with the new cells
+================================================
+
+The partition's whole tree stage (``do-4_1_cts do-4_cts``: tree, port
+budgets against the built tree, timing repair at both corners, legalization)
+then ran on clean-port-4's placed database, on 4 threads, with the tree
+cells BUFx16f and BUFx12 in SLVT, clusters of 30 sinks within 60 um, the
+clock entry muxes swapped for the SLVT AO21x2 and the clock gates for the
+SLVT ICGx2. Against the same stage of clean-port-4 (its 6-thread run), both
+read on placement estimates with clock wires as M5, at SS:
+
+=====================================  ===================  ===================
+Tree stage                             clean-port-4         trial
+=====================================  ===================  ===================
+core_clk arrival min / mean / max      327.4 / 346.1 /      225.1 / 260.4 /
+                                       361.0 ps             277.7 ps
+lane clock arrival max (a, b)          231.0, 237.0 ps      185.5, 187.8 ps
+setup misses before repair             7                    0
+hold endpoints before repair           3,106                2,439
+hold buffers                           3,238                2,627
+setup, core_clk / lanes (4_cts.rpt)    +40.1 / +96.2 ps     +39.9 / +62.0 ps
+hold at SS, core_clk                   +33.9 ps             +37.6 ps
+crossings group, setup at SS           −219.9 ps (78)       +0.6 ps
+=====================================  ===================  ===================
+
+The lane inputs keep less setup margin because the lane registers are
+clocked earlier against the same input budgets. The trial was not taken to
+global route.
+
+6 What follows
 ==============
 
 - SLVT clock cells at both levels, with BUFx16f beside BUFx12, clusters of

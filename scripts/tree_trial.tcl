@@ -11,6 +11,14 @@
 # flow. TRIAL_SWAPS lists pairs of masters (from, to) swapped ahead of the
 # tree. The figures are for comparing trials with each other: they are not
 # those of the flow's tree stage. Lines of the report start with TRIAL.
+#
+# Run through the flow's run target, on a work folder that holds a copy of
+# the level's 3_place.odb and 3_place.sdc, for example:
+#   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/dce_port/backend.mk \
+#     WORK_HOME=<folder> NUM_CORES=1 DONT_USE_CELLS='...' run \
+#     RUN_SCRIPT=$PWD/scripts/tree_trial.tcl RUN_LOG_NAME_STEM=trial \
+#     TRIAL_CTS_ARGS='-sink_clustering_enable -repair_clock_nets ...'
+# (the top also needs PORT_VIEWS, as its flow does).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc

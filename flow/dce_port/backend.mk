@@ -16,7 +16,14 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # -----------------------------------------------------------------------------
 
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The partition's share of the core_clk insertion is 250 ps from its pin.
+# With BUFx12 LVT the tree read 327 to 361 ps at the slow corner; SLVT
+# BUFx16f and BUFx12, clusters of 30 sinks within 60 um and the SLVT entry
+# muxes and clock gates of pre_cts.tcl read 225 to 278 ps, with half the
+# tree buffers and a fifth fewer hold buffers (run clock-trial-1).
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL  = $(PORT_FLOW_DIR)/pre_cts.tcl
 
 # Port budgets count from the mean register arrival, which exists only once

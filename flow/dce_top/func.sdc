@@ -48,8 +48,10 @@ if {![info exists ::scan_controls_free]} {
   # from their functional clock pins, since the clock muxes that choose
   # between them lie inside the partitions, where this case analysis does
   # not reach a view. With scan_mode at 0 those muxes pass the functional
-  # clocks, so the views' scan_clk arcs are disabled here.
-  set_disable_timing -from scan_clk [get_cells u_port*]
+  # clocks, so the views' scan_clk arcs are disabled here. Flat timing reads
+  # the partitions as netlists, whose instances are hierarchical and reach
+  # the muxes by case analysis, so only leaf instances (the views) count.
+  set_disable_timing -from scan_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
 }
 
 # =============================================================================

@@ -32,9 +32,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # them lie inside the partitions, where this case analysis does not reach a
 # view. With scan_mode at 1 those muxes pass scan_clk from the partitions'
 # own scan_clk pin, so the views' functional clock arcs are disabled here.
-set_disable_timing -from core_clk [get_cells u_port*]
-set_disable_timing -from lane_a_clk [get_cells u_port*]
-set_disable_timing -from lane_b_clk [get_cells u_port*]
+# Flat timing reads the partitions as netlists, whose instances are
+# hierarchical and reach the muxes by case analysis, so only leaf instances
+# (the views) count.
+set_disable_timing -from core_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
+set_disable_timing -from lane_a_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
+set_disable_timing -from lane_b_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
 
 # =============================================================================
 # Drivers, loads and derates
