@@ -158,20 +158,19 @@ The following items are open at the time of writing.
   port-eco-1) its full sign-off run gives SIGNOFF PASS. Its core clock
   insertion (348 ps) is over its 250 ps share of the 600 ps from the top
   pin, which the project's own clock check reports.
-- The top is routed to GDS (run top-route-4) and its sign-off run, with
-  every check but drc, gatesim and the function checks, passes 22 checks,
-  lvs and IR drop among them. Open there: setup by 54.0 ps at the slow
-  corner on the ``fab*_ready`` inputs, fast-corner hold by up to 24.4 ps,
-  shift-mode hold on the partitions' outputs into the SRAMs (from the
-  func-mode partition views of that build), eight port registers outside
-  the 47.1 ps window around the mean clock arrival, and 83 pins over the
-  slew limit in the output stages. The insertion of ``core_clk`` across
-  both levels (792 ps) and its skew (390 ps) miss the 600 ps and 100 ps
-  targets. drc has no complete run. The README's table gives every figure
-  with the run that gave it. The current build (run top-route-6), with the
-  output register's clock gates sliced, reads −28.6 ps of setup and
-  −4.9 ps of fast hold at global route; its routed figures are not yet
-  recorded.
+- The top is routed to GDS (run top-route-6) and its sign-off run, with
+  every check but drc, gatesim and the function checks, passes 21 checks,
+  lvs, routing and IR drop among them. Open there: setup by 10.8 ps at the
+  slow corner on one ``fab0_ready`` path, fast-corner hold by up to
+  4.1 ps in func mode and 10.6 ps in shift mode on eight endpoints, two
+  port registers 0.7 ps outside the 47.1 ps window around the mean clock
+  arrival, and three pins over the slew limit in channel 0's output stage.
+  The crossing check fails on the partition views' ``scan_clk`` arcs,
+  which it reads as a second launching clock in func mode. drc finds one
+  judged rule broken, V6 spacing at the fabric ports' pins on the east
+  edge. The insertion of ``core_clk`` across both levels (724 ps) and its
+  skew (325 ps) miss the 600 ps and 100 ps targets. The README's table
+  gives every figure with the run that gave it.
 - A ZRUN of 32 blocks stalls its transmitter for about 3 core cycles even with
   11 flit credits (Dassie-CE Specification, section 8.3).
 - The SRAM input hold under skew (finding S4 of the Dassie-CE Design Review)

@@ -50,7 +50,7 @@ means that the stage did not produce the figure.
    top-views-1        dce_top   grt        −45.2           −           −14.6      0            −      −          top-views-1.rst
    top-route-5        dce_top   grt        −29.7           −           −49.4      0            −      −          top-route-5.rst
    rtl-ready-1        dce_top   place      −108.8          −           −          −            −      −          rtl-ready-1.rst
-   top-route-6        dce_top   grt        −28.6           −           −4.9       0            −      −          top-route-6.rst
+   top-route-6        dce_top   eco        −10.8           −11         −4.1       0            90     −          top-route-6.rst
    clock-trial-1      both      cts        −               −           −          −            −      −          clock-trial-1.rst
    mutants-1          dce_top   bench      −               −           −          −            −      −          mutants-1.rst
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
@@ -98,8 +98,13 @@ router's final marker count in the DRC column; at global route it read
 −45.2 ps of setup and −14.6 ps of fast hold. The top-views-1 figures are
 those of top-route-4's global route timed with the partition views that
 carry scan_clk arcs, equal in func mode to those on the func-mode views.
-The top-route-5 and top-route-6 figures are those of the flow's report
-of their global route, with the hold figure at the fast corner. The
+The top-route-5 figures are those of the flow's report of its global
+route, with the hold figure at the fast corner. The top-route-6 figures are
+those of the sign-off run on its routed ECO database (``--only``), with TNS
+as the sum of its setup misses at SS, the hold figure at the fast corner in
+func mode, and in the DRC column the markers of the one judged rule in its
+drc run on the database before the ECO (the router ended with none); at
+global route it read −28.6 ps of setup and −4.9 ps of fast hold. The
 rtl-ready-1 figure is that of its dropped trial, placed. clock-trial-1
 built clock trees alone on both levels' placed databases, to compare cells
 and settings by their core_clk insertion; it has no slack figure.
