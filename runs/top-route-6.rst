@@ -265,6 +265,12 @@ fails::
 All 90 markers lie in one column of V6 cuts at x 429.89 to 429.95 um,
 between y 101 and 150 um, on the east edge of the die, where the fabric
 ports' pins stand on M4 and M6 in turn; no V6 marker lies elsewhere in
-the windows drawn, the power grid's V6 arrays (78 nm cut pitch) included. Which wires the cuts join was
-not traced in this run. The windows sampled cover part of that edge only,
-so the edge may hold more of them.
+the windows drawn, the power grid's V6 arrays (78 nm cut pitch) included.
+Read from the database, each M6 pin there (0.192 by 0.032 um) is reached
+by two V6 cuts of its own net, 70 to 110 nm apart, for instance
+``fab2_data[190]`` at y 144.650 and 144.720 um: 38 nm between the cuts,
+under the deck's 45 nm, which the router, ending with no marker, did not
+flag.
+The windows sampled cover part of that edge only, so the edge may hold
+more of them. The M6 pins want longer shapes, or the edge M4 alone, on
+the next floorplan.

@@ -57,8 +57,9 @@ failed:
 
 drc ran in full for the first time, on the final database before the ECO
 (the swaps change flavours only): one judged rule fails, V6.S.1-2-3, with
-90 markers in one column of V6 cuts on the die's east edge, where the
-fabric ports' pins stand on M4 and M6; 444,163 markers in 22 rules that
+90 markers in one column of V6 cuts on the die's east edge, where each
+of the fabric ports' M6 pins is reached by two cuts of its own net 38 nm
+apart, under the deck's 45; 444,163 markers in 22 rules that
 stock blocks break too are not judged. Flat timing across both levels
 (`make flat-timing`) reads setup −85.3 ps at the slow corner on the same
 `fab0_ready` path (its input budget counts from a mean over the
