@@ -142,7 +142,44 @@ The lane inputs keep less setup margin because the lane registers are
 clocked earlier against the same input budgets. The trial was not taken to
 global route.
 
-6 What follows
+6 The top's tree stage with the new cells
+=========================================
+
+The top's whole tree stage (``do-4_1_cts do-4_cts``, 4 threads) then ran
+on top-route-6's placed database with the tree in SLVT BUFx16f and BUFx12
+(the tree builder's ``-buf_list`` braced, since ``CTS_ARGS`` passes it as
+one argument), the partition branch in BUFx16f SLVT, the clock entry muxes
+in the SLVT AO21x2 and the clock gates in the SLVT ICGx2, on the
+partition's present views (``PARTITION_CLOCK_LATENCY`` 310). Against the
+same stage of top-route-6, placement estimates, SS:
+
+=====================================  ===================  ===================
+Tree stage                             top-route-6          trial
+=====================================  ===================  ===================
+partition clock pins                   370.4 ps             297.5 ps
+top's registers, mean, before the      588.0 ps             479.0 ps
+balance
+buffers ahead of the top's tree to     3 (80 ps)            7 (121 ps)
+wait for the partitions
+top's registers, mean, after the       667.9 ps             600.0 ps
+balance
+port registers' mean after the tree    621.0 ps             556.1 ps
+port clock step                        met the window in    left 218 port
+                                       round 6 (+26.2 ps)   registers +120 ps
+                                                            late after round 5
+=====================================  ===================  ===================
+
+The branch and the top's tree are 73 and 109 ps faster; with the
+partition's present latency the balance pads the top's tree by 121 ps to
+wait for the partitions, so its registers end 68 ps earlier. With the
+partition's new tree (about 260 ps) most of that padding goes. The
+port clock step came within +30.5 ps by its third round; its fourth moved
+a group of 218 port registers' gate taps up the faster tree and made them
+later, not earlier, and it ended on that round. The step should keep its
+best round and undo a move that does not help. The trial's repair and
+later figures are not part of this record.
+
+7 What follows
 ==============
 
 - SLVT clock cells at both levels, with BUFx16f beside BUFx12, clusters of
@@ -151,6 +188,8 @@ global route.
   the partition's new figure: about 140 ps of insertion at SS in these
   trials. SLVT's share stays far under 28% (about 1,000 clock cells of the
   partition's 32,000).
+- The port clock step must judge each tap move and keep its best round
+  (section 6) before the top's tree goes to SLVT.
 - The port clock step's pin buffer is a BUFx4 (``PORT_CLOCK_CELL``): beside
   a partition's clock pin it drives 35 fF and gives the pin a 121 ps edge,
   slower than the branch buffer it relieves. Partition pins want a BUFx16f
