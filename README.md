@@ -88,9 +88,9 @@ signoff` has not run end to end from a clean checkout. The figures below
 come from commit `fc619ae` for the partition (and `399a0ef` for its clean
 rebuilds, clean-port-2 to clean-port-4), `58cbebc` for top-route-3,
 `d3c3c16` with the ECO of `71d70ae` for top-route-4, `807a708` for
-top-route-5, `a2b2472` for top-route-6 (its sign-off and flat timing on the
-configuration of `ecbbbe0`) and `ecbbbe0` for clock-trial-1, with the runs
-named beside them. The partition's clock tree settings changed after its
+top-route-5, `a2b2472` for top-route-6 (its sign-off on the configuration
+of `ecbbbe0`, its flat timing with the SDC of `81a55a8`) and `ecbbbe0` to
+`c0a619d` for clock-trial-1, with the runs named beside them. The partition's clock tree settings changed after its
 sign-off (run clock-trial-1); its figures below are those of the earlier
 settings.
 
