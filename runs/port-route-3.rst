@@ -1,6 +1,6 @@
-=============================================
+==============================================
 port-route-3: dce_port with the sign-off fixes
-=============================================
+==============================================
 
 The partition was rebuilt from global placement with the fixes of
 port-route-2 (buffers at the scan ports that had none, a hold repair against

@@ -77,15 +77,15 @@ corner, placement parasitics, from the core clock pin, in ps). Four buffers
 went ahead of the top's tree, until the partitions' registers (pins at
 369.8 ps plus 310) stood 14 ps after the mean of the top's registers.
 
-=====================================  ============  ========
-Sinks                                  Arrival       Count
-=====================================  ============  ========
-partition clock pins                   369.9 to 370.7       8
-clock gate clock pins                  517.2 to 621.9     161
-registers fed directly                 504.4 to 658.8   3,392
-registers behind clock gates           594.8 to 757.1   8,480
-SRAM clock pins                        593.3 to 698.3      64
-=====================================  ============  ========
+=====================================  ==============  ========
+Sinks                                  Arrival         Count
+=====================================  ==============  ========
+partition clock pins                   369.9 to 370.7  8
+clock gate clock pins                  517.2 to 621.9  161
+registers fed directly                 504.4 to 658.8  3,392
+registers behind clock gates           594.8 to 757.1  8,480
+SRAM clock pins                        593.3 to 698.3  64
+=====================================  ==============  ========
 
 The repair after the tree (42 minutes, against 86 in top-cts-1) met setup
 and left five SRAM read address pins short of hold at the fast corner::

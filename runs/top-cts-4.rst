@@ -14,17 +14,17 @@ misses after routing.
 Clock arrival at the slow corner from the core clock pin, in ps, on the
 placement estimate the tree was built on and on global-route parasitics:
 
-=============================  =========================  =========================
+=============================  ==========================  ==========================
 Sinks                          distance 100 (top-route-2)  distance 50 (top-cts-4)
-=============================  =========================  =========================
-placement: direct registers    517 to 678, mean 580       537 to 697, mean 576
-placement: gated registers     612 to 793, mean 725       620 to 773, mean 709
-placement: all top registers   517 to 793                 537 to 773
-global route: direct           526 to 733, mean 597       550 to 720, mean 594
-global route: gated            625 to 876, mean 761,      636 to 867, mean 750,
-                               p95 869                    p95 861
-global route: worst hold, FF   −66.1 ps, TNS −23.4 ns     −73.1 ps, TNS −33.4 ns
-=============================  =========================  =========================
+=============================  ==========================  ==========================
+placement: direct registers    517 to 678, mean 580        537 to 697, mean 576
+placement: gated registers     612 to 793, mean 725        620 to 773, mean 709
+placement: all top registers   517 to 793                  537 to 773
+global route: direct           526 to 733, mean 597        550 to 720, mean 594
+global route: gated            625 to 876, mean 761,       636 to 867, mean 750,
+                               p95 869                     p95 861
+global route: worst hold, FF   −66.1 ps, TNS −23.4 ns      −73.1 ps, TNS −33.4 ns
+=============================  ==========================  ==========================
 
 Both trees were hold-repaired after the tree at a margin of 5 ps on the
 placement estimate (worst left −27.7 and −17.5 ps on scan hops). The

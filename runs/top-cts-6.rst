@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 top-cts-6: port registers brought to the mean clock arrival (trial)
-==================================================================
+===================================================================
 
 Sign-off's clock check holds every register on a port path to within 5%
 of the period (47.1 ps for core_clk) of the mean arrival of all the

@@ -1,6 +1,6 @@
-============================================
+=============================================
 top-place-6: a column of rows for lane inputs
-============================================
+=============================================
 
 The top was placed again (ORFS, 8 threads) on the committed RTL of
 top-place-5 and the views of the routed partition from port-route-3. The

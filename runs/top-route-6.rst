@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 top-route-6: the top rebuilt with sliced output gates, on a new machine
-=====================================================================
+=======================================================================
 
 The top was rebuilt from synthesis on a machine whose build folder was
 empty, with the partition of clean-port-4, on 8 threads. Against
