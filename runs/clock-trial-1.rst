@@ -177,9 +177,9 @@ port clock step came within +30.5 ps by its third round; its fourth moved
 a group of 218 port registers' gate taps up the faster tree and made them
 later, not earlier, and it ended on that round. The step should keep its
 best round and undo a move that does not help. The repair that followed
-read −233.4 ps of setup at SS on channel 0's output clock gate enables,
-whose registers that round had made late, and the trial was stopped
-there.
+read −233.4 ps of setup at SS on channel 0's output clock gate enables
+(``u_drain0.u_output/u_output.gen_slice[5]``), among the gates whose
+taps the port clock step had moved, and the trial was stopped there.
 
 7 What follows
 ==============
