@@ -7,11 +7,12 @@ CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_WORK         ?= $(CHECKS_DIR)/build/checks
 CHECK_OPENROAD     := openroad -no_init -no_splash -threads 2 -exit
 
-# Each level's results are those of its ECO where that exists
+# Each level's results are those of its ECO where that exists (the top's
+# routing ECO)
 LEVEL              ?= dce_port
 PORT_ECO_FINAL     := $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/eco
 CHECK_PORT_RESULTS ?= $(if $(wildcard $(PORT_ECO_FINAL)/6_final.odb),$(PORT_ECO_FINAL),$(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base)
-TOP_ECO_FINAL      := $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/eco
+TOP_ECO_FINAL      := $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/reroute
 CHECK_TOP_RESULTS  ?= $(if $(wildcard $(TOP_ECO_FINAL)/6_final.odb),$(TOP_ECO_FINAL),$(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/base)
 CHECK_RESULTS      ?= $(if $(filter dce_port,$(LEVEL)),$(CHECK_PORT_RESULTS),$(CHECK_TOP_RESULTS))
 
@@ -93,6 +94,34 @@ check-scan:
 	@test -n "$(NETLIST)$(DB)" || { echo "error: no stitched database of $(LEVEL) (3_3_place_gp.odb or later)"; echo FAIL; exit 1; }
 	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(DB))' NETLIST='$(NETLIST)' CHECK_WORK=$(CHECK_WORK) \
 	  BLOCK_DB='$(if $(filter dce_top,$(LEVEL)),$(CHECK_PORT_DB))' $(CHECKS_DIR)/scripts/scan_shift.sh
+
+# -----------------------------------------------------------------------------
+# Clocks on the partitions' outputs at the top, each mode (stands in for the
+# point that sign-off's crossing search misses: see scripts/view_clocks.tcl)
+# -----------------------------------------------------------------------------
+
+VIEW_CLOCK_DB    ?= $(CHECK_TOP_RESULTS)/6_final.odb
+VIEW_CLOCK_VIEWS ?= $(CHECKS_DIR)/build/dce_port/views
+VIEW_CLOCK_LIBS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                    $(VIEW_CLOCK_VIEWS)/dce_port_slow.lib
+
+.PHONY: check-view-clocks check-view-clocks-bad
+
+check-view-clocks:
+	@for mode in func shift; do \
+	  DB=$(VIEW_CLOCK_DB) LIBS='$(VIEW_CLOCK_LIBS)' SDC=$(CHECKS_DIR)/flow/dce_top/$$mode.sdc MODE=$$mode \
+	    $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/view_clocks.tcl || exit 1; \
+	done
+
+# The bad input: func mode's SDC without its disabled view arcs must fail
+check-view-clocks-bad:
+	@mkdir -p $(CHECK_WORK)
+	grep -v set_disable_timing $(CHECKS_DIR)/flow/dce_top/func.sdc > $(CHECK_WORK)/func_no_disable.sdc
+	@if DB=$(VIEW_CLOCK_DB) LIBS='$(VIEW_CLOCK_LIBS)' SDC=$(CHECK_WORK)/func_no_disable.sdc MODE=func \
+	    $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/view_clocks.tcl; then \
+	  echo "check-view-clocks-bad: the check passed on the bad input"; exit 1; \
+	else echo "check-view-clocks-bad: the check failed on the bad input, as it must"; fi
 
 # -----------------------------------------------------------------------------
 # Layout picture for run records

@@ -14,10 +14,39 @@ set ::pin_length 0.192
 
 # Pins on a vertical edge use M4 and M6, on a horizontal edge M5, at the
 # layer's own width. A pin is centred on its location, so it is moved inward
-# by half its length from the edge point given.
+# by half its length from the edge point given, and onto the nearest track
+# of its layer. Off their tracks (run top-route-6), the router reached 661
+# east-edge M6 pins through a jog on M7 whose two V6 cuts stood closer than
+# the deck allows (V6.S.1-2-3), which it did not flag.
+set ::used_tracks {}
+proc on_track {layer axis value edge} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set coords [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set target [expr {round($value * $dbu)}]
+  set best ""
+  foreach coord $coords {
+    if {$best eq "" || abs($coord - $target) < abs($best - $target)} {
+      set best $coord
+    }
+    if {$coord > $target} break
+  }
+  if {[dict exists $::used_tracks $edge $layer $best]} {
+    error "pin_place.tcl: two pins on the $layer track at [expr {$best / double($dbu)}] um of one edge"
+  }
+  dict set ::used_tracks $edge $layer $best 1
+  return [expr {$best / double($dbu)}]
+}
+
 proc put_pin {name layer inward x y} {
   set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 1000.0}]
   set half  [expr {$::pin_length / 2.0}]
+  if {$inward eq "south"} {
+    set x [on_track $layer x $x $inward]
+  } else {
+    set y [on_track $layer y $y "$inward $x"]
+  }
   switch $inward {
     east  { set x [expr {$x + $half}] }
     west  { set x [expr {$x - $half}] }
