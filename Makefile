@@ -90,8 +90,10 @@ views:
 
 # Both levels from RTL to GDS, the sign-off command with its figures
 # recorded, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
-OWN_CHECKS := port-check top-check checks-dce_port checks-dce_top flat-timing
+# fails at the end if any of them failed. Flat timing writes the boundary
+# parasitics that the top's tree and Gray bus checks read, and the view
+# clock check stands in for the crossings that sign-off misreads at the top.
+OWN_CHECKS := port-check top-check flat-timing checks-dce_port checks-dce_top check-view-clocks
 
 signoff: views
 	@failed=""; \

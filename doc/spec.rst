@@ -392,7 +392,10 @@ at the partition pins. The top's registers and the 64 SRAM clock pins are given
 the partition pin arrival plus the partition's pin-to-register latency, read
 from its timing view, so that the skew across both levels stays within 100 ps.
 The SRAM clock pins must arrive no later than the partition's W registers
-(Dassie-CE Design Review, finding S4). The top routes each lane clock from its
+(Dassie-CE Design Review, finding S4). The top's clock tree check, which
+reads both levels flat, compares each SRAM's write clock with the earliest
+partition register that writes it at each corner, and fails where the SRAM
+is later. The top routes each lane clock from its
 pin to the partition pin without more delay than the shortest lane data wire.
 
 The top's tree is built in three steps. The tree builder clocks the top's
@@ -401,8 +404,10 @@ partition and SRAM clock pins taken off, because it spread the partition pins
 over 100 ps and balanced ``scan_clk`` inside the functional tree. The eight
 partition pins are then driven by a branch of their own, a binary tree of
 equal arms along the east edge of the stack, and buffers are added ahead of
-the branch or ahead of the top's tree until the partitions' registers (pin
-arrival plus 310 ps) meet the mean arrival of the top's registers. Last, each
+the branch or ahead of the top's tree until the partitions' registers meet the
+mean arrival of the top's registers. A partition's registers are taken at
+its pin arrival plus the middle of the minimum and maximum clock tree paths
+of its slow timing view. Last, each
 SRAM gets a clock buffer beside its pins, fed from the net of the top's tree
 whose arrival brings the SRAM 50 ps ahead of the partitions' registers at
 the slow corner. With a lead of 20 ps the SRAM clock came 64 ps after those

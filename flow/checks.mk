@@ -7,12 +7,11 @@ CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_WORK         ?= $(CHECKS_DIR)/build/checks
 CHECK_OPENROAD     := openroad -no_init -no_splash -threads 2 -exit
 
-# Each level's results are those of its ECO where that exists (the top's
-# routing ECO)
+# Each level's results are those of its ECO where that exists
 LEVEL              ?= dce_port
 PORT_ECO_FINAL     := $(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/eco
 CHECK_PORT_RESULTS ?= $(if $(wildcard $(PORT_ECO_FINAL)/6_final.odb),$(PORT_ECO_FINAL),$(CHECKS_DIR)/build/dce_port/results/asap7/dce_port/base)
-TOP_ECO_FINAL      := $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/reroute
+TOP_ECO_FINAL      := $(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/eco
 CHECK_TOP_RESULTS  ?= $(if $(wildcard $(TOP_ECO_FINAL)/6_final.odb),$(TOP_ECO_FINAL),$(CHECKS_DIR)/build/dce_top/results/asap7/dce_top/base)
 CHECK_RESULTS      ?= $(if $(filter dce_port,$(LEVEL)),$(CHECK_PORT_RESULTS),$(CHECK_TOP_RESULTS))
 
@@ -35,7 +34,20 @@ CORNERS ?= slow fast
 CHECK_PORT_DB ?= $(call newest,$(addprefix $(CHECK_PORT_RESULTS)/,$(PLACED_STAGES)))
 CELL_PORT_DB  ?= $(call newest,$(addprefix $(CHECK_PORT_RESULTS)/,$(CELL_STAGES)))
 
-.PHONY: checks check-four-state check-gray check-clocks check-vt check-scan
+# At the top the partitions are read flat, from the netlists and
+# parasitics that make flat-timing reads: those beside each level's final
+# database, or else the ones it wrote from that database, with its
+# parasitics of the nets that cross the partition boundary.
+FLAT_CHECK_WORK ?= $(CHECKS_DIR)/build/flat
+flat_input      = $(firstword $(wildcard $(1)/6_final.$(3)) $(FLAT_CHECK_WORK)/$(2).$(3))
+TOP_FLAT_NETLIST = $(call flat_input,$(CHECK_TOP_RESULTS),dce_top,v) $(call flat_input,$(CHECK_PORT_RESULTS),dce_port,v)
+TOP_FLAT_SPEF    = $(foreach port,0 1 2 3 4 5 6 7,u_port$(port)=$(call flat_input,$(CHECK_PORT_RESULTS),dce_port,spef)) \
+                   $(call flat_input,$(CHECK_TOP_RESULTS),dce_top,spef) $(FLAT_CHECK_WORK)/boundary.spef
+FLAT_LEVEL       = $(and $(filter dce_top,$(LEVEL)),$(if $(NETLIST),,1))
+TREE_NETLIST     = $(if $(FLAT_LEVEL),$(TOP_FLAT_NETLIST),$(NETLIST))
+TREE_SPEF        = $(if $(FLAT_LEVEL),$(TOP_FLAT_SPEF),$(SPEF))
+
+.PHONY: checks check-four-state check-gray check-clocks check-clocks-bad check-vt check-scan check-flat-inputs
 
 checks: check-four-state check-gray check-clocks check-vt check-scan
 
@@ -59,17 +71,36 @@ check-four-state:
 # Gray pointer buses and clock trees (database, or NETLIST with SPEF)
 # -----------------------------------------------------------------------------
 
-check-gray:
+check-flat-inputs:
+	@$(if $(FLAT_LEVEL),for file in $(TOP_FLAT_NETLIST) $(foreach item,$(TOP_FLAT_SPEF),$(lastword $(subst =, ,$(item)))); do \
+	  test -f $$file || { echo "error: no $$file (make flat-timing writes what is missing)"; echo FAIL; exit 1; }; \
+	done,true)
+
+check-gray: check-flat-inputs
 	@mkdir -p $(CHECK_WORK)
-	@test -n "$(NETLIST)$(DB)" || { echo "error: no placed database of $(LEVEL)"; echo FAIL; exit 1; }
-	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(DB))' NETLIST='$(NETLIST)' SPEF='$(SPEF)' SDC='$(SDC)' \
+	@test -n "$(TREE_NETLIST)$(DB)" || { echo "error: no placed database of $(LEVEL)"; echo FAIL; exit 1; }
+	LEVEL=$(LEVEL) DB='$(if $(TREE_NETLIST),,$(DB))' NETLIST='$(TREE_NETLIST)' SPEF='$(TREE_SPEF)' SDC='$(SDC)' \
 	  CORNERS='$(CORNERS)' CHECK_WORK=$(CHECK_WORK) $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/gray_bus.tcl
 
-check-clocks:
+check-clocks: check-flat-inputs
 	@mkdir -p $(CHECK_WORK)
-	@test -n "$(NETLIST)$(TREE_DB)" || { echo "error: no database of $(LEVEL) with a clock tree (4_cts.odb or later)"; echo FAIL; exit 1; }
-	LEVEL=$(LEVEL) DB='$(if $(NETLIST),,$(TREE_DB))' NETLIST='$(NETLIST)' SPEF='$(SPEF)' SDC='$(SDC)' \
+	@test -n "$(TREE_NETLIST)$(TREE_DB)" || { echo "error: no database of $(LEVEL) with a clock tree (4_cts.odb or later)"; echo FAIL; exit 1; }
+	LEVEL=$(LEVEL) DB='$(if $(TREE_NETLIST),,$(TREE_DB))' NETLIST='$(TREE_NETLIST)' SPEF='$(TREE_SPEF)' SDC='$(SDC)' \
 	  CORNERS='$(CORNERS)' CHECK_WORK=$(CHECK_WORK) $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/clock_tree.tcl
+
+# The bad input: every SRAM clock buffer of the top 500 ps slower must fail
+# the SRAM lead rows
+check-clocks-bad: check-flat-inputs
+	@mkdir -p $(CHECK_WORK)
+	{ cat $(CHECKS_DIR)/flow/dce_top/func.sdc; \
+	  echo 'set_annotated_delay -cell -from [get_pins *_clock_buffer/A] -to [get_pins *_clock_buffer/Y] 500'; \
+	} > $(CHECK_WORK)/func_late_sram.sdc
+	@if $(MAKE) --no-print-directory check-clocks LEVEL=dce_top SDC=$(CHECK_WORK)/func_late_sram.sdc \
+	    CORNERS=slow > $(CHECK_WORK)/clocks_bad.log 2>&1; then \
+	  echo "check-clocks-bad: the check passed on the bad input"; exit 1; \
+	elif grep -q " LATE " $(CHECK_WORK)/clocks_bad.log; then \
+	  echo "check-clocks-bad: SRAMs read late on the bad input, as they must"; \
+	else echo "check-clocks-bad: the check failed without a late SRAM, see $(CHECK_WORK)/clocks_bad.log"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # SLVT share

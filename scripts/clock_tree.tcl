@@ -85,6 +85,68 @@ proc clock_scopes {level clock} {
   return [list [list $clock "" {} {} pin]]
 }
 
+# Each staging SRAM's clock must arrive no later than the earliest partition
+# register that writes it (Design Review, finding S4): the stg_wr_* hold
+# budget assumes the SRAM sees the edge first. Returns the number of SRAMs
+# that are late.
+proc sram_lead_rows {} {
+  global corner
+  set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+  if {[llength $srams] != 32} {
+    error "[llength $srams] staging SRAMs found, 32 expected"
+  }
+
+  puts "HEAD"
+  puts [format "HEAD %-6s %-32s %9s %-9s %9s %9s  %-6s %s" \
+    corner sram clock_ps registers first_ps lead_ps result first_register]
+  set late 0
+  set leads {}
+  foreach sram [lsort [lmap cell $srams {get_full_name $cell}]] {
+    set clock_pin [get_pins $sram/wclk]
+    set clock_arrival [get_property $clock_pin arrival_max_rise]
+    if {![finite $clock_arrival]} {
+      error "no clock arrival at $sram/wclk"
+    }
+
+    # Write registers: startpoints of the write port's inputs inside a partition
+    set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input && name !~ *clk && name !~ r*"]
+    set registers {}
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+      set name [get_full_name $cell]
+      if {[regexp {^u_port\d+/} $name] && [get_pins -quiet -of_objects $cell -filter "is_clock"] ne ""} {
+        lappend registers $cell
+      }
+    }
+    if {$registers eq {}} {
+      error "no partition register writes $sram"
+    }
+
+    set first 1e30
+    foreach cell $registers {
+      set arrival [get_property [lindex [get_pins -of_objects $cell -filter "is_clock"] 0] arrival_max_rise]
+      if {![finite $arrival]} {
+        error "no clock arrival at [get_full_name $cell]"
+      }
+      if {$arrival < $first} {
+        set first $arrival
+        set first_name [get_full_name $cell]
+      }
+    }
+    set lead [expr {$first - $clock_arrival}]
+    lappend leads $lead
+    set verdict ok
+    if {$lead < 0} {
+      set verdict LATE
+      incr late
+    }
+    puts [format "ROW %-6s %-32s %9.1f %-9d %9.1f %9.1f  %-6s %s" $corner $sram $clock_arrival \
+      [llength $registers] $first $lead $verdict $first_name]
+  }
+  puts [format "ROW %-6s SRAM lead over the first write register: %.1f to %.1f ps, %d late" $corner \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $late]
+  return $late
+}
+
 proc check_rows {} {
   global corner level unbuffered_fanout
 
@@ -175,6 +237,9 @@ proc check_rows {} {
   }
   if {$measured == 0} {
     error "no clock to measure"
+  }
+  if {$level eq "dce_top"} {
+    incr failed [sram_lead_rows]
   }
   return $failed
 }

@@ -114,9 +114,9 @@ puts "partition_clocks: branch of depth $depth at x $column_x um"
 # Balance
 # =============================================================================
 
-# The partitions' registers are clocked PARTITION_CLOCK_LATENCY after their
-# pin. Buffers go ahead of the branch while it is early, or ahead of the
-# top's own tree while the branch is late, until the two means meet.
+# The partitions' registers are clocked the view's latency after their pin.
+# Buffers go ahead of the branch while it is early, or ahead of the top's
+# own tree while the branch is late, until the two means meet.
 proc mean_arrivals {} {
   set part_sum 0.0
   set part_count 0
@@ -143,7 +143,8 @@ proc mean_arrivals {} {
 
 # Functional mode, so that scan_clk's arrival doesn't count
 set_case_analysis 0 [get_ports scan_mode]
-set latency $::env(PARTITION_CLOCK_LATENCY)
+source [file join [file dirname [info script]] view_latency.tcl]
+set latency [partition_view_latency $::env(PARTITION_VIEW_LIB)]
 set step 0
 set first_sign 0
 set branch_root [[$block findInst partition_clock_repeater] findITerm A]

@@ -83,7 +83,9 @@ foreach inst [$block getInsts] {
     incr part_count
   }
 }
-set target [expr {$part_sum / $part_count + $::env(PARTITION_CLOCK_LATENCY) - $::env(SRAM_CLOCK_LEAD)}]
+source [file join [file dirname [info script]] view_latency.tcl]
+set latency [partition_view_latency $::env(PARTITION_VIEW_LIB)]
+set target [expr {$part_sum / $part_count + $latency - $::env(SRAM_CLOCK_LEAD)}]
 
 # =============================================================================
 # Buffers
