@@ -3,7 +3,9 @@
 // Two-lane deskew on marker tags and beat register
 // -----------------------------------------------------------------------------
 
-module dce_deskew (
+module dce_deskew #(
+  parameter int DEPTH = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -68,10 +70,25 @@ module dce_deskew (
   assign overflow_event = |overflow_edge;
 
   // ---------------------------------------------------------------------------
+  // Marker wait bound
+  // ---------------------------------------------------------------------------
+
+  // A marker's partner reaches its own head within the skew at the pins
+  // (DEPTH - 4 word times and 742 ps of drift), one more word time of lane
+  // clock phase, the 600 ps Gray bus and two core cycles of synchronizer and
+  // read. Word and core times are the slowest lane at -300 ppm and core_clk.
+  localparam int WORD_PS    = 1206;
+  localparam int CORE_PS    = 941;
+  localparam int PATH_PS    = (DEPTH - 3) * WORD_PS + 742 + 600;
+  localparam int WAIT_LIMIT = (PATH_PS + CORE_PS - 1) / CORE_PS + 2;
+  localparam int WAIT_WIDTH = $clog2(WAIT_LIMIT + 1);
+
+  // ---------------------------------------------------------------------------
   // C1 head decisions
   // ---------------------------------------------------------------------------
 
   logic [1:0] held;
+  logic [1:0] expired;
   logic [1:0] stalled;
   logic       both_locked;
 
@@ -117,11 +134,13 @@ module dce_deskew (
     assign open_b     = lane_b_valid & ~stalled[1] & ~overrun[1];
     assign both_valid = open_a & open_b;
 
-    // The search drops words ahead of a marker, and every word of an unlocked
-    // lane, so that no marker from before a lock loss is paired later
-    assign search_pair   = ~aligned & both_locked & both_valid & MARKER_A & MARKER_B;
-    assign search_drop_a = ~aligned & open_a & (~lane_lock[0] | ~MARKER_A);
-    assign search_drop_b = ~aligned & open_b & (~lane_lock[1] | ~MARKER_B);
+    // The search drops words ahead of a marker, every word of an unlocked
+    // lane and a marker that has waited past the bound, so that no marker
+    // from before a lock loss, a lane reset or a deskew error is paired with
+    // the other lane's marker of a later interval
+    assign search_pair   = ~aligned & both_locked & both_valid & MARKER_A & MARKER_B & ~|expired;
+    assign search_drop_a = ~aligned & open_a & (~lane_lock[0] | ~MARKER_A | expired[0]);
+    assign search_drop_b = ~aligned & open_b & (~lane_lock[1] | ~MARKER_B | expired[1]);
 
     // Lockstep reads
     assign running   = aligned & both_locked & ~overflow_event & ~|overrun;
@@ -129,8 +148,9 @@ module dce_deskew (
     assign run_beat  = running & both_valid & ~MARKER_A & ~MARKER_B;
     assign run_error = running & both_valid & (MARKER_A ^ MARKER_B);
 
-    assign case_pop_a[markers]       = search_pair | search_drop_a | run_pair | run_beat;
-    assign case_pop_b[markers]       = search_pair | search_drop_b | run_pair | run_beat;
+    // A deskew error takes both heads, so the marker that caused it is gone
+    assign case_pop_a[markers]       = search_pair | search_drop_a | run_pair | run_beat | run_error;
+    assign case_pop_b[markers]       = search_pair | search_drop_b | run_pair | run_beat | run_error;
     assign case_overrun_a[markers]   = overrun[0];
     assign case_overrun_b[markers]   = overrun[1];
     assign case_aligned[markers]     = search_pair | (running & ~run_error);
@@ -148,6 +168,7 @@ module dce_deskew (
   logic       run_beat;
   logic       run_error;
   logic       aligned_next;
+  logic [1:0] held_next;
   logic [1:0] index;
 
   assign markers      = {lane_b_entry[64], lane_a_entry[64]};
@@ -160,15 +181,40 @@ module dce_deskew (
   assign run_beat     = case_run_beat[markers];
   assign run_error    = case_run_error[markers];
 
+  assign held_next = {lane_b_valid & markers[1] & ~lane_b_pop,
+                      lane_a_valid & markers[0] & ~lane_a_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stalled <= '0;
       held    <= '0;
     end else begin
       stalled <= lane_lock & ~overflow_edge & (stalled | overrun);
-      held    <= {lane_b_valid & markers[1] & ~lane_b_pop,
-                  lane_a_valid & markers[0] & ~lane_a_pop};
+      held    <= held_next;
     end
+  end
+
+  // Marker wait. Reset leaves both lanes expired, so that the lane that is
+  // not in reset drops its markers and none of them outlives the other lane's
+  // reset. Expiry is sticky, so the count may wrap behind it.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_wait
+    logic [WAIT_WIDTH-1:0] waited;
+    logic                  timed_out;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waited    <= '0;
+        timed_out <= 1'b1;
+      end else if (held_next[lane]) begin
+        waited    <= waited + 1'b1;
+        timed_out <= timed_out | (waited == WAIT_WIDTH'(WAIT_LIMIT - 1));
+      end else begin
+        waited    <= '0;
+        timed_out <= 1'b0;
+      end
+    end
+
+    assign expired[lane] = timed_out;
   end
 
   // ---------------------------------------------------------------------------

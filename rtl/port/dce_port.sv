@@ -235,7 +235,7 @@ module dce_port #(
   logic [1:0]   beat_index;
   logic [127:0] beat_data;
 
-  dce_deskew u_deskew (
+  dce_deskew #(.DEPTH(EB_DEPTH)) u_deskew (
     .clk                    (core_clock),
     .rst_n                  (deskew_rst_n),
     .scan_en                (scan_en),
