@@ -11,6 +11,7 @@ module dce_block_path (
   input  logic         fifo_valid,
   input  logic [511:0] fifo_flit,
   input  logic         fifo_lost,
+  input  logic         fifo_lost_pending,
   output logic         fifo_pop,
 
   input  logic         flush,
@@ -44,34 +45,37 @@ module dce_block_path (
   logic [55:0]  head_step;
   logic         next_valid;
   logic         next_lost;
+  logic         next_dropped;
   logic [447:0] next_words;
 
   dce_unpack_window u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .flush        (flush),
-    .fifo_valid   (fifo_valid),
-    .fifo_flit    (fifo_flit),
-    .fifo_lost    (fifo_lost),
-    .fifo_pop     (fifo_pop),
-    .head_take    (head_take),
-    .head_load    (head_load),
-    .load_cont    (load_cont),
-    .head_valid   (head_valid),
-    .head_header  (head_header),
-    .head_words   (head_words),
-    .head_pad     (head_pad),
-    .head_bad     (head_bad),
-    .head_zrun    (head_zrun),
-    .head_spans   (head_spans),
-    .head_emits   (head_emits),
-    .head_finish  (head_finish),
-    .head_run_end (head_run_end),
-    .head_step    (head_step),
-    .next_valid   (next_valid),
-    .next_lost    (next_lost),
-    .next_words   (next_words)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .flush             (flush),
+    .fifo_valid        (fifo_valid),
+    .fifo_flit         (fifo_flit),
+    .fifo_lost         (fifo_lost),
+    .fifo_lost_pending (fifo_lost_pending),
+    .fifo_pop          (fifo_pop),
+    .head_take         (head_take),
+    .head_load         (head_load),
+    .load_cont         (load_cont),
+    .head_valid        (head_valid),
+    .head_header       (head_header),
+    .head_words        (head_words),
+    .head_pad          (head_pad),
+    .head_bad          (head_bad),
+    .head_zrun         (head_zrun),
+    .head_spans        (head_spans),
+    .head_emits        (head_emits),
+    .head_finish       (head_finish),
+    .head_run_end      (head_run_end),
+    .head_step         (head_step),
+    .next_valid        (next_valid),
+    .next_lost         (next_lost),
+    .next_dropped      (next_dropped),
+    .next_words        (next_words)
   );
 
   // ---------------------------------------------------------------------------
@@ -110,6 +114,7 @@ module dce_block_path (
     .head_step    (head_step),
     .next_valid   (next_valid),
     .next_lost    (next_lost),
+    .next_dropped (next_dropped),
     .head_load    (head_load),
     .load_cont    (load_cont),
     .head_take    (head_take),

@@ -18,7 +18,8 @@ module dce_flit_fifo #(
   input  logic         pop,
   output logic         valid,
   output logic [511:0] flit,
-  output logic         lost
+  output logic         lost,
+  output logic         lost_pending
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
@@ -34,7 +35,6 @@ module dce_flit_fifo #(
   logic                   full;
   logic                   accept;
   logic                   take;
-  logic                   lost_pending;
 
   assign full   = (count == COUNT_WIDTH'(DEPTH));
   assign accept = write & ~full & ~flush;

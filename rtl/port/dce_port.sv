@@ -295,22 +295,24 @@ module dce_port #(
   logic         fifo_valid;
   logic [511:0] fifo_flit;
   logic         fifo_lost;
+  logic         fifo_lost_pending;
   logic         fifo_pop;
 
   assign flush = ~link_up;
 
   dce_flit_fifo #(.DEPTH(FLIT_CREDITS - 2)) u_flit_fifo (
-    .clk        (core_clock),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .flush      (flush),
-    .write      (flit_store),
-    .drop       (flit_drop),
-    .write_flit (flit_data),
-    .pop        (fifo_pop),
-    .valid      (fifo_valid),
-    .flit       (fifo_flit),
-    .lost       (fifo_lost)
+    .clk          (core_clock),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .flush        (flush),
+    .write        (flit_store),
+    .drop         (flit_drop),
+    .write_flit   (flit_data),
+    .pop          (fifo_pop),
+    .valid        (fifo_valid),
+    .flit         (fifo_flit),
+    .lost         (fifo_lost),
+    .lost_pending (fifo_lost_pending)
   );
 
   // ---------------------------------------------------------------------------
@@ -321,21 +323,22 @@ module dce_port #(
   logic code_err;
 
   dce_block_path u_block_path (
-    .clk          (core_clock),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .fifo_valid   (fifo_valid),
-    .fifo_flit    (fifo_flit),
-    .fifo_lost    (fifo_lost),
-    .fifo_pop     (fifo_pop),
-    .flush        (flush),
-    .flit_release (flit_release),
-    .code_err     (code_err),
-    .stg_wr_en    (stg_wr_en),
-    .stg_wr_row   (stg_wr_row),
-    .stg_wr_copy  (stg_wr_copy),
-    .stg_wr_chunk (stg_wr_chunk),
-    .stg_wr_data  (stg_wr_data)
+    .clk               (core_clock),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .fifo_valid        (fifo_valid),
+    .fifo_flit         (fifo_flit),
+    .fifo_lost         (fifo_lost),
+    .fifo_lost_pending (fifo_lost_pending),
+    .fifo_pop          (fifo_pop),
+    .flush             (flush),
+    .flit_release      (flit_release),
+    .code_err          (code_err),
+    .stg_wr_en         (stg_wr_en),
+    .stg_wr_row        (stg_wr_row),
+    .stg_wr_copy       (stg_wr_copy),
+    .stg_wr_chunk      (stg_wr_chunk),
+    .stg_wr_data       (stg_wr_data)
   );
 
   // ---------------------------------------------------------------------------

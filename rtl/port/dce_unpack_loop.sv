@@ -22,6 +22,7 @@ module dce_unpack_loop (
   input  logic [55:0]  head_step,
   input  logic         next_valid,
   input  logic         next_lost,
+  input  logic         next_dropped,
   input  logic         head_load,
   input  logic [3:0]   load_cont,
   output logic         head_take,
@@ -109,12 +110,14 @@ module dce_unpack_loop (
   logic release_head;
 
   // A spanning code releases the flit as soon as the next flit is present,
-  // because it is either consumed or, for a lost next flit, discarded.
+  // because it is either consumed or, for a lost next flit, discarded. It is
+  // also discarded once the next flit is known lost before any flit is stored
+  // behind the head, which returns the credit without waiting for traffic.
   assign slot_leave   = ~first_code & slot_full;
   assign span_ready   = next_valid & ~next_lost;
   assign emit         = head_valid & ~flush & ~slot_leave & select_emits & (~select_spans | span_ready);
   assign code_done    = emit & (~select_zrun | run_last);
-  assign release_head = head_valid & ~flush & (slot_leave | select_finish | (select_run_end & run_last) | (select_spans & next_valid));
+  assign release_head = head_valid & ~flush & (slot_leave | select_finish | (select_run_end & run_last) | (select_spans & (next_valid | next_dropped)));
   assign head_take    = ~head_valid | release_head;
 
   // ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module dce_unpack_window (
   input  logic         fifo_valid,
   input  logic [511:0] fifo_flit,
   input  logic         fifo_lost,
+  input  logic         fifo_lost_pending,
   output logic         fifo_pop,
 
   input  logic         head_take,
@@ -32,6 +33,7 @@ module dce_unpack_window (
 
   output logic         next_valid,
   output logic         next_lost,
+  output logic         next_dropped,
   output logic [447:0] next_words
 );
 
@@ -111,6 +113,9 @@ module dce_unpack_window (
   assign head_load = ~flush & ((~head_valid & (next_valid | fifo_valid)) | (head_take & next_valid));
 
   assign load_cont = next_valid ? next_header[31:28] : fifo_flit[31:28];
+
+  // The flit that follows the head was lost and nothing is stored behind it
+  assign next_dropped = fifo_lost_pending & ~fifo_valid & ~next_valid;
 
   always_ff @(posedge clk) begin
     if (~rst_n | flush) begin
