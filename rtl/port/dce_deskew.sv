@@ -28,6 +28,7 @@ module dce_deskew #(
   output logic         aligned,
   output logic         marker_pair,
   output logic         deskew_err,
+  output logic         flit_cut,
 
   output logic         beat_valid,
   output logic [1:0]   beat_index,
@@ -221,15 +222,18 @@ module dce_deskew #(
   // Alignment state
   // ---------------------------------------------------------------------------
 
+  // A pair that finds beats of a flit already read cuts that flit short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned     <= 1'b0;
       marker_pair <= 1'b0;
       deskew_err  <= 1'b0;
+      flit_cut    <= 1'b0;
     end else begin
       aligned     <= aligned_next;
       marker_pair <= search_pair | run_pair;
       deskew_err  <= run_error | overflow_event;
+      flit_cut    <= run_pair & (index != 2'd0);
     end
   end
 

@@ -12,8 +12,10 @@ module dce_flit_check (
   input  logic         beat_valid,
   input  logic [1:0]   beat_index,
   input  logic [127:0] beat_data,
+  input  logic         pair_cut,
 
   output logic         flit_done,
+  output logic         flit_cut,
   output logic         flit_good,
   output logic [511:0] flit_data
 );
@@ -81,6 +83,7 @@ module dce_flit_check (
   logic [1:0]   term_index;
   logic         term_first;
   logic         term_last;
+  logic         term_cut;
   logic [127:0] term_data;
   logic         term_clk;
   logic         live;
@@ -97,11 +100,13 @@ module dce_flit_check (
       term_index <= '0;
       term_first <= 1'b0;
       term_last  <= 1'b0;
+      term_cut   <= 1'b0;
     end else begin
       term_valid <= beat_valid;
       term_index <= beat_index;
       term_first <= beat_valid & (beat_index == 2'd0);
       term_last  <= beat_valid & (beat_index == 2'd3);
+      term_cut   <= pair_cut;
     end
   end
 
@@ -133,6 +138,7 @@ module dce_flit_check (
   logic [31:0] crc_state;
   logic [31:0] crc_next;
   logic        check_due;
+  logic        cut_due;
 
   assign crc_next = crc_advance(crc_state, 128'h0) ^ beat_term;
 
@@ -142,11 +148,15 @@ module dce_flit_check (
     end
   end
 
+  // A cut flit leaves at the stage of a checked one, after the flits ahead
+  // of it and before the flit that follows, so the FIFO marks the right one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_due <= 1'b0;
+      cut_due   <= 1'b0;
     end else begin
       check_due <= term_valid & term_last & live & link_up;
+      cut_due   <= term_cut;
     end
   end
 
@@ -178,5 +188,6 @@ module dce_flit_check (
 
   assign flit_done = check_due;
   assign flit_good = (crc_state == RESIDUE);
+  assign flit_cut  = cut_due;
 
 endmodule

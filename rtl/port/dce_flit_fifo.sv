@@ -71,8 +71,9 @@ module dce_flit_fifo #(
   // Lost flag
   // ---------------------------------------------------------------------------
 
-  // Set by a CRC drop, a link flush or a flit that found the FIFO full, and
-  // carried by the next flit stored. Reset leaves it set, as a flush does.
+  // Set by a CRC drop or a cut flit, a link flush or a flit that found the
+  // FIFO full, and carried by the next flit stored. Reset leaves it set, as a
+  // flush does.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       lost_pending <= 1'b1;

@@ -231,6 +231,7 @@ module dce_port #(
   logic         aligned;
   logic         marker_pair;
   logic         deskew_err;
+  logic         pair_cut;
   logic         beat_valid;
   logic [1:0]   beat_index;
   logic [127:0] beat_data;
@@ -255,6 +256,7 @@ module dce_port #(
     .aligned                (aligned),
     .marker_pair            (marker_pair),
     .deskew_err             (deskew_err),
+    .flit_cut               (pair_cut),
     .beat_valid             (beat_valid),
     .beat_index             (beat_index),
     .beat_data              (beat_data)
@@ -268,8 +270,10 @@ module dce_port #(
   logic         flit_done;
   logic         flit_good;
   logic [511:0] flit_data;
+  logic         flit_cut;
   logic         flit_store;
   logic         flit_drop;
+  logic         flit_lost;
 
   dce_flit_check u_flit_check (
     .clk        (core_clock),
@@ -279,13 +283,16 @@ module dce_port #(
     .beat_valid (beat_valid),
     .beat_index (beat_index),
     .beat_data  (beat_data),
+    .pair_cut   (pair_cut),
     .flit_done  (flit_done),
+    .flit_cut   (flit_cut),
     .flit_good  (flit_good),
     .flit_data  (flit_data)
   );
 
   assign flit_store = flit_done & flit_good;
   assign flit_drop  = flit_done & ~flit_good;
+  assign flit_lost  = flit_drop | flit_cut;
 
   // ---------------------------------------------------------------------------
   // Flit FIFO
@@ -306,7 +313,7 @@ module dce_port #(
     .scan_en      (scan_en),
     .flush        (flush),
     .write        (flit_store),
-    .drop         (flit_drop),
+    .drop         (flit_lost),
     .write_flit   (flit_data),
     .pop          (fifo_pop),
     .valid        (fifo_valid),
