@@ -233,24 +233,44 @@ def pack_chunk(codes, copy, chunk, slot):
 # -----------------------------------------------------------------------------
 
 class Receiver:
-    """Flit check and unpack of one port, as seen at its staging writes."""
+    """Flit check and unpack of one port, as seen at its staging writes and
+    flit credits."""
 
     def __init__(self):
         self.lost = False
         self.pending = None
+        self.held = False
         self.writes = []
         self.maybe = []
         self.crc_errors = 0
         self.code_errors = 0
+        self.credits = 0
 
     def receive(self, words):
         if crc32_words(words[:15]) != words[15]:
             self.crc_errors += 1
-            self.lost = True
+            self.credits += 1
+            self.vanish()
             return
         lost = self.lost
         self.lost = False
         self.unpack(words, lost)
+
+    def vanish(self):
+        """A flit lost on the way, by a CRC drop or cut short by a marker pair.
+
+        The next flit stored is marked lost. An unfinished code is discarded
+        at once, and the flit that holds it returns its credit without
+        waiting for a later flit.
+        """
+        self.lost = True
+        self.pending = None
+        self.release()
+
+    def release(self):
+        if self.held:
+            self.held = False
+            self.credits += 1
 
     def unpack(self, words, lost):
         header = words[0]
@@ -259,6 +279,7 @@ class Receiver:
         row = (header >> 21) & 0x7F
         continuation = (header >> 28) & 0xF
         position = 1
+        self.release()
         if lost or self.pending is None:
             self.pending = None
             position = 1 + continuation
@@ -284,12 +305,17 @@ class Receiver:
                     for k in range(32 - block):
                         self.maybe.append((copy, chunk, row + k, 0))
                 self.code_errors += 1
+                self.credits += 1
                 self.lost = True
                 self.pending = None
                 return
             self.pending = {"copy": copy, "chunk": chunk, "row": row,
                             "length": CODE_WORDS[kind], "words": []}
             row += count
+        if self.pending is None:
+            self.credits += 1
+        else:
+            self.held = True
 
     def finish(self):
         code = self.pending
@@ -436,6 +462,34 @@ def self_test(corrupt=False):
         expected = [(trial % COPIES, trial, slot * 32 + b, blocks[b]) for b in range(32)]
         if receiver.writes != expected or receiver.crc_errors:
             failures.append(f"round trip of chunk {trial}")
+        if receiver.credits != len(flits):
+            failures.append(f"flit credits of chunk {trial}")
+
+    # Last flit of 32 RAW blocks dropped for its CRC: the flit before it ends
+    # inside a RAW, and its credit returns with the drop
+    blocks = [random_block(rng, RAW) for _ in range(BLOCKS_PER_CHUNK)]
+    flits, _ = pack_chunk(compress_chunk(blocks), 3, 9, 1)
+    flits[-1][7] ^= 0x400
+    receiver = decode_flits(flits)
+    if receiver.credits != len(flits) or len(receiver.writes) != 31 or receiver.held:
+        failures.append("credit of the flit before a dropped last flit")
+
+    # Flit cut short by a marker pair between a flit that ends inside a RAW
+    # and a flit of another chunk: row 0x3F is never written
+    first = [flit_header(2, 5, 0x20, 0), code_header(ZRUN, 29),
+             code_header(B8D1), 0x11110000, 0, 0x01020304,
+             code_header(B8D1), 0x22220000, 0, 0x01020304,
+             code_header(RAW), 0xAAAA0001, 0xAAAA0002, 0xAAAA0003, 0xAAAA0004]
+    after = [flit_header(7, 9, 0x40, 0), code_header(ZERO)] + [0] * 13
+    receiver = Receiver()
+    for words in (first, after):
+        words.append(crc32_words(words))
+    receiver.receive(first)
+    receiver.vanish()
+    receiver.receive(after)
+    rows = [row for _, _, row, _ in receiver.writes]
+    if 0x3F in rows or 0x40 not in rows or rows[:29] != list(range(0x20, 0x3D)):
+        failures.append("cut flit between a spanning code and the next chunk")
     return failures
 
 
