@@ -219,25 +219,63 @@ The lock state of both lanes is reported in PORT_STATUS (section 11.2).
 The skew of a port is the difference in arrival time at the pins between the
 two words of one beat, or between the two markers of a pair. The port
 tolerates a skew of up to EB_DEPTH − 4 word times at each marker pair, which
-is 8 word times (9.63 ns) at the elastic buffer depth of 12 that is built. Between
-two marker pairs the skew may drift by a further 742 ps, which is 1027 words
-at 600 ppm. Either lane may lead.
+is 8 word times (9.63 ns) at the elastic buffer depth of 12 that is built.
+Between two marker pairs the skew may drift by a further 742 ps, which is 1027
+words at 600 ppm. Either lane may lead.
 
-Once both lanes are locked, the port discards the words of each lane until both
-lanes present a marker, pairs the two markers and from then on reads the lanes
-in lockstep, one word of each lane per beat. Every aligned marker pair resets
-the beat count, so the next data words are beat 0 of a flit. A flit left
-unfinished by a marker pair is discarded without a count and without a credit.
-This happens only when lane words were lost.
+Once both lanes are locked, the port pairs the two markers of one pair and from
+then on reads the lanes in lockstep, one word of each lane per beat. Every
+aligned marker pair resets the beat count, so the next data words are beat 0 of
+a flit.
+
+Until it is aligned, the port searches for a marker pair by the rules below.
+Each rule acts on the oldest unread word of a lane, its head.
+
+1. Every word of a lane that is not locked is discarded.
+2. A data word at the head of a locked lane is discarded.
+3. A marker at the head of a locked lane waits there. When both lanes are
+   locked and both heads are markers, the two markers are paired and the port
+   is aligned.
+4. A marker that has waited MARKER_WAIT core cycles at the head without being
+   paired is discarded, and the search goes on with the words behind it.
+5. While a lane or the core is in reset, every word at the head of either lane
+   is discarded.
+
+The two markers of one pair reach their heads within the tolerated skew of each
+other, and a marker of the next interval comes more than 1000 word times later,
+so the search pairs only the two markers of one pair. MARKER_WAIT is the
+tolerated skew and drift, plus one word time of lane clock phase, the 600 ps
+bound of the Gray pointer bus and two core cycles of synchronizer and read.
+With the slowest word time of 1206 ps (−300 ppm) and a core cycle of 941 ps it
+is::
+
+    MARKER_WAIT = ceil(((EB_DEPTH − 3) × 1206 ps + 742 ps + 600 ps) / 941 ps) + 2
+
+Its values over the accepted depths are listed below.
+
+========  ===========================  ==========================
+EB_DEPTH  Tolerated skew               MARKER_WAIT
+========  ===========================  ==========================
+12        8 word times (9.63 ns)       15 core cycles (14.1 ns)
+16        12 word times (14.46 ns)     21 core cycles (19.8 ns)
+24        20 word times (24.09 ns)     31 core cycles (29.2 ns)
+========  ===========================  ==========================
 
 A marker on one lane paired with a data word on the other is a deskew error. It
-is counted in PORT_STATUS, the link goes down (section 8.2) and the port
-searches for the next marker pair.
+is counted in PORT_STATUS and the link goes down (section 8.2). The marker and
+the data word are both discarded, and the port searches for the next marker
+pair, so the marker that caused the error is never paired.
 
-A skew beyond the tolerance overflows the elastic buffer of the leading lane.
-The overflow is counted as a deskew error, that lane drops its lock and the
-link goes down. An overrun too small to raise the flag rewrites an unread word,
-and its flit is dropped for its CRC.
+A flit left unfinished by a marker pair is discarded without a count and
+without a credit, and the next flit stored is marked lost (section 7.4). This
+happens only when lane words were lost.
+
+A skew beyond the tolerance while the port is aligned overflows the elastic
+buffer of the leading lane. The overflow is counted as a deskew error, that
+lane drops its lock and the link goes down. An overrun too small to raise the
+flag rewrites an unread word, and its flit is dropped for its CRC. During the
+search, a skew beyond the tolerance leaves every marker without a partner, and
+the link stays down.
 
 5 Flits
 =======
@@ -400,13 +438,20 @@ error is taken.
 --------------
 
 A flit whose CRC fails is dropped and counted in PORT_STATUS, and its flit
-credit is still returned. The next flit stored is marked lost. The flit after a
-code error and the first flit stored after a link loss are also treated as
-lost. When the decoder reaches a lost flit, it discards any unfinished code of
-the previous flit without writing its remaining rows, skips the continuation
-words and resumes at the first whole code, at the header's row. The chunk that
-lost blocks never completes, and software recovers it as described in section
-12.
+credit is still returned. A flit cut short by a marker pair (section 4.4)
+vanishes without a drop, a count or a credit. After either, the next flit
+stored is marked lost. The flit after a code error and the first flit stored
+after a link loss are also treated as lost.
+
+A code that continues into a lost flit is never finished, and its remaining
+rows are not written. Its flit is released with its credit as soon as the
+loss is known, which is at the drop or the cut when no later flit is stored
+yet, and otherwise when the decoder reaches the flit marked lost. Its credit
+therefore never waits for a later flit to arrive (section 8.1). The decoder
+skips the continuation words of the flit marked lost and resumes at its first
+whole code, at the header's row, so no code is finished with the words of a
+flit that came after a lost one. The chunk that lost blocks never completes,
+and software recovers it as described in section 12.
 
 8 Credits
 =========
