@@ -67,18 +67,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=deskew",
-      "+test=lane_reset",
-      "+test=core_reset",
-      "+test=hclk_reset",
+      "+test=workload,uneven_pairs",
+      "+test=latency,incompressible",
+      "+test=deskew,core_reset",
+      "+test=lane_reset,hclk_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
       "+test=crc_abort",
       "+test=ready_random",
-      "+test=incompressible",
       "+test=registers",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=marker_pairs",
+      "+test=crc_last_flit",
+      "+test=cut_flit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -811,7 +811,23 @@ Run                 What it shows                                               
                     addresses and the protocol models' counterexamples          counterexamples
 ``scan_clock``      ``scan_mode`` high with the functional clocks stopped,      none
                     every port links and delivers a chunk on ``scan_clk``
+``marker_pairs``    lane resets of 1.8 to 3 us and of 16 cycles at the other    none
+                    lane's marker, a lone marker on one lane and a skewed
+                    power-up, each link up on a true pair, then a copy with
+                    no new error
+``crc_last_flit``   last flit of a chunk dropped for its CRC after a flit       none
+                    ending inside a RAW, every credit back within 300 cycles
+``cut_flit``        flit cut by a marker pair inside a continued RAW, no row    none
+                    written from the next flit, recovery after a link restart
+``uneven_pairs``    sustained workload with each pair split 4.0 and 1.0,        O5
+                    1.6 and 3.4, 3.0 and 2.0, 2.2 and 2.8 blocks per flit,
+                    every port at 106.0 Gb/s or more
 ==================  ==========================================================  ==================
+
+The design check allows twelve runs, so a plusarg may name several runs
+separated by commas, which run in turn with every reset asserted between
+them. ``workload`` and ``uneven_pairs`` share one, and ``FIGURE port_gbps``
+is the lowest port over both.
 
 Sign-off covers B1, B3 and B5 with flat timing, the skew script, the floorplan
 check and the global route. Findings S3 to S8 are covered at sign-off of the

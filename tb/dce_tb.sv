@@ -359,21 +359,206 @@ module dce_tb;
   // ---------------------------------------------------------------------------
 
   string test;
+  string runs [$];
+  string names;
   int    seed;
-  real   watchdog_ns = 30000.0;
+  real   deadline_ns = 30000.0;
 
   initial begin
     wait (clocks_go);
-    #(watchdog_ns);
+    while ($realtime < deadline_ns) begin
+      #(deadline_ns - $realtime);
+    end
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test, $realtime));
+  end
+
+  // A plusarg of several runs separated by commas (+test=workload,uneven_pairs)
+  // runs them in turn, each from every reset together
+  function automatic void split_runs(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        runs.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real run_limit_ns(string name);
+    case (name)
+      "scan_clock":   return 40000.0;
+      "workload":     return 30000.0;
+      "uneven_pairs": return 30000.0;
+      default:        return 15000.0;
+    endcase
+  endfunction
+
+  // Each run is a process of its own, started by the main one. Each initial
+  // block is built as one C++ function, whose compile time grows steeply
+  // with its size, and more so inside a loop. The run sits inside a
+  // condition because a process that the build splits at its top level
+  // loses the joins of its forks.
+  localparam int RUNS = 16;
+
+  string run_names [RUNS] = '{"workload", "latency", "deskew", "lane_reset", "core_reset", "hclk_reset",
+                              "reset_min", "crc_abort", "ready_random", "incompressible", "registers",
+                              "scan_clock", "marker_pairs", "crc_last_flit", "cut_flit", "uneven_pairs"};
+  bit    run_go [RUNS] = '{default: 0};
+  bit    run_done      = 0;
+
+  task automatic run_in_process(string name);
+    int index;
+    index = -1;
+    foreach (run_names[r]) begin
+      if (run_names[r] == name) begin
+        index = r;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("unknown run %s", name));
+    end
+    run_done      = 0;
+    run_go[index] = 1;
+    wait (run_done);
+  endtask
+
+  initial begin
+    wait (run_go[0]);
+    if (run_go[0]) begin
+      run_workload();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[1]);
+    if (run_go[1]) begin
+      run_latency();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[2]);
+    if (run_go[2]) begin
+      run_deskew();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[3]);
+    if (run_go[3]) begin
+      run_lane_reset();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[4]);
+    if (run_go[4]) begin
+      run_core_reset();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[5]);
+    if (run_go[5]) begin
+      run_hclk_reset();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[6]);
+    if (run_go[6]) begin
+      run_reset_min();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[7]);
+    if (run_go[7]) begin
+      run_crc_abort();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[8]);
+    if (run_go[8]) begin
+      run_ready_random();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[9]);
+    if (run_go[9]) begin
+      run_incompressible();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[10]);
+    if (run_go[10]) begin
+      run_registers();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[11]);
+    if (run_go[11]) begin
+      run_scan_clock();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[12]);
+    if (run_go[12]) begin
+      run_marker_pairs();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[13]);
+    if (run_go[13]) begin
+      run_crc_last_flit();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[14]);
+    if (run_go[14]) begin
+      run_cut_flit();
+    end
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_go[15]);
+    if (run_go[15]) begin
+      run_uneven_pairs();
+    end
+    run_done = 1;
   end
 
   initial begin
     real period;
     environment_new();
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    if (!$value$plusargs("test=%s", names)) begin
+      names = "workload";
     end
+    split_runs(names);
+    test = runs[0];
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -384,36 +569,33 @@ module dce_tb;
     lane_offsets(300);
     check_model_vectors();
 
-    watchdog_ns     = (test == "scan_clock") ? 40000.0 : (test == "workload") ? 30000.0 : 15000.0;
+    deadline_ns     = run_limit_ns(test);
     scan_run        = (test == "scan_clock");
     scan_mode       = scan_run;
     pair_rise_check = !scan_run;
     clocks_go       = 1;
-    reset_all();
 
-    // Runs that reset, retrain or break a link let it fall
-    if (test inside {"deskew", "lane_reset", "core_reset", "reset_min", "registers"}) begin
-      for (int p = 0; p < PORTS; p++) begin
-        senders[p].falls_allowed = 1;
+    foreach (runs[k]) begin
+      test = runs[k];
+      if (k == 0) begin
+        reset_all();
+      end else begin
+        step($sformatf("run %s", test));
+        restart_environment();
+        deadline_ns = $realtime + run_limit_ns(test);
       end
+
+      // Runs that reset, retrain or break a link let it fall
+      if (test inside {"deskew", "lane_reset", "core_reset", "reset_min", "registers", "marker_pairs", "cut_flit"}) begin
+        for (int p = 0; p < PORTS; p++) begin
+          senders[p].falls_allowed = 1;
+        end
+      end
+
+      run_in_process(test);
     end
 
-    case (test)
-      "workload":       run_workload();
-      "latency":        run_latency();
-      "deskew":         run_deskew();
-      "lane_reset":     run_lane_reset();
-      "core_reset":     run_core_reset();
-      "hclk_reset":     run_hclk_reset();
-      "reset_min":      run_reset_min();
-      "crc_abort":      run_crc_abort();
-      "ready_random":   run_ready_random();
-      "incompressible": run_incompressible();
-      "registers":      run_registers();
-      "scan_clock":     run_scan_clock();
-      default:          fail($sformatf("unknown run %s", test));
-    endcase
-
+    print_port_gbps();
     if (failures == 0) begin
       $display("BENCH PASS");
     end
@@ -473,6 +655,22 @@ module dce_tb;
     // Transmitters start once every synchronizer has released its domain,
     // so that their first marker pair also aligns the lanes
     repeat (40) @(posedge hclk);
+  endtask
+
+  // Between the runs of a sequence every reset is asserted, and once the
+  // outputs are low the bench starts again as at power-up. The links fall
+  // with the core reset, so the old transmitters allow it.
+  task automatic restart_environment();
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].falls_allowed = 1;
+    end
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    lane_rst_n = '0;
+    core_resets++;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    environment_new();
+    reset_all();
   endtask
 
   // Bench side of a core reset: transmitters restart with their credits, the
@@ -708,8 +906,9 @@ module dce_tb;
   endtask
 
   // Recovery of a copy: stop its senders, wait for their credits, abort,
-  // then free the slots that no staging write of the copy reached
-  task automatic recover_copy(int copy);
+  // then free the slots that no staging write of the copy reached. The
+  // ports are those that carried the copy.
+  task automatic recover_copy(int copy, logic [7:0] ports = '1);
     logic [3:0] leftover;
     for (int p = 0; p < PORTS; p++) begin
       if (senders[p].current != null && senders[p].current.copy == copy) begin
@@ -722,7 +921,9 @@ module dce_tb;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      wait_credits_home(p, 2000.0);
+      if (ports[p]) begin
+        wait_credits_home(p, 2000.0);
+      end
     end
     score.copy_optional(copy);
     reg_write(ABORT, 32'(copy));
@@ -731,6 +932,9 @@ module dce_tb;
     repeat (8) @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       leftover = '0;
+      if (!ports[p]) begin
+        continue;
+      end
       for (int s = 0; s < SLOTS; s++) begin
         if (senders[p].slot_busy[s] && senders[p].slot_copy[s] == copy &&
             !(senders[p].current != null && senders[p].current_slot == s)) begin
@@ -833,6 +1037,25 @@ module dce_tb;
 
   localparam int  WORKLOAD_CHUNKS = 175;
   localparam real WINDOW_NS       = 10000.0;
+  localparam real GOAL_GBPS       = 106.0;
+
+  // Lowest port data rate over the sustained workloads of the run, printed
+  // once as the figure
+  real lowest_gbps  = -1.0;
+  bit  gbps_printed = 0;
+
+  function automatic void note_port_gbps(real rate);
+    if (lowest_gbps < 0.0 || rate < lowest_gbps) begin
+      lowest_gbps = rate;
+    end
+  endfunction
+
+  function automatic void print_port_gbps();
+    if (lowest_gbps >= 0.0 && !gbps_printed) begin
+      $display("FIGURE port_gbps %0.3f", lowest_gbps);
+      gbps_printed = 1;
+    end
+  endfunction
 
   task automatic run_workload();
     int          copy [PORTS];
@@ -841,7 +1064,6 @@ module dce_tb;
     logic [31:0] enabled;
     dce_tb_chunk chunk;
     real         lowest;
-    real         first_empty;
 
     // Copies, one per port
     for (int p = 0; p < PORTS; p++) begin
@@ -868,12 +1090,23 @@ module dce_tb;
       end
     end
 
+    sustained_window(copy, enabled, lowest);
+    note_port_gbps(lowest);
+  endtask
+
+  // Window of the sustained workload over the queued copies, one per port,
+  // with the lowest port data rate
+  task automatic sustained_window(int copy [PORTS], logic [31:0] enabled, output real lowest);
+    real first_empty;
+    real limit;
+
     score.window_length = WINDOW_NS;
     enable_senders('1);
     wait_links('1, 4000.0);
 
     // Senders must stay busy over the whole window
     first_empty = -1.0;
+    limit       = $realtime + 25000.0;
     while (!senders_idle() || score.pending != 0) begin
       @(posedge core_clk);
       for (int p = 0; p < PORTS; p++) begin
@@ -881,8 +1114,8 @@ module dce_tb;
           first_empty = $realtime;
         end
       end
-      if ($realtime > 30000.0) begin
-        fail($sformatf("workload: %0d blocks not accepted", score.pending));
+      if ($realtime > limit) begin
+        fail($sformatf("%s: %0d blocks not accepted", test, score.pending));
       end
     end
     if (score.window_start < 0.0 || first_empty < score.window_end) begin
@@ -900,7 +1133,6 @@ module dce_tb;
       end
     end
     $display("window %0.1f to %0.1f ns", score.window_start, score.window_end);
-    $display("FIGURE port_gbps %0.3f", lowest);
 
     repeat (20) @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
@@ -2681,6 +2913,554 @@ module dce_tb;
     senders[port].marker_due = 1;
     while (senders[port].marker_entry_b == entry) begin
       @(posedge core_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: marker_pairs
+  // ---------------------------------------------------------------------------
+
+  localparam int PAIR_CHUNKS = 30;
+
+  // Word times from a lane reset's release or a fault's link fall to the
+  // rise of the link, for a stream that keeps the rules
+  localparam real RELINK_NS = 2100.0 * LANE_NS * 1.001;
+
+  // A write to ABORT while an abort is busy is ignored, so recoveries that
+  // run side by side take turns
+  task automatic recover_in_turn(int copy, logic [7:0] ports);
+    while (abort_owner >= 0) begin
+      @(posedge core_clk);
+    end
+    abort_owner = copy;
+    recover_copy(copy, ports);
+    abort_owner = -1;
+  endtask
+
+  task automatic wait_copy_done(int copy, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (score.accepted[copy] < CHUNK_BLOCKS * score.length[copy]) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: copy %0d has %0d of %0d blocks %0.0f ns after it was sent", test, copy,
+                       score.accepted[copy], CHUNK_BLOCKS * score.length[copy], timeout_ns));
+      end
+    end
+  endtask
+
+  // First edge of a lane clock at which the pins carry a marker
+  task automatic wait_pin_marker(int lane);
+    do begin
+      @(posedge lane_clk[lane]);
+      #(0.2);
+    end while (!(lane_valid[lane] && lane_ctrl[lane] && lane_data[lane][7:0] == MARKER));
+  endtask
+
+  // The fault of each port, all side by side:
+  //   0, 1  lane 0 or lane 3 held in reset for 1.8 to 2.6 us
+  //   2, 3  reset of 16 lane cycles of lane 4 or 7 from the edge at which
+  //         the other lane's marker reaches the pins, lanes in step
+  //   4     lane 8 held in reset for 2 to 3 us
+  //   5     control bit error on a lane a data word whose bits 7:0 are
+  //         0xA5, every flit header of copy 5 at chunk 8k + 5 being one
+  //   6     extra marker on lane a alone
+  //   7     power-up with lane b ahead by the largest skew, lane a out of
+  //         reset before its first marker and lane b just after its own
+  // The link must come back on the first true pair, which the senders check,
+  // within RELINK_NS. The copy that the fault cut is then recovered, and the
+  // next copy arrives whole with no link loss and no new error.
+  task automatic pair_case(int port);
+    localparam int FAULT_FIRST = 200;
+    localparam int FAULT_LAST  = 600;
+    logic [31:0] at_rise;
+    logic [31:0] at_end;
+    int          lane;
+    int          copy;
+    int          falls;
+    int          low_ns;
+    int          deskew_errors;
+    real         since;
+    real         limit;
+
+    lane          = 2 * port + ((port == 1 || port == 3) ? 1 : 0);
+    copy          = (port == 7) ? port : port + 8;
+    deskew_errors = (port == 5 || port == 6) ? 1 : -1;
+
+    if (port == 7) begin
+      // Skewed power-up
+      lane_rst_n[lane]     = 1'b0;
+      lane_rst_n[lane + 1] = 1'b0;
+      senders[port].skew   = -(EB_DEPTH - 4);
+      repeat (RESET_CYCLES + 4) @(posedge lane_clk[lane]);
+      lane_rst_n[lane] = 1'b1;
+      program_copy(copy, 2);
+      queue_copy(port, copy, 2, 2, 3, 3, 2, 3);
+      bring_up(8'(1 << port));
+      enable_senders(8'(1 << port));
+      wait_pin_marker(lane + 1);
+      repeat (2) @(posedge lane_clk[lane + 1]);
+      lane_rst_n[lane + 1] = 1'b1;
+      since = $realtime;
+
+      // Checked from the first pair after lane a's first marker
+      while (senders[port].marker_entry_a < 0) begin
+        @(posedge core_clk);
+      end
+      senders[port].arm_rise($realtime);
+    end else begin
+      // Link up and a copy in flight
+      if (port == 2 || port == 3) begin
+        senders[port].skew = 0;
+      end
+      bring_up(8'(1 << port));
+      program_copy(port, PAIR_CHUNKS);
+      for (int k = 0; k < PAIR_CHUNKS; k++) begin
+        queue_chunk(weighted_chunk(port, port, (port == 5) ? 8 * k + 5 : k, 2, 3, 3, 2, 3));
+      end
+      enable_senders(8'(1 << port));
+      wait_links(8'(1 << port), 4000.0);
+      if (deskew_errors >= 0) begin
+        reg_write(PORT_STATUS + 12'(4 * port), '1);
+      end
+      repeat (300 + $urandom_range(100)) @(posedge core_clk);
+
+      case (port)
+        2, 3: begin
+          wait_pin_marker(lane ^ 1);
+          lane_rst_n[lane] = 1'b0;
+          repeat (RESET_CYCLES) @(posedge lane_clk[lane]);
+          #(real'($urandom_range(1100)) / 1000.0);
+          lane_rst_n[lane] = 1'b1;
+          since = $realtime;
+          arm_rises(8'(1 << port), LANE_GUARD_WORDS);
+        end
+        5, 6: begin
+          while (senders[port].since_marker < FAULT_FIRST || senders[port].since_marker > FAULT_LAST) begin
+            @(posedge core_clk);
+          end
+          falls = senders[port].link_falls;
+          if (port == 6) begin
+            senders[port].extra_marker_a = 1;
+          end else begin
+            senders[port].flip_ctrl_a = 1;
+          end
+          limit = $realtime + 200.0;
+          while (senders[port].link_falls == falls) begin
+            @(posedge core_clk);
+            if ($realtime > limit) begin
+              fail($sformatf("marker_pairs: link of port %0d still up after a lone marker on lane a", port));
+            end
+          end
+          since = $realtime;
+          senders[port].arm_rise(since);
+        end
+        default: begin
+          low_ns = (port == 4) ? 2000 + $urandom_range(1000) : 1800 + $urandom_range(800);
+          lane_rst_n[lane] = 1'b0;
+          repeat (9) @(posedge core_clk);
+          if (crd_link_up[port]) begin
+            fail($sformatf("marker_pairs: link of port %0d up 8 cycles into the reset of lane %0d", port, lane));
+          end
+          #(real'(low_ns) - 9.0 * core_period_ns);
+          lane_rst_n[lane] = 1'b1;
+          since = $realtime;
+          arm_rises(8'(1 << port), LANE_GUARD_WORDS);
+        end
+      endcase
+    end
+    step($sformatf("port %0d: fault over, lane %0d", port, lane));
+
+    // Relink
+    while (!senders[port].link_up) begin
+      @(posedge core_clk);
+      if ($realtime > since + RELINK_NS) begin
+        fail($sformatf("marker_pairs: link of port %0d not up %0.0f ns after its fault", port, RELINK_NS));
+      end
+    end
+    falls = senders[port].link_falls;
+    reg_read(PORT_STATUS + 12'(4 * port), at_rise);
+    if (at_rise[3:0] != 4'hF || (deskew_errors >= 0 && at_rise[31:8] != {8'(deskew_errors), 16'd0})) begin
+      fail($sformatf("marker_pairs: PORT_STATUS of port %0d reads %h after the relink, expected %0s0F",
+                     port, at_rise, (deskew_errors >= 0) ? "010000" : "xx0000"));
+    end
+
+    // Lost copy recovered, then the next copy with the link up throughout
+    if (port != 7) begin
+      recover_in_turn(port, 8'(1 << port));
+      program_copy(copy, (port == 4) ? 4 : 2);
+      queue_copy(port, copy, (port == 4) ? 4 : 2, 2, 3, 3, 2, 3);
+    end
+    limit = $realtime + 4000.0;
+    while (score.accepted[copy] < CHUNK_BLOCKS * score.length[copy]) begin
+      @(posedge core_clk);
+      if (senders[port].link_falls != falls || $realtime > limit) begin
+        reg_read(PORT_STATUS + 12'(4 * port), at_end);
+        fail($sformatf("marker_pairs: port %0d, copy %0d has %0d of %0d blocks with %0d link falls since the relink, PORT_STATUS %h (%h at the relink)",
+                       port, copy, score.accepted[copy], CHUNK_BLOCKS * score.length[copy],
+                       senders[port].link_falls - falls, at_end, at_rise));
+      end
+    end
+    check_copy(copy);
+    reg_read(PORT_STATUS + 12'(4 * port), at_end);
+    if (at_end[3:0] != 4'hF || at_end[31:8] != at_rise[31:8] || senders[port].link_falls != falls) begin
+      fail($sformatf("marker_pairs: port %0d after the relink: PORT_STATUS %h, %h at the relink, %0d link falls",
+                     port, at_end, at_rise, senders[port].link_falls - falls));
+    end
+  endtask
+
+  // One process per port
+  bit         pair_go       = 0;
+  logic [7:0] pair_finished = '0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_pair_case
+    initial begin
+      wait (pair_go);
+      if (pair_go) begin
+        pair_case(p);
+      end
+      pair_finished[p] = 1'b1;
+    end
+  end
+
+  task automatic run_marker_pairs();
+    pair_go = 1;
+    wait (pair_finished == '1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: crc_last_flit
+  // ---------------------------------------------------------------------------
+
+  // The code that flit f - 1 leaves unfinished, or -1
+  function automatic int continued_code(dce_tb_chunk chunk, int f);
+    int boundary;
+    boundary = f * CODE_SLOTS;
+    for (int code = 0; code < chunk.code_start.size(); code++) begin
+      if (chunk.code_start[code] < boundary && chunk.code_start[code] + chunk.code_length(code) > boundary) begin
+        return code;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A chunk whose second-to-last flit ends inside a RAW. With further
+  // codes, the last flit also starts another code and ends with PAD.
+  function automatic bit raw_into_last(dce_tb_chunk chunk, bit further);
+    int last;
+    int code;
+    last = chunk.flits - 1;
+    code = continued_code(chunk, last);
+    if (last < 1 || code < 0 || chunk.stream[chunk.code_start[code]][2:0] != RAW) begin
+      return 0;
+    end
+    return !further || (code + 1 < chunk.code_start.size() && chunk.stream.size() < CODE_SLOTS * chunk.flits);
+  endfunction
+
+  // Credits of every flit sent on the port are back within 300 cycles of
+  // the last word of its last flit
+  task automatic port_credits_prompt(int port);
+    real limit;
+    limit = $realtime + 3000.0;
+    while (!senders[port].idle()) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("port %0d: sender still busy", port));
+      end
+    end
+    limit = $realtime + CREDIT_RETURN_CYCLES * core_period_ns + real'(EB_DEPTH) * LANE_NS;
+    while (senders[port].link_up && senders[port].outstanding != 0) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("port %0d: %0d flit credits not back %0d cycles after the last flit, whose CRC failed",
+                       port, senders[port].outstanding, CREDIT_RETURN_CYCLES));
+      end
+    end
+  endtask
+
+  // One chunk whose last flit fails its CRC, after which the transmitter
+  // stops. The blocks of the earlier flits arrive, and software then
+  // recovers the copy and sends another.
+  task automatic last_flit_drop(int port, bit all_raw);
+    dce_tb_chunk chunk;
+    int          members [$];
+    bit          lost [CHUNK_BLOCKS];
+    int          expected;
+    int          attempts;
+    real         limit;
+    attempts = 0;
+    do begin
+      chunk = all_raw ? weighted_chunk(port, port, 0, 0, 0, 0, 0, 1) : weighted_chunk(port, port, 0, 2, 3, 3, 2, 3);
+      attempts++;
+      if (attempts > 1000) begin
+        fail("bench: no chunk with a RAW continued into its last flit");
+      end
+    end while (!raw_into_last(chunk, !all_raw));
+    chunk.corrupt_flit = chunk.flits - 1;
+    chunk.flit_members(chunk.flits - 1, members);
+    foreach (members[i]) begin
+      lost[members[i]] = 1;
+    end
+    bring_up(8'(1 << port));
+    program_copy(port, 1);
+    expected = 0;
+    for (int b = 0; b < CHUNK_BLOCKS; b++) begin
+      score.expect_block(port, port, 0, b, chunk.blocks[b], lost[b] ? FORBIDDEN : PENDING);
+      expected += lost[b] ? 0 : 1;
+    end
+    senders[port].jobs.push_back(chunk);
+    enable_senders(8'(1 << port));
+    wait_links(8'(1 << port), 4000.0);
+    step($sformatf("port %0d: %0d flits, continuation %0d in the last, %0d blocks lost",
+                   port, chunk.flits, chunk.continuation[chunk.flits - 1], CHUNK_BLOCKS - expected));
+    port_credits_prompt(port);
+
+    // Earlier blocks written, one CRC error, and no row of the lost flit
+    limit = $realtime + 1000.0;
+    while (score.accepted[port] < expected) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("crc_last_flit: copy %0d has %0d of the %0d blocks before the dropped flit",
+                       port, score.accepted[port], expected));
+      end
+    end
+    repeat (50) @(posedge core_clk);
+    check_port_status(port, 32'h0000010F, '1);
+    expect_read(copy_register(port, STATUS), 32'(expected), '1);
+
+    recover_in_turn(port, 8'(1 << port));
+    program_copy(port + 8, 2);
+    queue_copy(port, port + 8, 2, 2, 3, 3, 2, 3);
+    wait_copy_done(port + 8, 3000.0);
+    check_copy(port + 8);
+    check_port_status(port, 32'h0000010F, '1);
+  endtask
+
+  // A chunk of 32 RAW blocks on port 0, and mixed chunks whose last flit
+  // also starts further codes on ports 3, 4 and 6, one process per port
+  localparam logic [7:0] DROP_PORTS = 8'b0101_1001;
+
+  bit         drop_go       = 0;
+  logic [7:0] drop_finished = '0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_last_flit_drop
+    if (DROP_PORTS[p]) begin : gen_port
+      initial begin
+        wait (drop_go);
+        if (drop_go) begin
+          last_flit_drop(p, p == 0);
+        end
+        drop_finished[p] = 1'b1;
+      end
+    end
+  end
+
+  task automatic run_crc_last_flit();
+    drop_go = 1;
+    wait (drop_finished == DROP_PORTS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: cut_flit
+  // ---------------------------------------------------------------------------
+
+  // Flit A (copy 2, chunk 5, row 0x20) holds a ZRUN of 29 blocks, two B8D1
+  // codes and a RAW for block 31 up to its fourth payload word. Flit F (row
+  // 0x3F, continuation 4) finishes the RAW, but only its beats 0 and 1 are
+  // sent before the regular marker pair cuts it. Flit G (copy 7, chunk 9,
+  // row 0x40) holds a ZERO. Row 0x3F must not be written, so chunk 5 never
+  // completes, and software recovers copy 2 after a link restart.
+  task automatic run_cut_flit();
+    localparam int PORT = 0;
+    int          cut_copies [2] = '{2, 7};
+    dce_tb_chunk first;
+    dce_tb_chunk second;
+    word_t       words [16];
+    word_t       code [9];
+    row_t        delta [2];
+    row_t        raw;
+    int          length;
+    logic [31:0] value;
+
+    delta[0] = random_block(B8D1);
+    delta[1] = random_block(B8D1);
+    raw      = random_block(RAW);
+
+    // Flit A
+    words = '{default: '0};
+    words[0] = flit_header(2, 5, 7'h20, 0);
+    words[1] = code_header(ZRUN, 29);
+    encode_block(delta[0], code, length);
+    for (int j = 0; j < 4; j++) begin
+      words[2 + j] = code[j];
+    end
+    encode_block(delta[1], code, length);
+    for (int j = 0; j < 4; j++) begin
+      words[6 + j] = code[j];
+    end
+    encode_block(raw, code, length);
+    for (int j = 0; j < 5; j++) begin
+      words[10 + j] = code[j];
+    end
+    words[15] = flit_crc(words);
+    first = new(PORT, 2, 5);
+    first.directed = 1;
+    first.flits    = 2;
+    first.cut_flit = 1;
+    for (int i = 0; i < 16; i++) begin
+      first.flit_words.push_back(words[i]);
+    end
+
+    // Flit F
+    words = '{default: '0};
+    words[0] = flit_header(2, 5, 7'h3F, 4);
+    for (int j = 0; j < 4; j++) begin
+      words[1 + j] = code[5 + j];
+    end
+    words[15] = flit_crc(words);
+    for (int i = 0; i < 16; i++) begin
+      first.flit_words.push_back(words[i]);
+    end
+
+    // Flit G
+    words = '{default: '0};
+    words[0] = flit_header(7, 9, 7'h40, 0);
+    words[1] = code_header(ZERO, 1);
+    words[15] = flit_crc(words);
+    second = new(PORT, 7, 9);
+    second.directed = 1;
+    second.flits    = 1;
+    for (int i = 0; i < 16; i++) begin
+      second.flit_words.push_back(words[i]);
+    end
+
+    // Blocks 0 to 30 of chunk 5 arrive, and G's zero block may
+    bring_up(8'(1 << PORT));
+    program_copy(2, 1);
+    program_copy(7, 1);
+    for (int b = 0; b < 29; b++) begin
+      score.expect_block(PORT, 2, 5, b, '0, PENDING);
+    end
+    score.expect_block(PORT, 2, 5, 29, delta[0], PENDING);
+    score.expect_block(PORT, 2, 5, 30, delta[1], PENDING);
+    score.expect_block(PORT, 2, 5, 31, raw, FORBIDDEN);
+    score.expect_block(PORT, 7, 9, 0, '0, OPTIONAL);
+    senders[PORT].jobs.push_back(first);
+    senders[PORT].jobs.push_back(second);
+    enable_senders(8'(1 << PORT));
+    wait_links(8'(1 << PORT), 4000.0);
+    wait_drained(3000.0);
+    repeat (CREDIT_RETURN_CYCLES) @(posedge core_clk);
+
+    // Chunk 5 short of its last row, its slot held, no error counted, and
+    // every credit back but F's
+    expect_read(copy_register(2, STATUS), 32'd31, '1);
+    if (!senders[PORT].slot_busy[1]) begin
+      fail("cut_flit: slot 1 returned although row 0x3F was never written");
+    end
+    check_port_status(PORT, 32'h0000000F, '1);
+    if (senders[PORT].outstanding != 1) begin
+      fail($sformatf("cut_flit: %0d flit credits missing, expected only that of the cut flit",
+                     senders[PORT].outstanding));
+    end
+
+    // Link restart, since the cut flit's credit never returns, then ABORT
+    // of both copies and a new copy 2
+    reg_write(PORT_CONTROL + 12'(4 * PORT), 32'h0);
+    repeat (9) @(posedge core_clk);
+    if (crd_link_up[PORT]) begin
+      fail("cut_flit: link still up with enable 0");
+    end
+    senders[PORT].hold = 1;
+    reg_write(PORT_CONTROL + 12'(4 * PORT), 32'h1);
+    repeat (70) @(posedge core_clk);
+    senders[PORT].hold = 0;
+    wait_links(8'(1 << PORT), RELINK_NS);
+    foreach (cut_copies[k]) begin
+      recover_copy(cut_copies[k], 8'(1 << PORT));
+    end
+    reg_read(copy_register(2, STATUS), value);
+    if (value[31] || value[21:0] != 22'd31) begin
+      fail($sformatf("cut_flit: copy 2 status %h after its recovery", value));
+    end
+    if (senders[PORT].free_slots() != SLOTS) begin
+      fail("cut_flit: slots still held after the recovery");
+    end
+    program_copy(2, 1);
+    queue_copy(PORT, 2, 1, 2, 3, 3, 2, 3);
+    wait_copy_done(2, 3000.0);
+    check_copy(2);
+    check_port_status(PORT, 32'h0000000F, '1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: uneven_pairs
+  // ---------------------------------------------------------------------------
+
+  // Blocks per flit of each port in tenths, each pair at a mean of 2.5:
+  // 4.0 and 1.0, 1.6 and 3.4, 3.0 and 2.0, 2.2 and 2.8
+  localparam int UNEVEN_FLITS = 2300;
+
+  int uneven_split [PORTS] = '{40, 10, 16, 34, 30, 20, 22, 28};
+
+  // Flits of chunk k at the given blocks per flit, spread so that the mean
+  // is exact
+  function automatic int chunk_flits(int tenths, int k);
+    return ((k + 1) * 320 + tenths / 2) / tenths - (k * 320 + tenths / 2) / tenths;
+  endfunction
+
+  // The sustained workload with each pair split unevenly. A port at 1.0
+  // sends one RAW block per flit with PAD, and the others pack mixed codes
+  // with continuation into the number of flits of each chunk.
+  task automatic run_uneven_pairs();
+    int          copy [PORTS];
+    int          chunks;
+    int          flits;
+    logic [31:0] enabled;
+    dce_tb_chunk chunk;
+    real         lowest;
+    string       slow;
+
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].skew = $urandom_range(6) - 3;
+    end
+    bring_up('1);
+    enabled = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      copy[p] = 3 * p + 1;
+      chunks  = (UNEVEN_FLITS * uneven_split[p] + 319) / 320;
+      program_copy(copy[p], chunks);
+      enabled[copy[p]] = 1'b1;
+      for (int k = 0; k < chunks; k++) begin
+        if (uneven_split[p] == 10) begin
+          chunk = padded_chunk(p, copy[p], k, RAW);
+          flits = CHUNK_BLOCKS;
+        end else begin
+          flits = chunk_flits(uneven_split[p], k);
+          chunk = mixed_chunk(p, copy[p], k, flits, 1);
+        end
+        if (chunk.flits != flits) begin
+          fail($sformatf("bench: chunk of %0d flits, wanted %0d", chunk.flits, flits));
+        end
+        queue_chunk(chunk);
+      end
+    end
+    reg_write(IRQ_ENABLE, enabled);
+
+    sustained_window(copy, enabled, lowest);
+    note_port_gbps(lowest);
+    slow = "";
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d.%0d blocks per flit, %0.3f Gb/s", p, uneven_split[p] / 10, uneven_split[p] % 10,
+               score.port_gbps_count(p));
+      if (score.port_gbps_count(p) < GOAL_GBPS) begin
+        slow = {slow, $sformatf(" port %0d at %0.3f (%0d.%0d blocks per flit)", p, score.port_gbps_count(p),
+                                uneven_split[p] / 10, uneven_split[p] % 10)};
+      end
+    end
+    if (slow != "") begin
+      print_port_gbps();
+      fail($sformatf("uneven_pairs: below %0.1f Gb/s:%s", GOAL_GBPS, slow));
     end
   endtask
 

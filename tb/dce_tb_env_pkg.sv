@@ -36,10 +36,14 @@ package dce_tb_env_pkg;
     int          skew;
     real         turnaround_ns;
 
-    // Stream faults
+    // Stream faults. A control bit error turns the next lane a data word
+    // whose bits 7:0 are 0xA5 into a marker, and an extra marker goes on
+    // lane a alone at the next flit boundary, with an idle on lane b.
     int          skip_markers;
     bit          silent_a;
     bit          silent_b;
+    bit          flip_ctrl_a;
+    bit          extra_marker_a;
 
     // Parking: the sender stops its flits once both write pointers have
     // wrapped past a marker that is still in the buffers
@@ -102,6 +106,8 @@ package dce_tb_env_pkg;
       this.skip_markers  = 0;
       this.silent_a      = 0;
       this.silent_b      = 0;
+      this.flip_ctrl_a   = 0;
+      this.extra_marker_a = 0;
       this.park          = 0;
       this.parked        = 0;
       this.rise_armed    = 0;

@@ -253,12 +253,24 @@ package dce_tb_pkg;
     bit    corrupt;
     word_t flit_words [$];
 
+    // Flit sent with a bad CRC, flit cut by a marker pair after its beat 1,
+    // one code per flit with PAD after it, and zero blocks as ZERO codes
+    // only
+    int    corrupt_flit;
+    int    cut_flit;
+    bit    padded;
+    bit    single_zeros;
+
     function new(int port, int copy, int index);
-      this.port     = port;
-      this.copy     = copy;
-      this.index    = index;
-      this.directed = 0;
-      this.corrupt  = 0;
+      this.port         = port;
+      this.copy         = copy;
+      this.index        = index;
+      this.directed     = 0;
+      this.corrupt      = 0;
+      this.corrupt_flit = -1;
+      this.cut_flit     = -1;
+      this.padded       = 0;
+      this.single_zeros = 0;
     endfunction
 
     // Compress the blocks, merging zero runs, and lay the codes into flits
@@ -277,7 +289,7 @@ package dce_tb_pkg;
         code_block.push_back(block);
         if (blocks[block] == '0) begin
           run = 1;
-          while (block + run < CHUNK_BLOCKS && blocks[block + run] == '0) begin
+          while (!single_zeros && block + run < CHUNK_BLOCKS && blocks[block + run] == '0) begin
             run++;
           end
           stream.push_back(code_header(run == 1 ? ZERO : ZRUN, run));
@@ -301,9 +313,17 @@ package dce_tb_pkg;
       int low;
       int code;
       int finish;
-      flits = (stream.size() + CODE_SLOTS - 1) / CODE_SLOTS;
       first_block.delete();
       continuation.delete();
+      if (padded) begin
+        flits = code_start.size();
+        for (int f = 0; f < flits; f++) begin
+          continuation.push_back(0);
+          first_block.push_back(code_block[f]);
+        end
+        return;
+      end
+      flits = (stream.size() + CODE_SLOTS - 1) / CODE_SLOTS;
       code = 0;
       for (int f = 0; f < flits; f++) begin
         low = f * CODE_SLOTS;
@@ -329,13 +349,19 @@ package dce_tb_pkg;
       end
       words[0] = flit_header(copy, index, slot * 32 + first_block[f], continuation[f]);
       for (int i = 0; i < CODE_SLOTS; i++) begin
-        if (f * CODE_SLOTS + i < stream.size()) begin
+        if (padded) begin
+          words[1 + i] = (i < code_length(f)) ? stream[code_start[f] + i] : '0;
+        end else if (f * CODE_SLOTS + i < stream.size()) begin
           words[1 + i] = stream[f * CODE_SLOTS + i];
         end else begin
           words[1 + i] = '0;
         end
       end
-      words[15] = flit_crc(words) ^ (corrupt ? 32'h00000100 : 32'h0);
+      words[15] = flit_crc(words) ^ ((corrupt || f == corrupt_flit) ? 32'h00000100 : 32'h0);
+    endfunction
+
+    function int code_length(int code);
+      return ((code + 1 < code_start.size()) ? code_start[code + 1] : stream.size()) - code_start[code];
     endfunction
 
     // Blocks whose code words lie in flit f
@@ -347,8 +373,8 @@ package dce_tb_pkg;
       low  = f * CODE_SLOTS;
       high = low + CODE_SLOTS;
       for (int code = 0; code < code_start.size(); code++) begin
-        code_end = (code + 1 < code_start.size()) ? code_start[code + 1] : stream.size();
-        if (code_start[code] < high && code_end > low) begin
+        code_end = code_start[code] + code_length(code);
+        if (padded ? (code == f) : (code_start[code] < high && code_end > low)) begin
           for (int b = 0; b < code_count[code]; b++) begin
             members.push_back(code_block[code] + b);
           end
@@ -372,7 +398,7 @@ package dce_tb_pkg;
   endfunction
 
   // Mixed chunk whose codes fill exactly the given number of flits
-  function automatic dce_tb_chunk mixed_chunk(int port, int copy, int index, int flits);
+  function automatic dce_tb_chunk mixed_chunk(int port, int copy, int index, int flits, bit single_zeros = 0);
     dce_tb_chunk chunk;
     logic [2:0]  kinds [CHUNK_BLOCKS];
     int          pick;
@@ -387,7 +413,7 @@ package dce_tb_pkg;
     for (int attempt = 0; attempt < 400; attempt++) begin
       total = 0;
       for (int b = 0; b < CHUNK_BLOCKS; b++) begin
-        if (kinds[b] != ZERO || b == 0 || kinds[b - 1] != ZERO) begin
+        if (single_zeros || kinds[b] != ZERO || b == 0 || kinds[b - 1] != ZERO) begin
           total += code_words(kinds[b]);
         end
       end
@@ -400,6 +426,7 @@ package dce_tb_pkg;
     for (int b = 0; b < CHUNK_BLOCKS; b++) begin
       chunk.blocks[b] = random_block(kinds[b]);
     end
+    chunk.single_zeros = single_zeros;
     chunk.encode();
     return chunk;
   endfunction
@@ -426,6 +453,18 @@ package dce_tb_pkg;
         chunk.blocks[b] = random_block(RAW);
       end
     end
+    chunk.encode();
+    return chunk;
+  endfunction
+
+  // Blocks of one kind, each code in a flit of its own closed by PAD
+  function automatic dce_tb_chunk padded_chunk(int port, int copy, int index, logic [2:0] kind);
+    dce_tb_chunk chunk;
+    chunk = new(port, copy, index);
+    for (int b = 0; b < CHUNK_BLOCKS; b++) begin
+      chunk.blocks[b] = random_block(kind);
+    end
+    chunk.padded = 1;
     chunk.encode();
     return chunk;
   endfunction

@@ -29,6 +29,7 @@ module dce_tb_sender (
     logic [63:0] a;
     logic [63:0] b;
     logic        last;
+    logic        extra;
     int          flit;
   } position_t;
 
@@ -43,6 +44,7 @@ module dce_tb_sender (
   int        since_marker = MARKER_GAP;
   int        beat         = 0;
   int        flit_id      = -1;
+  bit        cut          = 0;
   word_t     words [16];
 
   // Buffer entries in stream order since the restart, which match the write
@@ -53,25 +55,32 @@ module dce_tb_sender (
   longint    entries      = 0;
   bit        restarted    = 1;
 
+  // Stream word of the last marker sent on each lane. A true pair is one
+  // marker of the stream on both lanes, and a marker on lane a alone gets a
+  // word of its own.
+  longint    pair_word [2] = '{-1, -2};
+
   dce_tb_sender_state state;
 
   function automatic position_t beat_position(int k);
     position_t position;
-    position.ctrl = 1'b0;
-    position.a    = {words[4*k+1], words[4*k]};
-    position.b    = {words[4*k+3], words[4*k+2]};
-    position.last = (k == 3);
-    position.flit = flit_id;
+    position.ctrl  = 1'b0;
+    position.a     = {words[4*k+1], words[4*k]};
+    position.b     = {words[4*k+3], words[4*k+2]};
+    position.last  = (k == 3);
+    position.extra = 1'b0;
+    position.flit  = flit_id;
     return position;
   endfunction
 
   function automatic position_t control_position(logic [7:0] code);
     position_t position;
-    position.ctrl = 1'b1;
-    position.a    = {56'd0, code};
-    position.b    = {56'd0, code};
-    position.last = 1'b0;
-    position.flit = -1;
+    position.ctrl  = 1'b1;
+    position.a     = {56'd0, code};
+    position.b     = {56'd0, code};
+    position.last  = 1'b0;
+    position.extra = 1'b0;
+    position.flit  = -1;
     return position;
   endfunction
 
@@ -94,12 +103,16 @@ module dce_tb_sender (
       return 0;
     end
 
-    // Next chunk into a free slot
+    // Next chunk into a free slot. A chunk with a cut flit starts where that
+    // flit's beat 2 falls on the next marker.
     if (state.current == null) begin
       if (state.jobs.size() == 0) begin
         return 0;
       end
       chunk = state.jobs[0];
+      if (chunk.cut_flit >= 0 && since_marker != MARKER_GAP - 3 - 4 * chunk.cut_flit) begin
+        return 0;
+      end
       slot  = -1;
       if (chunk.directed) begin
         if (!state.slot_busy[directed_slot(chunk)]) begin
@@ -125,6 +138,7 @@ module dce_tb_sender (
 
     // Flit words and bookkeeping
     chunk = state.current;
+    cut   = (state.next_flit == chunk.cut_flit);
     chunk.flit(state.next_flit, state.current_slot, words);
     flit_id = score.flit_sent(chunk, state.next_flit);
     if (state.track_latency && !chunk.directed && chunk.continuation[state.next_flit] == 0) begin
@@ -162,6 +176,12 @@ module dce_tb_sender (
     hold_flit = 0;
     marker = state.marker_due || (since_marker >= MARKER_GAP - 1 && state.skip_markers == 0);
 
+    // Beats 2 and 3 of a cut flit are lost on both lanes
+    if (beat == 2 && cut) begin
+      beat = 0;
+      cut  = 0;
+    end
+
     // A skipped marker makes the receiver restart its count at word
     // MARKER_GAP + 3, so the next marker is spaced from there
     if (beat == 0 && !marker && since_marker >= MARKER_GAP - 1) begin
@@ -198,6 +218,11 @@ module dce_tb_sender (
       since_marker     = -1;
       state.marker_due = 0;
       count_entry();
+    end else if (state.extra_marker_a) begin
+      position             = control_position(IDLE);
+      position.a           = {56'd0, MARKER};
+      position.extra       = 1'b1;
+      state.extra_marker_a = 0;
     end else if (!hold_flit && start_flit()) begin
       position = beat_position(0);
       beat     = 1;
@@ -285,6 +310,8 @@ module dce_tb_sender (
     state.marker_entry_b = -1;
     state.rise_seen[0]   = 0;
     state.rise_seen[1]   = 0;
+    pair_word[0]         = -1;
+    pair_word[1]         = -2;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -308,6 +335,10 @@ module dce_tb_sender (
     pair = (marker_sampled[0] > marker_sampled[1]) ? marker_sampled[0] : marker_sampled[1];
     if (pair_rise_check && $realtime - pair > RISE_LATENCY_CYCLES * core_period_ns) begin
       fail($sformatf("port %0d: link rose %0.1f ns after the last marker pair", index, $realtime - pair));
+    end
+    if (pair_rise_check && pair_word[0] != pair_word[1]) begin
+      fail($sformatf("port %0d: link rose on a false pair, the last markers sent are stream words %0d on lane a and %0d on lane b",
+                     index, pair_word[0], pair_word[1]));
     end
   endfunction
 
@@ -338,6 +369,7 @@ module dce_tb_sender (
   logic        a_valid;
   logic        a_ctrl;
   logic [63:0] a_data;
+  logic        a_fault;
   logic        b_valid;
   logic        b_ctrl;
   logic [63:0] b_data;
@@ -346,6 +378,7 @@ module dce_tb_sender (
     if (clocks_go) begin
       state       = senders[index];
       lane_a_word = '0;
+      a_fault     = 1'b0;
 
       // Timed release of a hold, counted in lane a cycles
       if (state.hold && state.release_after > 0) begin
@@ -370,10 +403,22 @@ module dce_tb_sender (
         a_ctrl  = 1'($urandom());
         a_data  = random64();
       end
+
+      // Control bit error and extra marker
+      if (state.flip_ctrl_a && a_valid && !a_ctrl && a_data[7:0] == MARKER) begin
+        a_ctrl            = 1'b1;
+        a_fault           = 1'b1;
+        state.flip_ctrl_a = 0;
+      end
+      a_fault |= lane_a_word.extra;
+
       if (buffer_entry(a_valid, a_ctrl, a_data)) begin
         state.entries_a++;
-        if (a_ctrl) begin
+        if (a_ctrl && a_fault) begin
+          pair_word[0] = -3;
+        end else if (a_ctrl) begin
           state.marker_entry_a = state.entries_a;
+          pair_word[0]         = sent_a - 1;
           marker_sent(0);
         end
       end
@@ -412,6 +457,7 @@ module dce_tb_sender (
         state.entries_b++;
         if (b_ctrl) begin
           state.marker_entry_b = state.entries_b;
+          pair_word[1]         = sent_b - 1;
           marker_sent(1);
         end
       end
