@@ -18,7 +18,8 @@ module dce_flit_fifo #(
   input  logic         pop,
   output logic         valid,
   output logic [511:0] flit,
-  output logic         lost
+  output logic         lost,
+  output logic         lost_pending
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
@@ -34,7 +35,6 @@ module dce_flit_fifo #(
   logic                   full;
   logic                   accept;
   logic                   take;
-  logic                   lost_pending;
 
   assign full   = (count == COUNT_WIDTH'(DEPTH));
   assign accept = write & ~full & ~flush;
@@ -71,8 +71,9 @@ module dce_flit_fifo #(
   // Lost flag
   // ---------------------------------------------------------------------------
 
-  // Set by a CRC drop, a link flush or a flit that found the FIFO full, and
-  // carried by the next flit stored. Reset leaves it set, as a flush does.
+  // Set by a CRC drop or a cut flit, a link flush or a flit that found the
+  // FIFO full, and carried by the next flit stored. Reset leaves it set, as a
+  // flush does.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       lost_pending <= 1'b1;

@@ -231,11 +231,12 @@ module dce_port #(
   logic         aligned;
   logic         marker_pair;
   logic         deskew_err;
+  logic         pair_cut;
   logic         beat_valid;
   logic [1:0]   beat_index;
   logic [127:0] beat_data;
 
-  dce_deskew u_deskew (
+  dce_deskew #(.DEPTH(EB_DEPTH)) u_deskew (
     .clk                    (core_clock),
     .rst_n                  (deskew_rst_n),
     .scan_en                (scan_en),
@@ -255,6 +256,7 @@ module dce_port #(
     .aligned                (aligned),
     .marker_pair            (marker_pair),
     .deskew_err             (deskew_err),
+    .flit_cut               (pair_cut),
     .beat_valid             (beat_valid),
     .beat_index             (beat_index),
     .beat_data              (beat_data)
@@ -268,8 +270,10 @@ module dce_port #(
   logic         flit_done;
   logic         flit_good;
   logic [511:0] flit_data;
+  logic         flit_cut;
   logic         flit_store;
   logic         flit_drop;
+  logic         flit_lost;
 
   dce_flit_check u_flit_check (
     .clk        (core_clock),
@@ -279,13 +283,16 @@ module dce_port #(
     .beat_valid (beat_valid),
     .beat_index (beat_index),
     .beat_data  (beat_data),
+    .pair_cut   (pair_cut),
     .flit_done  (flit_done),
+    .flit_cut   (flit_cut),
     .flit_good  (flit_good),
     .flit_data  (flit_data)
   );
 
   assign flit_store = flit_done & flit_good;
   assign flit_drop  = flit_done & ~flit_good;
+  assign flit_lost  = flit_drop | flit_cut;
 
   // ---------------------------------------------------------------------------
   // Flit FIFO
@@ -295,22 +302,24 @@ module dce_port #(
   logic         fifo_valid;
   logic [511:0] fifo_flit;
   logic         fifo_lost;
+  logic         fifo_lost_pending;
   logic         fifo_pop;
 
   assign flush = ~link_up;
 
   dce_flit_fifo #(.DEPTH(FLIT_CREDITS - 2)) u_flit_fifo (
-    .clk        (core_clock),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .flush      (flush),
-    .write      (flit_store),
-    .drop       (flit_drop),
-    .write_flit (flit_data),
-    .pop        (fifo_pop),
-    .valid      (fifo_valid),
-    .flit       (fifo_flit),
-    .lost       (fifo_lost)
+    .clk          (core_clock),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .flush        (flush),
+    .write        (flit_store),
+    .drop         (flit_lost),
+    .write_flit   (flit_data),
+    .pop          (fifo_pop),
+    .valid        (fifo_valid),
+    .flit         (fifo_flit),
+    .lost         (fifo_lost),
+    .lost_pending (fifo_lost_pending)
   );
 
   // ---------------------------------------------------------------------------
@@ -321,21 +330,22 @@ module dce_port #(
   logic code_err;
 
   dce_block_path u_block_path (
-    .clk          (core_clock),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .fifo_valid   (fifo_valid),
-    .fifo_flit    (fifo_flit),
-    .fifo_lost    (fifo_lost),
-    .fifo_pop     (fifo_pop),
-    .flush        (flush),
-    .flit_release (flit_release),
-    .code_err     (code_err),
-    .stg_wr_en    (stg_wr_en),
-    .stg_wr_row   (stg_wr_row),
-    .stg_wr_copy  (stg_wr_copy),
-    .stg_wr_chunk (stg_wr_chunk),
-    .stg_wr_data  (stg_wr_data)
+    .clk               (core_clock),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .fifo_valid        (fifo_valid),
+    .fifo_flit         (fifo_flit),
+    .fifo_lost         (fifo_lost),
+    .fifo_lost_pending (fifo_lost_pending),
+    .fifo_pop          (fifo_pop),
+    .flush             (flush),
+    .flit_release      (flit_release),
+    .code_err          (code_err),
+    .stg_wr_en         (stg_wr_en),
+    .stg_wr_row        (stg_wr_row),
+    .stg_wr_copy       (stg_wr_copy),
+    .stg_wr_chunk      (stg_wr_chunk),
+    .stg_wr_data       (stg_wr_data)
   );
 
   // ---------------------------------------------------------------------------
