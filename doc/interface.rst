@@ -202,10 +202,12 @@ follows.
 1. After its lane reset a lane is unlocked and passes nothing on. The first
    marker locks it, and that marker and every data word and marker after it
    are passed on. Idles are dropped after the lock logic.
-2. A locked lane counts its valid words from each marker. A marker whose
-   spacing is outside 1024 to 1027 is a miss. If the 1027th word after a marker
-   is not a marker, that is also a miss, and the count restarts there as if
-   that word were a marker.
+2. A locked lane counts its valid words from each marker, and also from the
+   last marker that was within the spacing. A marker is within the spacing if
+   either count puts it at 1024 to 1027, and is a miss otherwise, so a stray
+   marker costs one miss and the true marker after it is still within the
+   spacing. If the 1027th word after a marker is not a marker, that is also a
+   miss, and both counts restart there as if that word were a marker.
 3. A marker within the spacing clears the miss count. Three misses in a row
    drop the lock. The marker that makes the third miss does not lock the lane
    again, and the next marker does.
@@ -668,7 +670,10 @@ as a copy that is not done in time, and recovers the copy as follows.
    then waiting for a flit that is never sent, and every flit credit returns.
 2. On every port, wait until the transmitter holds all 11 flit credits or the
    link is down (PORT_STATUS bit 3 reads 0). No flit of the copy then remains
-   in any port.
+   in any port. A port whose credits are still short 300 core cycles after its
+   last flit has lost a flit cut short by a marker pair, which returns no
+   credit (section 4.4): restart its link by writing 0 and then 1 to the
+   enable bit of PORT_CONTROL.
 3. Write the copy ID to ABORT.
 4. Read ABORT_STATUS until busy reads 0.
 5. Take from the transmitter the slots that it still holds for the copy, which
@@ -679,10 +684,9 @@ as a copy that is not done in time, and recovers the copy as follows.
 A release must name only slots that the transmitter holds. A release of a free
 slot returns a second credit for it, and two chunks can then meet in one slot.
 
-A flit cut short by a marker pair returns no credit (section 4.4). If the
-transmitter of a port whose link is up holds no flit credit for more than 300
-core cycles, software restarts the link by writing 0 and then 1 to the enable
-bit of PORT_CONTROL.
+For the same reason, if the transmitter of a port whose link is up holds no
+flit credit for more than 300 core cycles, software restarts the link in the
+same way.
 
 13 Resets
 =========

@@ -56,14 +56,18 @@ module dce_marker_lock (
   logic        lose_lock;
   logic        locked_next;
   logic [10:0] word_count;
+  logic [10:0] good_count;
   logic [1:0]  miss_count;
 
   // Word kinds
   assign is_marker = in_valid & in_ctrl & (in_data[7:0] == MARKER_CODE);
   assign is_data   = in_valid & ~in_ctrl;
 
-  // Spacing check
-  assign in_window = (word_count >= WINDOW_FIRST) & (word_count <= WINDOW_LAST);
+  // Spacing from the last marker or from the last marker within the window,
+  // so that a stray marker costs one miss and the true marker after it still
+  // clears the count
+  assign in_window = ((word_count >= WINDOW_FIRST) & (word_count <= WINDOW_LAST)) |
+                     ((good_count >= WINDOW_FIRST) & (good_count <= WINDOW_LAST));
   assign timeout   = in_valid & ~is_marker & (word_count == WINDOW_LAST);
   assign miss      = locked & ((is_marker & ~in_window) | timeout);
 
@@ -79,6 +83,16 @@ module dce_marker_lock (
       word_count <= '0;
     end else if (in_valid) begin
       word_count <= word_count + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      good_count <= '0;
+    end else if ((is_marker & (~locked | in_window)) | timeout) begin
+      good_count <= '0;
+    end else if (in_valid & (good_count != '1)) begin
+      good_count <= good_count + 11'd1;
     end
   end
 
