@@ -406,8 +406,10 @@ partition pins are then driven by a branch of their own, a binary tree of
 equal arms along the east edge of the stack, and buffers are added ahead of
 the branch or ahead of the top's tree until the partitions' registers meet the
 mean arrival of the top's registers. A partition's registers are taken at
-its pin arrival plus the middle of the minimum and maximum clock tree paths
-of its slow timing view. Last, each
+its pin arrival plus their mean arrival after the pin at the slow corner,
+which is written beside the partition's timing views from the same database
+and parasitics. The views' own clock tree paths are not used, because they
+read up to 80 ps under the register arrivals. Last, each
 SRAM gets a clock buffer beside its pins, fed from the net of the top's tree
 whose arrival brings the SRAM 50 ps ahead of the partitions' registers at
 the slow corner. With a lead of 20 ps the SRAM clock came 64 ps after those

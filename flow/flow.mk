@@ -219,6 +219,8 @@ port-views:
 	$(call port_view,slow)
 	$(call port_view,typical)
 	$(call port_view,fast)
+	$(PORT_ORFS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=views_latency_slow \
+	  CORNERS=slow VIEW_DB=$(PORT_VIEW_DB) VIEW_SDC=$(PROJECT_ROOT)/flow/dce_port/views.sdc VIEW_DIR=$(PORT_VIEWS)
 
 # Views of the partition after its clock tree, for the top's synthesis and
 # placement, so that those start while the partition is routed. Their LEF
@@ -371,7 +373,8 @@ top-check:
 TOP_BACKEND_VIEWS ?= $(PORT_WORK)/views
 TOP_BACKEND_FILES  = $(TOP_BACKEND_VIEWS)/dce_port.lef \
                      $(TOP_BACKEND_VIEWS)/dce_port_slow.lib \
-                     $(TOP_BACKEND_VIEWS)/dce_port_fast.lib
+                     $(TOP_BACKEND_VIEWS)/dce_port_fast.lib \
+                     $(TOP_BACKEND_VIEWS)/dce_port_slow_latency.txt
 
 TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
@@ -384,6 +387,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
   $(PROJECT_ROOT)/flow/dce_top/post_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_top/sram_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/partition_clocks.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/view_latency.tcl \
   $(PROJECT_ROOT)/flow/dce_top/port_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/shift_hold.tcl \
   $(PROJECT_ROOT)/flow/dce_top/shift.sdc

@@ -17,6 +17,17 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Clocks are propagated from the tree stage on, and the source latency stays
+# out of the model because the top adds its own. Placement parasitics are
+# estimated after that, since the estimate leaves out the nets of ideal
+# clocks: estimated first, the tree's wires had no load, and the partition's
+# registers read 60 ps early in the views after its tree.
+regexp {^(\d+)_} [file tail $::env(VIEW_DB)] -> stage
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
 # Parasitics
 set spef [file rootname $::env(VIEW_DB)].spef
 if {[file exists $spef]} {
@@ -24,14 +35,6 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-
-# Clocks are propagated from the tree stage on, and the source latency stays
-# out of the model because the top adds its own.
-regexp {^(\d+)_} [file tail $::env(VIEW_DB)] -> stage
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
-}
-set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib

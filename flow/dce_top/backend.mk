@@ -29,11 +29,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/pre_cts.tcl
 
-# The partitions' registers follow their clock pin by the clock tree paths
-# of the partition's slow view, and the branch to the pins is balanced to
-# the middle of them (view_latency.tcl).
-export PARTITION_VIEW_LIB   = $(PORT_SLOW_LIB)
-export PARTITION_CLOCK_CELL = BUFx12_ASAP7_75t_L
+# The partitions' registers follow their clock pin by the mean register
+# arrival that the partition's views record at the slow corner, and the
+# branch to the pins is balanced to it (view_latency.tcl).
+export PARTITION_VIEW_LATENCY = $(PORT_VIEWS)/dce_port_slow_latency.txt
+export PARTITION_CLOCK_CELL   = BUFx12_ASAP7_75t_L
 
 # Lead of the SRAM clocks over the partitions' registers at the slow corner,
 # in ps. At 20 the SRAM inputs missed hold at the fast corner by up to 36 ps

@@ -144,7 +144,7 @@ proc mean_arrivals {} {
 # Functional mode, so that scan_clk's arrival doesn't count
 set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] view_latency.tcl]
-set latency [partition_view_latency $::env(PARTITION_VIEW_LIB)]
+set latency [partition_view_latency $::env(PARTITION_VIEW_LATENCY)]
 set step 0
 set first_sign 0
 set branch_root [[$block findInst partition_clock_repeater] findITerm A]

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 source [file join [file dirname [info script]] view_latency.tcl]
-set latency [partition_view_latency $::env(PARTITION_VIEW_LIB)]
+set latency [partition_view_latency $::env(PARTITION_VIEW_LATENCY)]
 set target [expr {$part_sum / $part_count + $latency - $::env(SRAM_CLOCK_LEAD)}]
 
 # =============================================================================
