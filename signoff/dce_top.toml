@@ -91,16 +91,25 @@ reason = "scan flops and chains are inserted in the flow after synthesis"
 # Crossings
 # -----------------------------------------------------------------------------
 
-# Scan data is static in func mode, because scan_en is held low
-# The register that ends each of the top's chains depends on placement: in
-# top-route-2 the hclk chain ends on a request field of the AHB slave and no
-# chain ends in the register file.
+# Scan data is static in func mode, because scan_en is held low. The
+# register that ends each of the top's chains depends on placement: on the
+# placed top of top-route-7 the hclk chain ends on a read data register of
+# the AHB slave and the core chains in the drains.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_port*.scan_out", "u_ahb_slave.request_*_held", "u_drain*", "u_staging*"]
+from   = ["scan_in", "u_ahb_slave.hrdata", "u_drain*"]
 to     = ["scan_out", "u_port*.scan_in"]
 modes  = ["func"]
 reason = "scan chain data, static in func mode with scan_en low"
+
+# The partitions' scan outputs apart, since the crossing search reads
+# scan_clk on every partition output in func mode (signoff/pending)
+[[crossing]]
+scheme = "static"
+from   = ["u_port*.scan_out"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "partition scan chain data, static in func mode with scan_en low"
 
 [[crossing]]
 scheme = "synchroniser"
