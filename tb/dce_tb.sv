@@ -910,16 +910,28 @@ module dce_tb;
   // ports are those that carried the copy.
   task automatic recover_copy(int copy, logic [7:0] ports = '1);
     logic [3:0] leftover;
+    real        limit;
     for (int p = 0; p < PORTS; p++) begin
-      if (senders[p].current != null && senders[p].current.copy == copy) begin
-        senders[p].current = null;
-      end
       for (int k = senders[p].jobs.size() - 1; k >= 0; k--) begin
         if (senders[p].jobs[k].copy == copy) begin
           senders[p].jobs.delete(k);
         end
       end
     end
+
+    // A chunk of the copy in flight is sent to its end, because a code cut
+    // off inside the chunk would keep its flit's credit
+    limit = $realtime + 2000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (senders[p].current != null && senders[p].current.copy == copy) begin
+        @(posedge core_clk);
+        if ($realtime > limit) begin
+          fail($sformatf("port %0d: chunk %0d of copy %0d not sent to its end", p,
+                         senders[p].current.index, copy));
+        end
+      end
+    end
+
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p]) begin
         wait_credits_home(p, 2000.0);
