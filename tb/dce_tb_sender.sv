@@ -264,6 +264,8 @@ module dce_tb_sender (
   function automatic void trim();
     while (stream.size() > 0 && stream_base < sent_a && stream_base < sent_b) begin
       void'(stream.pop_front());
+      void'(sent_time_a.pop_front());
+      void'(sent_time_b.pop_front());
       stream_base++;
     end
   endfunction
@@ -272,10 +274,77 @@ module dce_tb_sender (
   // Lane skew
   // ---------------------------------------------------------------------------
 
-  // Lane b trails lane a by lag = sent_a - sent_b words, held within one word
-  // of the set skew. The faster lane sends gaps (lane_valid low) to keep pace.
-  function automatic longint lag_low();
-    return (state.skew > 0) ? longint'(state.skew - 1) : longint'(state.skew);
+  // The lead lane (a for a skew of 0 or more, else b) is ahead by span word
+  // times, the size of the skew or 1 for 0: the trailing lane takes each word
+  // more than span - 1 word times less PACE_MARGIN_NS after the lead, and no
+  // more than span word times after it. A lane that would leave that range
+  // sends a gap (lane_valid low), which happens only as the lane clocks drift
+  // apart.
+  //
+  // Both decisions are taken from edge times, not from the order in which
+  // two edges of one instant are simulated. Lane edges are rounded to 1 ps,
+  // so two edges within a picosecond trade places from cycle to cycle, and a
+  // rule that read word counts at each edge cost both lanes a word at each
+  // swap. The margin keeps such a swap inside the range.
+  localparam real PACE_MARGIN_NS = 0.05;
+
+  real sent_time_a [$];
+  real sent_time_b [$];
+  real edge_time [2] = '{-1.0, -1.0};
+
+  function automatic longint sent_count(int lane);
+    return (lane == 0) ? sent_a : sent_b;
+  endfunction
+
+  function automatic real sent_time(int lane, longint word);
+    int  offset;
+    real at;
+    offset = int'(word - stream_base);
+    if (lane == 0) begin
+      at = sent_time_a[offset];
+    end else begin
+      at = sent_time_b[offset];
+    end
+    return at;
+  endfunction
+
+  function automatic bit may_send(int lane, real now);
+    int     lead;
+    int     trail;
+    int     span;
+    longint word;
+    real    word_ns;
+    real    lead_at;
+    real    trail_at;
+    lead    = (state.skew >= 0) ? 0 : 1;
+    trail   = 1 - lead;
+    span    = (state.skew == 0) ? 1 : ((state.skew < 0) ? -state.skew : state.skew);
+    word_ns = lane_period_ns[2 * index + lead];
+    word    = sent_count(lane);
+
+    // Lead: the trailing lane, sending at each of its edges, must take the
+    // word within span word times
+    if (lane == lead) begin
+      if (word < sent_count(trail)) begin
+        return 1;
+      end
+      if (edge_time[trail] < 0.0) begin
+        return word - sent_count(trail) < longint'(span);
+      end
+      trail_at = edge_time[trail] + real'(word - sent_count(trail) + 1) * lane_period_ns[2 * index + trail];
+      return trail_at - now <= real'(span) * word_ns;
+    end
+
+    // Trail: a word the lead has not sent yet is taken only just before the
+    // lead's next edge, at a span of 1
+    if (word < sent_count(lead)) begin
+      lead_at = sent_time(lead, word);
+    end else if (word == sent_count(lead) && edge_time[lead] >= 0.0) begin
+      lead_at = edge_time[lead] + lane_period_ns[2 * index + lead];
+    end else begin
+      return 0;
+    end
+    return now - lead_at > real'(span - 1) * word_ns - PACE_MARGIN_NS;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -308,6 +377,8 @@ module dce_tb_sender (
     state.entries_b      = 0;
     state.marker_entry_a = -1;
     state.marker_entry_b = -1;
+    sent_time_a.delete();
+    sent_time_b.delete();
     state.rise_seen[0]   = 0;
     state.rise_seen[1]   = 0;
     pair_word[0]         = -1;
@@ -391,11 +462,12 @@ module dce_tb_sender (
         a_valid = 1'b0;
         a_ctrl  = 1'b0;
         a_data  = '0;
-      end else if (!state.silent_a && (state.silent_b || sent_a - sent_b + 1 <= lag_low() + 1)) begin
+      end else if (!state.silent_a && (state.silent_b || may_send(0, $realtime))) begin
         lane_a_word = position_at(sent_a);
         a_valid = 1'b1;
         a_ctrl  = lane_a_word.ctrl;
         a_data  = lane_a_word.a;
+        sent_time_a.push_back($realtime);
         sent_a++;
         trim();
       end else begin
@@ -411,6 +483,8 @@ module dce_tb_sender (
         state.flip_ctrl_a = 0;
       end
       a_fault |= lane_a_word.extra;
+
+      edge_time[0] = $realtime;
 
       if (buffer_entry(a_valid, a_ctrl, a_data)) begin
         state.entries_a++;
@@ -441,11 +515,12 @@ module dce_tb_sender (
         b_valid = 1'b0;
         b_ctrl  = 1'b0;
         b_data  = '0;
-      end else if (!state.silent_b && (state.silent_a || sent_a - sent_b - 1 >= lag_low())) begin
+      end else if (!state.silent_b && (state.silent_a || may_send(1, $realtime))) begin
         lane_b_word = position_at(sent_b);
         b_valid = 1'b1;
         b_ctrl  = lane_b_word.ctrl;
         b_data  = lane_b_word.b;
+        sent_time_b.push_back($realtime);
         sent_b++;
         trim();
       end else begin
@@ -453,6 +528,8 @@ module dce_tb_sender (
         b_ctrl  = 1'($urandom());
         b_data  = random64();
       end
+      edge_time[1] = $realtime;
+
       if (buffer_entry(b_valid, b_ctrl, b_data)) begin
         state.entries_b++;
         if (b_ctrl) begin
