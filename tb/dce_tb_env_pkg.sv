@@ -219,8 +219,6 @@ package dce_tb_env_pkg;
     int    state [addr_t];
     int    port_of [addr_t];
     int    copy_of [addr_t];
-    int    flit_a [addr_t];
-    int    flit_b [addr_t];
 
     // Copy table as programmed
     addr_t base [COPIES];
@@ -229,8 +227,9 @@ package dce_tb_env_pkg;
 
     // Flits
     int    flit_count;
-    int    flit_pending [int];
     int    flit_port [int];
+    bit    flit_good [int];
+    int    flit_lanes [int];
     real   flit_last_word [int];
     int    latency_flit [addr_t];
 
@@ -238,7 +237,7 @@ package dce_tb_env_pkg;
     real   window_start;
     real   window_end;
     real   window_length;
-    int    flits_done [PORTS];
+    int    flits_taken [PORTS];
     int    window_flits [PORTS];
     real   sum_t [PORTS];
     real   sum_it [PORTS];
@@ -259,7 +258,7 @@ package dce_tb_env_pkg;
       pending       = 0;
       for (int p = 0; p < PORTS; p++) begin
         window_flits[p] = 0;
-        flits_done[p]   = 0;
+        flits_taken[p]  = 0;
         sum_t[p]        = 0.0;
         sum_it[p]       = 0.0;
       end
@@ -290,8 +289,6 @@ package dce_tb_env_pkg;
         pending++;
         port_of[where] = chunk.port;
         copy_of[where] = chunk.copy;
-        flit_a[where]  = -1;
-        flit_b[where]  = -1;
       end
     endfunction
 
@@ -304,38 +301,23 @@ package dce_tb_env_pkg;
       pending       += (kind == PENDING) ? 1 : 0;
       port_of[where] = port;
       copy_of[where] = copy;
-      flit_a[where]  = -1;
-      flit_b[where]  = -1;
     endfunction
 
-    // A flit leaves the sender; its blocks are tied to it for the rate figure
+    // A flit leaves the sender. It counts toward the rate figure once its
+    // last words are sampled at the pins, unless it carries a bad CRC or is
+    // cut short.
     function int flit_sent(dce_tb_chunk chunk, int f);
-      int    members [$];
-      int    id;
-      addr_t where;
+      int id;
       id = flit_count++;
       flit_port[id]      = chunk.port;
-      flit_pending[id]   = 0;
+      flit_good[id]      = !chunk.corrupt && f != chunk.corrupt_flit && f != chunk.cut_flit;
+      flit_lanes[id]     = 0;
       flit_last_word[id] = 0.0;
-      if (chunk.directed) begin
-        return id;
-      end
-      chunk.flit_members(f, members);
-      foreach (members[i]) begin
-        where = address(chunk.copy, chunk.index, members[i]);
-        if (flit_a[where] < 0) begin
-          flit_a[where] = id;
-        end else begin
-          flit_b[where] = id;
-        end
-        flit_pending[id]++;
-      end
       return id;
     endfunction
 
-    // Least squares rate of the flits completed in the window, printed beside
-    // the count figure, which moves by about 0.1% with the drain order of the
-    // flits at the two window edges
+    // Least squares rate of the flits taken in the window, printed beside the
+    // count figure
     function real port_gbps(int port);
       real n;
       real mean_i;
@@ -360,11 +342,11 @@ package dce_tb_env_pkg;
     // The window opens once every port has taken WINDOW_OPEN flits
     function void open_window(int port, real now);
       bit all;
-      flits_done[port]++;
+      flits_taken[port]++;
       if (window_length > 0.0 && window_start < 0.0) begin
         all = 1;
         for (int p = 0; p < PORTS; p++) begin
-          if (flits_done[p] < WINDOW_OPEN) begin
+          if (flits_taken[p] < WINDOW_OPEN) begin
             all = 0;
           end
         end
@@ -375,29 +357,28 @@ package dce_tb_env_pkg;
       end
     endfunction
 
+    // Last word of a flit sampled at the pins on one lane. The port takes the
+    // flit at the later lane's sample.
     function void flit_last(int id, real now);
+      int port;
       if (now > flit_last_word[id]) begin
         flit_last_word[id] = now;
+      end
+      flit_lanes[id]++;
+      if (flit_lanes[id] != 2 || !flit_good[id]) begin
+        return;
+      end
+      port = flit_port[id];
+      open_window(port, now);
+      if (window_start >= 0.0 && now >= window_start && now < window_end) begin
+        sum_t[port]  += now - window_start;
+        sum_it[port] += real'(window_flits[port]) * (now - window_start);
+        window_flits[port]++;
       end
     endfunction
 
     function void track_latency(dce_tb_chunk chunk, int f, int id);
       latency_flit[address(chunk.copy, chunk.index, chunk.first_block[f])] = id;
-    endfunction
-
-    function void flit_done(int id, real now);
-      if (id < 0) begin
-        return;
-      end
-      flit_pending[id]--;
-      if (flit_pending[id] == 0) begin
-        open_window(flit_port[id], now);
-      end
-      if (flit_pending[id] == 0 && window_start >= 0.0 && now >= window_start && now < window_end) begin
-        sum_t[flit_port[id]]  += now - window_start;
-        sum_it[flit_port[id]] += real'(window_flits[flit_port[id]]) * (now - window_start);
-        window_flits[flit_port[id]]++;
-      end
     endfunction
 
     // Every accepted fabric beat
@@ -425,8 +406,6 @@ package dce_tb_env_pkg;
       accepted[copy]++;
       beats++;
       beats_channel[channel]++;
-      flit_done(flit_a[where], now);
-      flit_done(flit_b[where], now);
     endfunction
 
     // First edge at which a beat is seen valid, for the latency figure
