@@ -385,11 +385,14 @@ module dce_tb;
     end
   endfunction
 
+  // reset_min relinks after each of its steps, and each relink may wait a
+  // whole marker interval for the 64 cycles in which a link stays down
   function automatic real run_limit_ns(string name);
     case (name)
       "scan_clock":   return 40000.0;
       "workload":     return 30000.0;
       "uneven_pairs": return 30000.0;
+      "reset_min":    return 20000.0;
       default:        return 15000.0;
     endcase
   endfunction
