@@ -284,8 +284,8 @@ module dce_tb_sender (
   // Both decisions are taken from edge times, not from the order in which
   // two edges of one instant are simulated. Lane edges are rounded to 1 ps,
   // so two edges within a picosecond trade places from cycle to cycle, and a
-  // rule that read word counts at each edge cost both lanes a word at each
-  // swap. The margin keeps such a swap inside the range.
+  // rule on word counts alone would cost both lanes a word at each swap. The
+  // margin keeps such a swap inside the range.
   localparam real PACE_MARGIN_NS = 0.05;
 
   real sent_time_a [$];
