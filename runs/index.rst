@@ -56,6 +56,9 @@ means that the stage did not produce the figure.
    mutants-2          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-4          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
    mutants-5          dce_top   bench      −               −           −          −            −      −          mutants-2.rst
+   rtl-repairs-1      both      bench      −               −           −          −            −      −          rtl-repairs-1.rst
+   port-route-5       dce_port  final      +19.0           0           +10.2      0            0      6,072      port-route-5.rst
+   top-cts-7          dce_top   cts        −203.3          −8,052      +4.1       −            −      −          top-cts-7.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described
@@ -108,3 +111,8 @@ global route it read −28.6 ps of setup and −4.9 ps of fast hold. The
 rtl-ready-1 figure is that of its dropped trial, placed. clock-trial-1
 built clock trees alone on both levels' placed databases, to compare cells
 and settings by their core_clk insertion; it has no slack figure.
+
+The port-route-5 figures are those of its sign-off run, with the hold
+figure at the fast corner and the cell area as sign-off counts it. The
+top-cts-7 figures are those of the flow's report of its tree trial on
+placement parasitics, with the hold figure at the fast corner.
