@@ -86,7 +86,16 @@ reasoned from the specification. On the repaired RTL the recovery step
 of ``marker_pairs`` stopped the transmitter in the middle of a chunk, so
 the last flit's code continued into a flit never sent and, as
 Interface section 8.1 allows, kept its credit; the bench now lets the
-chunk in flight finish first.
+chunk in flight finish first. Two more faults of the bench were found
+against Interface section 15.2: the transmitter model kept its lanes
+within two words by count, and where two lane edges fell within a
+picosecond of each other both lanes lost a word at every swap (26 and
+27 words in the window on one forced case, 105.830 Gb/s; 106.189 after
+the lanes were paced by edge time), and the throughput was counted as
+blocks accepted at the fabric instead of flits taken with a good CRC at
+the pins. With both mended the lowest port reads 106.14 Gb/s (106.086
+before). The reset_min run's watchdog went from 15 to 20 us, since the
+new pacing moved three swept ports to a fall just ahead of a marker pair.
 
 4 Uneven pairs
 ==============
@@ -114,3 +123,9 @@ are unchanged.
   keeps about 0.035 Gb/s of margin.
 - A flit lost whole (exactly four beats on both lanes) is not detected
   until the next marker, after the flits behind it are decoded.
+- The ``deskew`` run passes on the stimulus seed that sign-off runs, and
+  fails on seed 2 (``+seed=2``) on the bench before and after this work,
+  and on seeds 3 and 4 after it: when lane b is silenced for the overflow
+  step, every link falls at once and PORT_STATUS reads 0x00000003, with
+  no deskew error. The cause was not found.
+- Mutants at the top are caught 26 of 30, exactly the number needed.
