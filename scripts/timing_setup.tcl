@@ -139,7 +139,9 @@ if {$database ne ""} {
     }
     read_verilog $netlist
   }
-  link_design $level
+  # Hierarchical, so that a partition's parasitics can be read under its
+  # instance (read_spef -path)
+  link_design -hier $level
   set source_name [join [lmap netlist $netlists {file tail $netlist}] " + "]
 } else {
   fail_now "neither DB nor NETLIST is set"

@@ -50,8 +50,12 @@ if {![info exists ::scan_controls_free]} {
   # not reach a view. With scan_mode at 0 those muxes pass the functional
   # clocks, so the views' scan_clk arcs are disabled here. Flat timing reads
   # the partitions as netlists, whose instances are hierarchical and reach
-  # the muxes by case analysis, so only leaf instances (the views) count.
-  set_disable_timing -from scan_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
+  # the muxes by case analysis, so only leaf instances (the views) count,
+  # and OpenROAD stops on an empty list.
+  set partition_views [get_cells -quiet u_port* -filter "ref_name == dce_port && is_hierarchical == 0"]
+  if {$partition_views ne {}} {
+    set_disable_timing -from scan_clk $partition_views
+  }
 }
 
 # =============================================================================

@@ -35,9 +35,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Flat timing reads the partitions as netlists, whose instances are
 # hierarchical and reach the muxes by case analysis, so only leaf instances
 # (the views) count.
-set_disable_timing -from core_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
-set_disable_timing -from lane_a_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
-set_disable_timing -from lane_b_clk [get_cells -quiet u_port* -filter "is_hierarchical == 0"]
+set partition_views [get_cells -quiet u_port* -filter "ref_name == dce_port && is_hierarchical == 0"]
+if {$partition_views ne {}} {
+  set_disable_timing -from core_clk $partition_views
+  set_disable_timing -from lane_a_clk $partition_views
+  set_disable_timing -from lane_b_clk $partition_views
+}
 
 # =============================================================================
 # Drivers, loads and derates
