@@ -56,6 +56,10 @@ Changes to the flow and checks since top-route-6:
   SRAM is clocked after the partition register that writes it (`make
   check-clocks-bad` shows it failing). `make check-gray` at the top reads
   the 32 buses the same way. The top's own checks read the ECO database.
+  Tried on the top's tree-trial netlist, the flat clock check measured
+  core_clk across both levels but stopped on the lane clocks, whose entry
+  walk does not yet cross a partition's hierarchical pin; neither flat
+  check has passed on a top, and check-clocks-bad has not run.
 - `make signoff` runs `make check-view-clocks`, the stand-in for the two
   crossing items that the `signoff` command misreads at the top. The
   pending rows now name those two items only (`tool:` rows); judged on
