@@ -66,7 +66,7 @@ proc to_um {value} {
 # -----------------------------------------------------------------------------
 
 # Standard cell area over core area, taps and end caps left out
-proc check_utilization {block target tolerance} {
+proc start_utilization {block} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -79,9 +79,25 @@ proc check_utilization {block target tolerance} {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
   set core [$block getCoreArea]
-  set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-  set detail [format "%.1f%% at the start, target %.0f%% +-%.0f" $utilization [expr {100 * $target}] $tolerance]
-  if {abs($utilization - 100 * $target) <= $tolerance} {
+  return [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
+}
+
+# A frozen outline, and the cells' share of its core at the start
+proc check_outline {block width height} {
+  set die [$block getDieArea]
+  set detail [format "%.3f x %.3f um, frozen %.3f x %.3f um" \
+    [to_um [$die dx]] [to_um [$die dy]] $width $height]
+  if {abs([to_um [$die dx]] - $width) < 0.0005 && abs([to_um [$die dy]] - $height) < 0.0005} {
+    pass outline $detail
+  } else {
+    fail outline $detail
+  }
+}
+
+proc check_max_utilization {block limit} {
+  set utilization [start_utilization $block]
+  set detail [format "%.1f%% at the start, at most %.0f%%" $utilization [expr {100 * $limit}]]
+  if {$utilization <= 100 * $limit} {
     pass utilization $detail
   } else {
     fail utilization $detail
@@ -436,7 +452,8 @@ proc check_chains {block chain_clocks end_avoid {first 0}} {
 
 proc check_level_dce_port {results settings} {
   set start [open_block $results/2_floorplan.odb]
-  check_utilization $start [setting $settings PORT_START_UTILIZATION] 3.0
+  check_outline $start [setting $settings PORT_DIE_WIDTH] [setting $settings PORT_DIE_HEIGHT]
+  check_max_utilization $start [setting $settings PORT_MAX_START_UTILIZATION]
 
   # CI builds the partition through global placement only
   set placed_db 3_3_place_gp.odb

@@ -26,6 +26,11 @@ export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL  = $(PORT_FLOW_DIR)/pre_cts.tcl
 
+# A leaf whose sinks span more than this (x plus y, um) is split by
+# post_cts.tcl: one of 132.6 um read 67.2 ps of clock slew at TT against 60,
+# while leaves up to 91.4 um passed (run port-route-5).
+export CLOCK_LEAF_MAX_SPAN = 100
+
 # Port budgets count from the mean register arrival, which exists only once
 # the tree is built, so repair waits for the SDC to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1

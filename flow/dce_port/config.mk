@@ -62,11 +62,15 @@ export SYNTH_HIERARCHICAL = 0
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline is derived from the synthesized cell area by the floorplan
-# hook, which sets DIE_AREA and CORE_AREA before the floorplan is made.
-export PORT_START_UTILIZATION = 0.58
-export PORT_ASPECT_RATIO      = 0.5
-export PORT_CORE_MARGIN       = 1.08
+# The outline is frozen (Specification, section 8.7). The floorplan hook
+# sets DIE_AREA and CORE_AREA from it and stops if the synthesized cells,
+# flops at scan size, fill more than PORT_MAX_START_UTILIZATION of the core,
+# which would leave placement (PLACE_DENSITY) too little room for the tree
+# and the hold buffers.
+export PORT_DIE_WIDTH             = 138.294
+export PORT_DIE_HEIGHT            = 70.2
+export PORT_CORE_MARGIN           = 1.08
+export PORT_MAX_START_UTILIZATION = 0.61
 
 export PRE_FLOORPLAN_TCL  = $(PORT_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(PORT_FLOW_DIR)/pins.tcl

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # outline.tcl
-# Partition outline from the synthesized cell area
+# Frozen partition outline, and the utilization of the synthesized cells
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -19,30 +19,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# Core of the start utilization at the aspect ratio, on the site grid
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width  [expr {[$site getWidth] / 1000.0}]
-set row_height  [expr {[$site getHeight] / 1000.0}]
-
-set core_area   [expr {$cell_area / $::env(PORT_START_UTILIZATION)}]
-set core_height [expr {sqrt($core_area * $::env(PORT_ASPECT_RATIO))}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {$core_area / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-
+# The outline is frozen with the RTL (Specification, section 8.7) at
+# 138.294 um x 70.2 um. RTL changes after the freeze keep it, so the core's
+# utilization follows the cell area; a change that would leave the placer
+# less than the tree's and the hold buffers' room stops here.
 set margin      $::env(PORT_CORE_MARGIN)
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set die_width   $::env(PORT_DIE_WIDTH)
+set die_height  $::env(PORT_DIE_HEIGHT)
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$utilization > $::env(PORT_MAX_START_UTILIZATION)} {
+  error [format "outline: cell area %.1f um2 fills %.1f%% of the frozen core, over %.0f%%" \
+    $cell_area [expr {100 * $utilization}] [expr {100 * $::env(PORT_MAX_START_UTILIZATION)}]]
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: cell area %.1f um2 (%d flops at scan size), core %.3f x %.3f um" \
-  $cell_area $flop_count $core_width $core_height]
+puts [format "outline: cell area %.1f um2 (%d flops at scan size), core %.3f x %.3f um, %.1f%% utilized" \
+  $cell_area $flop_count $core_width $core_height [expr {100 * $utilization}]]
 puts "outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"

@@ -3,6 +3,10 @@
 # Constraints against the built tree, repair and legalization
 # -----------------------------------------------------------------------------
 
+# Leaves whose sinks spread too far are split before the budgets are taken
+source [file join [file dirname [info script]] ../common/split_leaves.tcl]
+split_wide_clock_leaves $::env(CLOCK_LEAF_MAX_SPAN)
+
 # Port budgets against the mean register arrival
 set ::clock_tree_built 1
 source $::env(PORT_TREE_SDC)
