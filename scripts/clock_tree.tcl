@@ -15,19 +15,22 @@ proc finite {value} {
 
 # Pins from the clock's source port down to a sink, found by walking back
 # through the drivers. The enable and test pins of clock gates are not
-# followed, since they lead into data logic.
+# followed, since they lead into data logic. Drivers are those of the flat
+# net, so that the walk crosses a partition's pins in a linked hierarchy.
 proc clock_path {pin source visited_name} {
   upvar 1 $visited_name visited
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     return {}
   }
-  foreach port [get_ports -quiet -of_objects $net] {
-    if {[get_full_name $port] eq $source} {
+  foreach driver [sta::net_driver_pins $net] {
+    set driver_name [get_full_name $driver]
+    if {$driver_name eq $source} {
       return [list $pin]
     }
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string first / $driver_name] < 0} {
+      continue
+    }
     set cell [get_cells -of_objects $driver]
     if {[info exists visited([get_full_name $cell])]} {
       continue
