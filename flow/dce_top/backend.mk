@@ -41,6 +41,11 @@ export PARTITION_CLOCK_CELL   = BUFx12_ASAP7_75t_L
 # third at no cost in setup (runs top-route-1, top-cts-3).
 export SRAM_CLOCK_LEAD = 50
 
+# SRAM clocks are padded with this cell up to the target less the tolerance
+# (ps), so they land within it of the target (sram_clocks.tcl)
+export SRAM_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_L
+export SRAM_CLOCK_TOLERANCE_PS = 10
+
 # Port registers within 5% of the period of the mean register arrival
 # (port_clocks.tcl): clock gates of late ones move up the tree, early ones
 # get delay buffers of this cell, to a window of -20 to +30 ps at the slow
