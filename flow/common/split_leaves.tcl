@@ -90,7 +90,7 @@ proc split_wide_clock_leaves {max_span} {
     set pins [lmap s $far {sta::find_pin [lindex $s 0]}]
     set cell [[$driver_inst getMaster] getName]
     set name [$net getName]_split
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell [get_lib_cells */$cell] \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
       -load_pins $pins -location [list $fx $fy] \
       -buffer_name ${name}_buf -net_name $name
     puts [format "split_leaves: %s spans %.1f um over %d sinks; %d moved to %s at (%.1f, %.1f)" \
