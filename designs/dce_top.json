@@ -221,7 +221,7 @@
       "+test=deskew,core_reset",
       "+test=lane_reset,hclk_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=crc_abort",
+      "+test=crc_abort,deskew +seed=2",
       "+test=ready_random",
       "+test=registers",
       "+test=scan_clock",

@@ -834,7 +834,9 @@ Run                 What it shows                                               
 The design check allows twelve runs, so a plusarg may name several runs
 separated by commas, which run in turn with every reset asserted between
 them. ``workload`` and ``uneven_pairs`` share one, and ``FIGURE port_gbps``
-is the lowest port over both.
+is the lowest port over both. ``crc_abort`` is followed by ``deskew`` on
+stimulus seed 2 (``+seed=2``), a second draw of lane offsets and clock
+phases for its overflow step.
 
 Sign-off covers B1, B3 and B5 with flat timing, the skew script, the floorplan
 check and the global route. Findings S3 to S8 are covered at sign-off of the

@@ -29,8 +29,8 @@ PORT_WORK     := $(PROJECT_ROOT)/build/dce_port
 PORT_RESULTS  := $(PORT_WORK)/results/asap7/dce_port/base
 PORT_STAMPS   := $(PORT_WORK)/stamps
 # Runs repeat exactly only at a fixed thread count: the partition's recorded
-# runs used 6 threads, the top's 8.
-PORT_THREADS  ?= 6
+# runs from port-route-6 on used 8 threads, the top's 8.
+PORT_THREADS  ?= 8
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list
 # is given here. DFFHQx4 has no scan twin and must not be mapped.

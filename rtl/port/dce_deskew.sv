@@ -127,6 +127,8 @@ module dce_deskew #(
     // A lane that overruns is no longer read, so that its write side reaches
     // its own limit, flags the overflow and drops lock. The stall ends with
     // that overflow or with the loss of lock, and the lane is then drained.
+    // Alignment holds through the stall, because a link that fell at the
+    // overrun would stop the transmitter before the overflow is flagged.
     // A marker left waiting at the head and then gone was rewritten in place.
     assign overrun[0] = lane_lock[0] & (lane_a_overrun | (held[0] & ~(lane_a_valid & MARKER_A)));
     assign overrun[1] = lane_lock[1] & (lane_b_overrun | (held[1] & ~(lane_b_valid & MARKER_B)));
@@ -144,7 +146,7 @@ module dce_deskew #(
     assign search_drop_b = ~aligned & open_b & (~lane_lock[1] | ~MARKER_B | expired[1]);
 
     // Lockstep reads
-    assign running   = aligned & both_locked & ~overflow_event & ~|overrun;
+    assign running   = aligned & both_locked & ~overflow_event;
     assign run_pair  = running & both_valid & MARKER_A & MARKER_B;
     assign run_beat  = running & both_valid & ~MARKER_A & ~MARKER_B;
     assign run_error = running & both_valid & (MARKER_A ^ MARKER_B);
