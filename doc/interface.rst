@@ -158,15 +158,15 @@ The PHY delivers one 64-bit word per lane clock cycle in which
 ``lane<n>_valid`` is high. A cycle with ``lane<n>_valid`` low carries no word
 and is not counted anywhere. The kinds of word are listed below.
 
-==========  =========  ============  ==========================================
+==========  =========  ============  ==========================================================================
 valid       ctrl       data[7:0]     Word
-==========  =========  ============  ==========================================
+==========  =========  ============  ==========================================================================
 0           any        any           none
 1           0          any           data, two 32-bit flit words
 1           1          ``0xA5``      alignment marker
 1           1          ``0x3C``      idle
-1           1          other         treated as an idle and counted nowhere
-==========  =========  ============  ==========================================
+1           1          other         treated as an idle, counted in the marker spacing and in no status counter
+==========  =========  ============  ==========================================================================
 
 In a data word, bits 31:0 carry the lower-numbered flit word and bits 63:32
 the next one. Bits 63:8 of a control word are sent as 0 and ignored.
@@ -411,7 +411,7 @@ row is row[6:5]. Each slot holds one 1 KB chunk, and block b of the chunk lands
 in row 32s + b. The first code that starts in a flit writes its first block at
 the header's row. Every later block of that flit, including blocks of a code
 that continues into the next flit, takes the next row. All blocks of a chunk
-stay in its slot.
+stay in its slot. The flits of a chunk may come in any row order.
 
 7.2 Continuation and PAD
 ------------------------
@@ -481,12 +481,16 @@ goes down.
 
 ``crd<p>_link_up`` is high while the port takes flits. It rises at an aligned
 marker pair when both lanes are locked, the port is enabled (PORT_CONTROL) and
-no reset of the port is in effect. The port takes the flits that start after
-that pair. ``crd<p>_link_up`` falls within 8 core cycles of a lock loss, a
-deskew error, an overflow, a reset of either lane or of the core, and a write
-of 0 to the enable bit.
-Once it has fallen, it stays low for at least 64 core cycles, so that the
-transmitter sees every fall before the link comes back.
+no reset of the port is in effect, within 9 core cycles of the lane clock edge
+at the pins that samples the later marker of the pair. The port takes the
+flits that start after that pair.
+
+``crd<p>_link_up`` falls within 9 core cycles of the lane clock edge at the
+pins that samples the word causing a lock loss, a deskew error (the later word
+of the pair) or an overflow. It falls within 8 core cycles of a reset of either
+lane or of the core, and of a write of 0 to the enable bit. Once it has
+fallen, it stays low for at least 64 core cycles, so that the transmitter sees
+every fall before the link comes back.
 
 When the link goes down, the port discards every partial and stored flit
 without returning their credits, and the first flit stored after the next rise
@@ -561,14 +565,16 @@ order is not part of this interface beyond the drain latency.
 
 The top counts, for each copy ID, the blocks that the fabric accepts on all
 four channels, up to four in one cycle, and the count is read in COPY_STATUS.
-When COPY_LEN is not 0 and the count reaches COPY_LEN × 32, the copy is done,
-and COPY_STATUS done and IRQ_STATUS bit i are set. A copy must receive exactly
-COPY_LEN × 32 blocks, and more are outside this interface. An aborted copy can
-still become done only through a beat that was already presented when the
-abort took effect.
+A beat is in the count from the second core edge after the edge that accepts
+it. When COPY_LEN is not 0 and the count reaches COPY_LEN × 32, the copy is
+done. COPY_STATUS done is set at the next core edge, and IRQ_STATUS bit i at
+the edge after that. A read of COPY_STATUS can therefore return the full count
+with done still 0. A copy must receive exactly COPY_LEN × 32 blocks, and more
+are outside this interface. An aborted copy can still become done only through
+a beat that was already presented when the abort took effect.
 
 ``irq`` is high while IRQ_STATUS and IRQ_ENABLE have a common bit set. It is
-synchronized into ``hclk`` and follows the core-domain state within 4 ``hclk``
+synchronized into ``hclk`` and follows those two registers within 4 ``hclk``
 cycles. It can therefore stay high for up to 4 ``hclk`` cycles after the
 response of the write that clears the last enabled status bit, and an
 interrupt handler should read IRQ_STATUS back before it returns.
@@ -665,9 +671,9 @@ A lost flit leaves its chunk short of 32 rows, so the slot never frees and the
 copy never completes. Software sees this in the error counts of PORT_STATUS or
 as a copy that is not done in time, and recovers the copy as follows.
 
-1. Stop the transmitter from sending the copy on every port, at the end of a
-   chunk. The last flit of a chunk ends with PAD, so no code of the copy is
-   then waiting for a flit that is never sent, and every flit credit returns.
+1. Stop the transmitter on every port at the end of a chunk, for every copy,
+   until step 3. The last flit of a chunk ends with PAD, so no code is then
+   waiting for a flit that is never sent, and every flit credit returns.
 2. On every port, wait until the transmitter holds all 11 flit credits or the
    link is down (PORT_STATUS bit 3 reads 0). No flit of the copy then remains
    in any port. A port whose credits are still short 300 core cycles after its
@@ -699,7 +705,8 @@ the domain it clears. The resets can be asserted and released at any time,
 alone or together and in any order, provided that each is held low for at
 least the length below. The clocks of the domains that a reset clears must run
 while it is held. A lane whose clock has stopped must be held in its lane
-reset until its clock has run for 16 cycles.
+reset until its clock has run for 16 cycles. Until then its lock bit in
+PORT_STATUS is undefined.
 
 ===================  ==========================================  ==========================
 Reset                Clears                                      Minimum low time
@@ -785,8 +792,9 @@ below.
 +----------------------------------------------+----------------------------------------------------+
 | Rows of both ports of a channel are valid    | One row per cycle, in the order of section 9.4.    |
 +----------------------------------------------+----------------------------------------------------+
-| Two to four channels accept beats of one     | All are counted. If the sum reaches the length,    |
-| copy in one cycle                            | done is set at that edge.                          |
+| Two to four channels accept beats of one     | All enter the count at the same edge. If they      |
+| copy in one cycle                            | bring it to the length, done is set at the next    |
+|                                              | edge (section 10).                                 |
 +----------------------------------------------+----------------------------------------------------+
 | A slot is freed by its 32nd read and by      | One ``crd<p>_slot`` pulse for the slot.            |
 | ABORT or SLOT_RELEASE in the same cycle      |                                                    |
@@ -800,15 +808,16 @@ below.
 | Staging write into a slot after its          | A new allocation, written and drained as usual.    |
 | ``crd<p>_slot`` pulse                        |                                                    |
 +----------------------------------------------+----------------------------------------------------+
-| IRQ_STATUS clear of bit i and copy i done in | The bit stays set, and ``irq`` stays high if the   |
-| the same cycle                               | bit is enabled.                                    |
+| IRQ_STATUS clear of bit i at the edge at     | The bit stays set, and ``irq`` stays high if the   |
+| which copy i sets it                         | bit is enabled.                                    |
 +----------------------------------------------+----------------------------------------------------+
-| IRQ_ENABLE write and a copy done in the same | ``irq`` follows the new status and enable.         |
-| cycle                                        |                                                    |
+| IRQ_ENABLE write at the edge at which a copy | ``irq`` follows the new status and enable.         |
+| sets its IRQ_STATUS bit                      |                                                    |
 +----------------------------------------------+----------------------------------------------------+
-| COPY_LEN write of copy i while beats of copy | The count restarts at 0, and no beat accepted at   |
-| i are accepted                               | or before the edge of the write is counted. Later  |
-|                                              | beats count against the new length.                |
+| COPY_LEN write of copy i while beats of copy | The count restarts at 0 at the edge of the write,  |
+| i are accepted                               | and no beat accepted before that edge is counted.  |
+|                                              | Beats accepted at that edge and later count        |
+|                                              | against the new length.                            |
 +----------------------------------------------+----------------------------------------------------+
 | COPY_BASE write while beats of the copy are  | Rows read from staging after the write carry the   |
 | in the drain                                 | new base. LO and HI change separately.             |
@@ -864,6 +873,8 @@ starts once every port has taken 64 flits and lasts at least 10 µs. In the
 sustained workload every transmitter sends at the full lane rate whenever it
 holds a flit credit and a slot, ``fab<c>_ready`` stays high and every channel
 pair carries a mean expansion of 1.25, which is 80 decoded bytes per 64-byte
-flit. The testbench prints the lowest port data rate, in Gb/s,
-as ``FIGURE port_gbps``. The specification's goal is at least 106.0 Gb/s, against 106.15
-Gb/s of flits that the lanes carry at 830.08 MHz with markers every 1025 words.
+flit. Every lane clock runs at a fixed offset from 830.08 MHz within ±300 ppm,
+drawn from the seed. The testbench prints the lowest port data rate, in Gb/s,
+as ``FIGURE port_gbps``. The specification's goal is at least 106.0 Gb/s,
+against 106.15 Gb/s of flits that the lanes carry at 830.08 MHz with markers
+every 1025 words, or 106.11 Gb/s at −300 ppm.
