@@ -525,26 +525,36 @@ synchronizers of a lane are cleared within the lane chains above.
 7 Scan
 ======
 
-Full scan uses SDFH flops swapped in after synthesis, stitched by placement,
-with 4 chains in each partition and 4 at the top, 36 in all, each reaching top
-ports. The chains are listed below.
+Full scan uses SDFH flops swapped in after synthesis and stitched after global
+placement, with 4 chains in each partition and 4 at the top, 36 in all. Each
+chain holds the flops of one clock tree only, ordered by position within
+the branch of each clock gate. Chains that share a tree split its flops into
+about equal parts in bands from the south. No lockup cells are placed, because
+shift never crosses from one tree to another.
 
-=========  ===============  ===============================================  ================
-Level      Chains           Clock trees                                      Lockup
-=========  ===============  ===============================================  ================
-port p     4p               lane a, then core                                DLLx1 at change
-port p     4p+1             lane b, then core                                DLLx1 at change
-port p     4p+2, 4p+3       core                                             none
-top        32 to 34         core                                             none
-top        35               ``hclk``, then core                              DLLx1 at change
-=========  ===============  ===============================================  ================
+The chains are listed below. The ports are those of the level. The top
+connects ``scan_in[k]`` and ``scan_out[k]`` of port p to its pins
+``scan_in[4p+k]`` and ``scan_out[4p+k]``, and its own chains use pins 32 to 35.
+The flop counts are those of the delivered layout.
 
-Chains are balanced in length within each level. SDFHx1 has only QN, so each
-stage inverts and the shift simulation expects that. The flops of
-``dce_reset_sync`` have asynchronous resets and stay off the chains, and no
-chain ends on the first stage of a synchronizer. Clock gates take ``scan_en``
-as their test enable. In ``shift`` the scan ports are timed with 2000 ps of
-input and output delay against ``scan_clk``.
+=========  ======  ===================================  ================  ============
+Level      Chain   Ports                                Clock tree        Flops
+=========  ======  ===================================  ================  ============
+port p     4p      ``scan_in[0]``, ``scan_out[0]``      ``lane_a_clk``    LEN_PORT_0
+port p     4p+1    ``scan_in[1]``, ``scan_out[1]``      ``lane_b_clk``    LEN_PORT_1
+port p     4p+2    ``scan_in[2]``, ``scan_out[2]``      ``core_clk``      LEN_PORT_2
+port p     4p+3    ``scan_in[3]``, ``scan_out[3]``      ``core_clk``      LEN_PORT_3
+top        32      ``scan_in[32]``, ``scan_out[32]``    ``core_clk``      LEN_TOP_0
+top        33      ``scan_in[33]``, ``scan_out[33]``    ``core_clk``      LEN_TOP_1
+top        34      ``scan_in[34]``, ``scan_out[34]``    ``core_clk``      LEN_TOP_2
+top        35      ``scan_in[35]``, ``scan_out[35]``    ``hclk``          LEN_TOP_3
+=========  ======  ===================================  ================  ============
+
+SDFHx1 has only QN, so each stage inverts and the shift simulation expects
+that. The flops of ``dce_reset_sync`` have asynchronous resets and stay off the
+chains, and no chain ends on the first stage of a synchronizer. Clock gates
+take ``scan_en`` as their test enable. In ``shift`` the scan ports are timed
+with 2000 ps of input and output delay against ``scan_clk``.
 
 8 Derivations
 =============
