@@ -540,14 +540,14 @@ The flop counts are those of the delivered layout.
 =========  ======  ===================================  ================  ============
 Level      Chain   Ports                                Clock tree        Flops
 =========  ======  ===================================  ================  ============
-port p     4p      ``scan_in[0]``, ``scan_out[0]``      ``lane_a_clk``    LEN_PORT_0
-port p     4p+1    ``scan_in[1]``, ``scan_out[1]``      ``lane_b_clk``    LEN_PORT_1
-port p     4p+2    ``scan_in[2]``, ``scan_out[2]``      ``core_clk``      LEN_PORT_2
-port p     4p+3    ``scan_in[3]``, ``scan_out[3]``      ``core_clk``      LEN_PORT_3
-top        32      ``scan_in[32]``, ``scan_out[32]``    ``core_clk``      LEN_TOP_0
-top        33      ``scan_in[33]``, ``scan_out[33]``    ``core_clk``      LEN_TOP_1
-top        34      ``scan_in[34]``, ``scan_out[34]``    ``core_clk``      LEN_TOP_2
-top        35      ``scan_in[35]``, ``scan_out[35]``    ``hclk``          LEN_TOP_3
+port p     4p      ``scan_in[0]``, ``scan_out[0]``      ``lane_a_clk``    975
+port p     4p+1    ``scan_in[1]``, ``scan_out[1]``      ``lane_b_clk``    975
+port p     4p+2    ``scan_in[2]``, ``scan_out[2]``      ``core_clk``      4,151
+port p     4p+3    ``scan_in[3]``, ``scan_out[3]``      ``core_clk``      4,150
+top        32      ``scan_in[32]``, ``scan_out[32]``    ``core_clk``      3,957
+top        33      ``scan_in[33]``, ``scan_out[33]``    ``core_clk``      3,957
+top        34      ``scan_in[34]``, ``scan_out[34]``    ``core_clk``      3,956
+top        35      ``scan_in[35]``, ``scan_out[35]``    ``hclk``          89
 =========  ======  ===================================  ================  ============
 
 SDFHx1 has only QN, so each stage inverts and the shift simulation expects
@@ -749,7 +749,9 @@ its clock a subtree of about 200 ps ahead of the 302 flops behind it. The
 output register now has a clock gate for every 38 bits (run rtl-ready-1).
 Its function is unchanged: the bench passes with the same figures, and a
 SAT proof finds the sliced register equal to the single-gate one, bit for
-bit, with each clock gate modelled as a load enable.
+bit, with each clock gate modelled as a load enable. The repairs of run
+rtl-repairs-1 keep the outline, and the partition's cells (5,444.0
+um\ :sup:`2` at scan size, 10,251 flops) fill 58.8% of its core.
 The frozen figures are listed below.
 
 =====================================  =================================================
