@@ -88,12 +88,13 @@ check-clocks: check-flat-inputs
 	LEVEL=$(LEVEL) DB='$(if $(TREE_NETLIST),,$(TREE_DB))' NETLIST='$(TREE_NETLIST)' SPEF='$(TREE_SPEF)' SDC='$(SDC)' \
 	  CORNERS='$(CORNERS)' CHECK_WORK=$(CHECK_WORK) $(CHECK_OPENROAD) $(CHECKS_DIR)/scripts/clock_tree.tcl
 
-# The bad input: every SRAM clock buffer of the top 500 ps slower must fail
-# the SRAM lead rows
+# The bad input: every SRAM clock buffer of the top fifteen times slower
+# (late derate, as read_sdc takes no annotated delay) must fail the SRAM
+# lead rows
 check-clocks-bad: check-flat-inputs
 	@mkdir -p $(CHECK_WORK)
 	{ cat $(CHECKS_DIR)/flow/dce_top/func.sdc; \
-	  echo 'set_annotated_delay -cell -from [get_pins *_clock_buffer/A] -to [get_pins *_clock_buffer/Y] 500'; \
+	  echo 'set_timing_derate -late -cell_delay 15 [get_cells *_clock_buffer]'; \
 	} > $(CHECK_WORK)/func_late_sram.sdc
 	@if $(MAKE) --no-print-directory check-clocks LEVEL=dce_top SDC=$(CHECK_WORK)/func_late_sram.sdc \
 	    CORNERS=slow > $(CHECK_WORK)/clocks_bad.log 2>&1; then \
