@@ -1893,6 +1893,19 @@ module dce_tb;
     enable_senders('1);
     wait_links('1, 4000.0);
     repeat (60 + $urandom_range(20)) @(posedge core_clk);
+
+    // Two marker misses on every lane, which the reset clears with the
+    // lock. Kept, they would make the restart pair the third miss.
+    fork
+      two_misses(0);
+      two_misses(1);
+      two_misses(2);
+      two_misses(3);
+      two_misses(4);
+      two_misses(5);
+      two_misses(6);
+      two_misses(7);
+    join
     for (int p = 0; p < PORTS; p++) begin
       offset[p] = CORE_GUARD_WORDS + (3 * p) % 8;
     end
@@ -2919,6 +2932,17 @@ module dce_tb;
     end
     check_port_status(port, 32'h0, 32'h0000000B);
     misses_done = 1;
+  endtask
+
+  // A marker left out, which is a miss at word 1027, and an early marker
+  // pair after it, the second miss. The next regular marker would clear them.
+  task automatic two_misses(int port);
+    senders[port].skip_markers = 1;
+    while (senders[port].skip_markers != 0) begin
+      @(posedge core_clk);
+    end
+    repeat (40) @(posedge core_clk);
+    early_marker(port);
   endtask
 
   // A marker pair at the next flit boundary, out of its spacing
