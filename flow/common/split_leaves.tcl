@@ -9,7 +9,11 @@
 # and its far pins read a clock slew of 67.2 ps at TT against 60. Each leaf
 # whose sinks span more than the limit (x plus y, um) is split in two by
 # their places, and the half farther from the leaf buffer is driven by a
-# buffer of the leaf's own cell at its centre. Cells are legalized later.
+# buffer of the leaf's own cell at its centre, fed from the net that feeds
+# the leaf buffer, so that both halves keep the depth of the other leaves.
+# Fed from the leaf net itself, the far half of port-route-6's split leaf
+# came a buffer later, and core_clk's skew rose from 87.2 to 110.5 ps at SS.
+# Cells are legalized later.
 proc split_wide_clock_leaves {max_span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -93,8 +97,18 @@ proc split_wide_clock_leaves {max_span} {
     insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
       -load_pins $pins -location [list $fx $fy] \
       -buffer_name ${name}_buf -net_name $name
+    set parent [[$driver_inst findITerm A] getNet]
+    set far_pin [lindex $far 0 0]
+    set far_inst [$block findInst [string range $far_pin 0 [expr {[string last / $far_pin] - 1}]]]
+    set far_net [[$far_inst findITerm [string range $far_pin [expr {[string last / $far_pin] + 1}] end]] getNet]
+    set split_buffer [[$far_net getFirstOutput] getInst]
+    if {$parent eq "NULL" || $split_buffer eq $driver_inst} {
+      error "split_leaves: no parent net or no new buffer for [$net getName]"
+    }
+    [$split_buffer findITerm A] disconnect
+    [$split_buffer findITerm A] connect $parent
     puts [format "split_leaves: %s spans %.1f um over %d sinks; %d moved to %s at (%.1f, %.1f)" \
-      [$net getName] $span [llength $sinks] [llength $far] ${name}_buf $fx $fy]
+      [$net getName] $span [llength $sinks] [llength $far] [$split_buffer getName] $fx $fy]
     incr split
   }
   puts "split_leaves: $split leaves split at a span of $max_span um"

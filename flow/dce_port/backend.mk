@@ -27,9 +27,10 @@ export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL  = $(PORT_FLOW_DIR)/pre_cts.tcl
 
 # A leaf whose sinks span more than this (x plus y, um) is split by
-# post_cts.tcl: one of 132.6 um read 67.2 ps of clock slew at TT against 60,
-# while leaves up to 91.4 um passed (run port-route-5).
-export CLOCK_LEAF_MAX_SPAN = 100
+# post_cts.tcl: of 30-sink leaves, one of 132.6 um read 67.2 ps of clock slew
+# at TT against 60 (run port-route-5), and one of 88.9 um 61.7 ps (run
+# port-route-6), while the 30-sink leaves up to 59.7 um passed there.
+export CLOCK_LEAF_MAX_SPAN = 75
 
 # Port budgets count from the mean register arrival, which exists only once
 # the tree is built, so repair waits for the SDC to be read again.

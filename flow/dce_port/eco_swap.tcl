@@ -46,27 +46,39 @@ proc path_drivers {path_end} {
 
 # Each session reads one mode, so a swap for shift-mode hold cannot see func
 # setup. The func session lists every cell on a slow-corner path with less
-# than the floor plus one swap's delay, and the shift session leaves them.
+# than the floor plus one swap's delay, with the worst func setup slack
+# through it. The shift session slows such a cell only where the setup that
+# its own paths lose by the swap leaves that slack above the floor: a
+# shift-mode hold miss of 0.2 ps on core_rst_n had no other cell to slow
+# (run port-route-6). The check step reads func setup again after both.
 set critical_file [file join $::env(REPORTS_DIR) eco_critical_func.txt]
 set critical [dict create]
 if {$mode eq "func"} {
   foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
       -slack_max [expr {$setup_floor + 30.0}] -group_path_count 100000 -endpoint_path_count 10] {
+    set slack [sta::time_sta_ui [$path_end slack]]
     foreach driver [path_drivers $path_end] {
-      dict set critical [[lindex $driver 0] getName] 1
+      set name [[lindex $driver 0] getName]
+      if {![dict exists $critical $name] || $slack < [dict get $critical $name]} {
+        dict set critical $name $slack
+      }
     }
   }
   set channel [open $critical_file w]
-  puts $channel [join [dict keys $critical] "\n"]
+  dict for {name slack} $critical {
+    puts $channel [list $name [format %.2f $slack]]
+  }
   close $channel
 } else {
   if {![file exists $critical_file]} {
     error "eco_swap.tcl: no list of func-critical cells, $critical_file"
   }
   set channel [open $critical_file r]
-  foreach name [split [read $channel] "\n"] {
-    if {$name ne ""} {
-      dict set critical $name 1
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      dict set critical {*}$line
+    } elseif {$line ne ""} {
+      error "eco_swap.tcl: unreadable line in $critical_file: $line"
     }
   }
   close $channel
@@ -103,17 +115,24 @@ for {set round 1} {$round <= 4} {incr round} {
       lassign $driver inst out_pin
       set inst_name [$inst getName]
       set master    [[$inst getMaster] getName]
-      if {$mode ne "func" && [dict exists $critical $inst_name]} {
-        continue
-      }
       set slower [slower_master $master]
       if {$slower eq ""} {
         continue
       }
+      set setup_before [setup_through $out_pin]
       replace_cell $inst_name $slower
-      if {[setup_through $out_pin] < $setup_floor} {
+      set setup_after [setup_through $out_pin]
+      if {$setup_after < $setup_floor} {
         replace_cell $inst_name $master
         continue
+      }
+      if {$mode ne "func" && [dict exists $critical $inst_name]} {
+        set loss [expr {max(0.0, $setup_before - $setup_after)}]
+        if {[dict get $critical $inst_name] - $loss < $setup_floor} {
+          replace_cell $inst_name $master
+          continue
+        }
+        puts [format "eco: %s keeps func setup %.2f ps less %.2f ps" $inst_name [dict get $critical $inst_name] $loss]
       }
       lappend swaps [list $inst_name $slower $endpoint]
       puts [format "eco: %s %s to %s for %s (hold %.2f ps)" $mode $inst_name $slower $endpoint $slack]
