@@ -8,86 +8,83 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top on the L after the clock tree trial on the repaired RTL, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-cts-7)](runs/img/top-cts-7.png)
+![dce_top on the L after its tree trial on the final RTL, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-cts-8)](runs/img/top-cts-8.png)
 
 ## Status
 
-**Neither level is signed off.** Four faults of the port were repaired
-in the RTL (run rtl-repairs-1): a stale marker paired after a lane reset,
-a lock loss, a deskew error or a skewed power-up; a flit credit held
-after the CRC drop of a flit that finishes a code; a flit cut by a marker
-pair that let the next flit finish its code; and a stray marker that,
-with the transmitter's early pair after the relink, dropped the lane's
-lock. The bench gained a run for each (`marker_pairs`, `crc_last_flit`,
-`cut_flit`) and one for unevenly split pairs (`uneven_pairs`), and every
-run passes at both levels (33 of 33 at the top). The reported throughput
-fault of unevenly split pairs was not reproduced: every port reaches
-106.035 Gb/s or more, with no wait for a slot credit, and the read order
-is unchanged.
+**Neither level is signed off.** The figures below come from commit
+`4d0a057` (RTL, partition layout port-route-6 and its sign-off), commit
+`15d5ef0` (bench, coverage and mutants, `make test`), commit `3858395`
+(the top's tree trial top-cts-8) and, for rows marked so, top-route-6 on
+the RTL before the port repairs.
 
-The partition was laid out again on the repaired RTL (run port-route-5):
-routing is clean, and slack passes at every corner in both modes without
-an ECO swap. Its sign-off run fails three checks, listed in
-`signoff/pending`: clock pin slew on one leaf of its new SLVT tree (67.2
-ps at TT against 60, 4 pins), the die area (9,836.4 um2 against the
-frozen 9,708.3, since the outline is derived from the larger synthesized
-area) and the recorded figures of the earlier RTL. Its core_clk
-insertion from the pin is 280.0 ps at SS against its 250 ps share (was
-347.8 ps).
+RTL. The port's alignment, lost-flit and credit faults were repaired (run
+rtl-repairs-1), and a further deskew fault was found and repaired: the
+read side's overrun dropped the link about six lane words before the
+write side could flag the overflow, so a transmitter that stops at the
+fall left the port down with no deskew error (the `deskew` run failed on
+stimulus seeds 2, 3, 4 and 6). Alignment now holds through the stall,
+and the bench runs `deskew` on seed 2 as well, which fails on the RTL
+before the change. `make test` passes at both levels: 33 of 33 bench
+items at the top and 18 of 18 at the partition, 106.14 Gb/s and 15.55
+cycles. The reported throughput fault of unevenly split pairs was not
+reproduced (every port at 106.035 Gb/s or more, no slot-credit wait).
 
-The top has not been laid out on the repaired RTL beyond a tree trial
-(run top-cts-7): placed, it reads −21.5 ps at SS; the trial balanced the
-partition branch on the partition's measured latency, but the SRAM
-clocks missed their target (536.1 to 650.1 ps against 575.9) and the
-repair after the tree ended at −203.3 ps on the SRAM read addresses. Its
-last routed layout, top-route-6, is of the RTL before the repairs; its
-figures in the table below are those of that layout and no longer
-describe the design.
+Partition (run port-route-6). Laid out on the frozen outline (138.294 x
+70.2 um, 58.8% utilized), routed clean, signed off with `--record`. Two
+items fail, both listed in `signoff/pending`: hold in shift mode at FF
+by 0.18 ps on one endpoint (`core_rst_n` into `u_loop.flit_release`),
+which the hold ECO could not swap, and clock pin slew of 61.7 ps at TT
+against 60 on 4 pins of one wide leaf. The project's clock check also
+reads core_clk skew 110.5 ps over 100 at SS, from the leaf split that
+mended port-route-5's slew. The ECO's swap rule, the split's feed and its
+threshold are mended in the flow for the next layout; none of them has
+been judged on a layout.
 
-Changes to the flow and checks since top-route-6:
+Top (run top-cts-8). Placed on the partition's views after its tree, and
+its tree stage tried again: the SRAM clocks now reach their target
+(550.1 to 568.8 ps for 559.7) and setup after the tree's repair is
+−31.2 ps at SS on 30 endpoints (top-cts-7: −203.3 ps on 272), hold +5.0
+ps at FF. The tree stage on the partition's final views was running at
+this commit. No routed top of the present RTL exists; the top rows of
+the table are those of top-route-6 and no longer describe the design.
 
-- The top's tree balances the partitions on the mean register arrival
-  that `make port-views` writes beside the views, not on a constant; the
-  timing model's clock tree paths read up to 80 ps under the arrivals.
-  The views after the partition's tree propagate the clocks before they
-  estimate parasitics (they were 60 ps fast before).
-- `make check-clocks` at the top reads both levels flat, with the
-  netlists and parasitics of `make flat-timing`, and fails where an
-  SRAM is clocked after the partition register that writes it (`make
-  check-clocks-bad` shows it failing). `make check-gray` at the top reads
-  the 32 buses the same way. The top's own checks read the ECO database.
-  Tried on the top's tree-trial netlist, the flat clock check measured
-  core_clk across both levels but stopped on the lane clocks, whose entry
-  walk does not yet cross a partition's hierarchical pin; neither flat
-  check has passed on a top, and check-clocks-bad has not run.
-- `make signoff` runs `make check-view-clocks`, the stand-in for the two
-  crossing items that the `signoff` command misreads at the top. The
-  pending rows now name those two items only (`tool:` rows); judged on
-  the placed top, every other crossing item passes.
+Checks of the project's own changed in this work: `make check-clocks` at
+the top now walks the clock across partition pins in a linked hierarchy
+(run on the tree-trial netlist with the partition's netlist and
+parasitics: 16 lane clocks and core_clk inside each partition measured),
+and `make check-clocks-bad` fails as it must (every SRAM LATE, by up to
+617.1 ps). Neither flat check has run on a routed top. `port-check`
+checks the frozen outline and the utilization ceiling, and fails on a
+wrong outline (139.05 um) and a 55% ceiling.
 
-Known weaknesses: the `deskew` run fails on other stimulus seeds (seed 2
-on the bench before and after this work) with every link falling when
-lane b is silenced, cause not found; the mutant check at the top is at
-the bar (26 of 30); a flit lost whole, four beats on both lanes, is found
-only at the next marker; the bench runs take 59 s against the 40 s that
-`signoff` advises. `make signoff` has not run end to end from a clean
-checkout. The figures come from commit `86e6d01` (partition layout and
-sign-off), `a7b79a8` (bench), `a2b2472` for top-route-6 and the commits
-named in its record.
+Known weaknesses: mutants at the top are caught 26 of 30, exactly the
+bar; the survivors are a core reset of one lane buffer's read side, one
+lane's core reset synchronizer, a code-error status register's reset
+(harmless, as the counter it feeds is still in reset), an SRAM writing
+every cycle, and a slot pointer bit that changes only the read order,
+which Interface section 9.4 leaves open; the first three and the SRAM are
+not proved equivalent. With the deskew repair, a leading lane that stops
+storing words between its overrun and the write side's limit keeps the
+link up with nothing read until markers fill the buffer (about six marker
+intervals); software's restart of Interface section 12.3 applies there.
+A flit lost whole, four beats on both lanes, is found only at the next
+marker. The bench takes 54 to 78 s against the 40 s that `signoff`
+advises. `make signoff` has not run end to end from a clean checkout.
 
 Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the repairs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, lowest port, sustained and uneven-pair workloads | at least 106.0 Gb/s | 106.14 Gb/s | bench `workload,uneven_pairs` (commit `a7b79a8`) |
-| Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` (commit `a7b79a8`) |
-| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +19.0 / +139.0 / +182.2 ps (sign-off, extracted) | port-route-5 sign-off |
-| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +36.4 / +20.4 / +10.2 ps | port-route-5 sign-off |
-| Setup / hold, dce_port, shift | slack at least 0 | setup +581.2 ps at SS (ECO report), hold +85.3 / +66.4 / +58.7 ps at SS / TT / FF | port-route-5 sign-off |
-| Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass; clock pin slew at TT **67.2 ps** against 60 on 4 pins | port-route-5 sign-off |
+| Throughput, lowest port, sustained and uneven-pair workloads | at least 106.0 Gb/s | 106.14 Gb/s | bench `workload,uneven_pairs` (commit `15d5ef0`, `make test`) |
+| Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` (commit `15d5ef0`) |
+| Setup, dce_port, func, SS | slack at least 0 | +15.7 ps (sign-off, extracted) | port-route-6 sign-off |
+| Hold, dce_port, func, FF | slack at least 0 | +6.2 ps (ECO report on sign-off's parasitics); sign-off's func hold items pass | port-route-6 |
+| Setup / hold, dce_port, shift | slack at least 0 | setup +564.6 ps at SS (ECO report), hold **−0.18 ps** at FF on 1 of 30,834 endpoints (`core_rst_n` into `u_loop.flit_release`) | port-route-6 sign-off |
+| Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass; clock pin slew at TT **61.7 ps** against 60 on 4 pins (port-route-5: 67.2 ps) | port-route-6 sign-off |
 | Slew, capacitance, dce_top | Liberty and SDC limits | **3** pins over the slew limit at SS (worst 0.342 ns against 0.32, channel 0's output skids), none at TT and FF, none over capacitance (top-route-4: 83 pins, worst 0.485 ns, and 1 over capacitance) | top-route-6 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views; top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-place-6, top-route-6 |
-| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−3.0 ps** at SS (5 endpoints), hold +5.0 ps at FF, placement parasitics (top-route-5: −2.9 and +5.1 ps; top-route-6: **−25.1 ps** on 29 and +5.0 ps) | top-route-4, top-route-5, top-route-6 |
+| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−31.2 ps** at SS (30 endpoints, staging unit 0's row-valid logic and port 0's credit output), hold +5.0 ps at FF, placement parasitics, on the final RTL (top-cts-8, a trial on the partition's views after its tree); top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-cts-8, top-route-6 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-6, top-route-4 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−10.8 ps** at SS (1 endpoint, `fab0_ready` into channel 0's `older`), +118.6 / +179.7 ps at TT / FF; hold +23.8 / +15.6 / **−4.1 ps** at SS / TT / FF (0 / 0 / 4 endpoints) | top-route-6 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
@@ -97,22 +94,22 @@ Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the
 | Detailed route markers, dce_top | none | 0 after 25 iterations (3 h 37 min on 14 threads); sign-off routing passes | top-route-6 |
 | DRC, dce_top | clean | **90** markers of one judged rule, V6.S.1-2-3, all on V6 cuts at the die's east edge (x 429.9 um) by the fabric ports' M4 and M6 pins, in the 572 of 2,860 windows that the check draws; 444,163 markers in 22 rules that stock blocks break too are not judged | top-route-6 drc run, on the database before the ECO |
 | LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` | top-route-6 sign-off run |
-| Starting utilization, dce_port | 58% | 58.0%, on an outline of **139.05 x 70.74 um** that exceeds the frozen one | port-route-5 |
+| Partition outline, starting utilization | frozen 138.294 x 70.2 um (9,708.2 um2) | 138.294 x 70.2 um, 58.8% utilized | port-route-6 (`make port-check`) |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
 | SLVT share of cells | at most 28% | dce_port 5.32%, dce_top 10.9% | port-eco-1, top-place-6 |
-| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 40.0 and 42.5 / 185.1 and 192.6 ps | port-route-5, `make check-clocks` |
-| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: 87.2 / **280.0 ps** (port-route-5), over its 250 ps share; across both levels, flat on the routed top: skew **325.3 ps**, insertion **724.4 ps** at SS (223.7 / 475.2 ps at FF; top-route-4: 389.8 / 792.1 ps); tree trials with SLVT clock cells: about 140 ps less insertion | port-route-5, top-route-6 (`make flat-timing`), clock-trial-1 |
+| Lane clock skew / insertion, from the partition pin, SS | 80 / 350 ps | 55.4 and 51.9 / 190.6 and 194.4 ps | port-route-6, `make check-clocks` |
+| core_clk skew / insertion | 100 / 600 ps across both levels (250 in the partition) | partition alone: skew **110.5 ps**, insertion **295.0 ps** at SS (port-route-6; port-route-5: 87.2 / 280.0 ps); across both levels, flat on the routed top of the earlier RTL: skew **325.3 ps**, insertion **724.4 ps** at SS (top-route-6) | port-route-6 (`make check-clocks`), top-route-6 (`make flat-timing`) |
 | Gray bus delay / spread, SS and FF | 600 / 150 ps | 407.1 / 11.8 ps at SS, 190.6 / 4.9 ps at FF (the four buses of one partition) | port-eco-1, `make check-gray` |
-| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.23% (VDD) and 0.27% (VSS); top 1.20% (8.43 mV) on the worse rail | port-eco-1 sign-off, top-route-6 sign-off run (`--only`); port-route-5 passes ir without a figure read here, top-route-6 sign-off run (`--only`) |
-| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.3% / 99.3% at the top | bench of commit `a7b79a8` (`--only coverage`) |
-| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top 26 / 19 | bench of commit `a7b79a8` (`--only mutants`) |
+| Static IR drop per rail | 2.5% (1.0% partition, 1.5% top) | partition 0.37% (VSS, 2.6 mV) and 0.37% (VDD); top 1.20% (8.43 mV) on the worse rail | port-route-6 sign-off, top-route-6 sign-off run (`--only`) |
+| Lines / branches covered | at least 90% each | 100% / 100% at the partition, 99.3% / 99.3% at the top | commit `15d5ef0` (`make test`) |
+| Mutants caught, full / control draw | 26 of 30 / 14 of 20 | partition 28 / 15, top 26 / 19 | commit `15d5ef0` (`make test`) |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none at either level, on the netlists | port-eco-1, `make check-four-state` |
-| Cells, dce_port (estimate 24,000) | | 27,091 synthesized by the sign-off count, at EB_DEPTH 12 | port-route-5 sign-off |
+| Cells, dce_port (estimate 24,000) | | 27,039 synthesized by the sign-off count, at EB_DEPTH 12 | port-route-6 sign-off |
 | Cells, dce_top's own (estimate 15,000) | | 42,060 logic cells at the size check (ceiling 45,000), 62,081 placed cells by the sign-off count of the routed top (55,606 placed before the tree, taps left out) | top-route-6 sign-off run, top-route-6 |
 
 The frozen outline (the specification, section 8.7): the partition is
-138.294 um x 70.2 um (9,708.2 um2, its cells filling 58.0% of the core). The
+138.294 um x 70.2 um (9,708.2 um2, its cells filling 58.8% of the core). The
 top's die is the L with vertices (0, 0), (430.056, 0), (430.056, 200.07),
 (220.536, 200.07), (220.536, 648.0) and (0, 648.0) um, 184,826.0 um2 in a
 bounding box of 430.056 um x 648.0 um (278,676.3 um2), at 52.5%. The
