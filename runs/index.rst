@@ -59,8 +59,9 @@ means that the stage did not produce the figure.
    rtl-repairs-1      both      bench      −               −           −          −            −      −          rtl-repairs-1.rst
    port-route-5       dce_port  final      +19.0           0           +10.2      0            0      6,072      port-route-5.rst
    top-cts-7          dce_top   cts        −203.3          −8,052      +4.1       −            −      −          top-cts-7.rst
-   port-route-6       dce_port  final      +15.7           0           −0.2       0            0      6,038      port-route-6.rst
+   port-route-6       dce_port  eco        +15.7           0           +3.0       0            0      6,038      port-route-6.rst
    top-cts-8          dce_top   cts        −31.2           −442        +5.0       −            −      −          top-cts-8.rst
+   top-route-7        dce_top   cts        −80.4           −           +4.1       −            −      −          top-route-7.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described
@@ -116,5 +117,5 @@ and settings by their core_clk insertion; it has no slack figure.
 
 The port-route-5 and port-route-6 figures are those of their sign-off
 runs, with the hold figure at the fast corner (shift mode in port-route-6) and the cell area as sign-off counts it. The
-top-cts-7 and top-cts-8 figures are those of the flow's report of their tree trials on
+top-cts-7, top-cts-8 and top-route-7 figures are those of the flow's report of their tree stages on
 placement parasitics, with the hold figure at the fast corner.

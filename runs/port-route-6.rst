@@ -5,8 +5,9 @@ port-route-6: the partition on the frozen outline, with the deskew repair
 The partition was laid out again from synthesis (``make port-early-views``,
 ``make port-eco``, ``make port-views``, 8 threads, 2 h 27 min to the views)
 on the RTL of commit ``4d0a057``, which holds the deskew repair below,
-and signed off (``signoff run signoff/dce_port.toml
--j 4 --record``, output ``build/signoff/dce_port``, 36 min).
+and signed off twice (``signoff run signoff/dce_port.toml
+-j 4 --record``, output ``build/signoff/dce_port``), before and after a
+hold ECO swap.
 
 .. image:: img/port-route-6.png
    :width: 300
@@ -53,8 +54,15 @@ placement buffer (SLVT) and an AND3 (RVT) into
 ``u_block_path.u_loop.flit_release``. Only the SLVT buffer can be slowed,
 and it lies on a func setup path within 45 ps, which the shift session
 never slowed. ``eco_swap.tcl`` now slows such a cell where the func setup
-through it stays above the 15 ps floor. That version was started on this
-database after sign-off, and sign-off has not judged its result.
+through it stays above the 15 ps floor. Run again on the routed database
+(``make -o port-final port-eco``, on sign-off's parasitics), it made one
+swap::
+
+    eco: place2634 keeps func setup 39.30 ps less 15.37 ps
+    eco: shift place2634 to BUFx2_ASAP7_75t_L for u_block_path.u_loop.flit_release$_SDFF_PN0_/D (hold -1.04 ps)
+    eco: shift, 1 swaps, worst hold at fast now 2.14 ps
+
+The views were written again from the ECO's database after that.
 
 3 Clocks
 ========
@@ -80,30 +88,39 @@ which on this tree database gives two splits (93.0 um over 15 sinks and
 4 Sign-off
 ==========
 
-::
+The first sign-off run, on the ECO database without a swap::
 
-    SIGNOFF FAIL dce_port (not signed off): 24 passed; failed: slack, goals, record; open: clocks;
-    not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    figures: bench_port_gbps=106.14 bench_latency_cycles=15.55 synth_cells=27039 die_area_um2=9708.2
-    core_area_um2=9262.6 cell_area_um2=6038.1 power_mw=13.105 setup_slack_ns=0.015707
-    hold_slack_ns=-0.000176 excepted_endpoints=700
+    SIGNOFF FAIL dce_port (not signed off): 24 passed; failed: slack, goals, record; open: clocks
+    figures: synth_cells=27039 die_area_um2=9708.2 cell_area_um2=6038.1 power_mw=13.105
+    setup_slack_ns=0.015707 hold_slack_ns=-0.000176 excepted_endpoints=700
 
 - slack: ``hold/shift/FF`` −0.18 ps on one of 30,834 endpoints, the path
-  of section 2. Every other item passes (func setup +15.7 ps at SS).
-- clocks (open): clock pin slew 61.7 ps at TT against 60 on 4 pins
-  (``u_block_path.u_window.next_step[31]`` the worst), all on the 30-sink
-  leaf ``clknet_leaf_15_u_block_path.u_window.next_clk``, whose sinks span
-  88.9 um. The split leaf of port-route-5 passes.
-- goals and record fail only because their pending rows had nothing left
-  to fail under: the die is the frozen 9,708.2 um2, and the figures were
-  written to ``runs/signoff.csv`` by ``--record``. The rows are removed.
+  of section 2.
+- goals and record failed only because their pending rows had nothing
+  left to fail under: the die is the frozen 9,708.2 um2, and ``--record``
+  wrote the figures to ``runs/signoff.csv``. The rows were removed.
+
+The second run, after the swap (``--record`` again, 46 min)::
+
+    SIGNOFF FAIL dce_port (not signed off): 25 passed; failed: slack; open: clocks
+    fail pending/hold/shift/FF: nothing fails under the pending row dce_port:slack:hold/shift/FF: remove the row
+
+Every slack item passes: func setup +15.7 / +70.2 / +102.0 ps and hold
++35.3 / +20.3 / +6.2 ps at SS / TT / FF, shift hold +35.3 / +18.8 / +3.0
+ps. Slack failed only on the pending row written for the first run, which
+is removed. The one item left is clocks (open): clock pin slew 61.7 ps at
+TT against 60 on 4 pins (``u_block_path.u_window.next_step[31]`` the
+worst), all on the 30-sink leaf
+``clknet_leaf_15_u_block_path.u_window.next_clk``, whose sinks span 88.9
+um. The split leaf of port-route-5 passes. No run with the slack row
+removed has been made.
 
 ==========================  ==================  ==================
 Partition, sign-off         port-route-5        port-route-6
 ==========================  ==================  ==================
 die area                    9,836.4 um2         9,708.2 um2
 setup at SS                 +19.0 ps            +15.7 ps
-worst hold                  +10.2 ps (func FF)  −0.18 ps (shift FF)
+worst hold                  +10.2 ps (func FF)  +3.0 ps (shift FF)
 clock pin slew at TT        67.2 ps (4 pins)    61.7 ps (4 pins)
 core_clk skew / insertion   87.2 / 280.0 ps     110.5 / 295.0 ps
 synthesized cells           27,091              27,039

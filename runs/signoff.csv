@@ -6,7 +6,7 @@ dce_port,core_area_um2,9262.56
 dce_port,die_area_um2,9708.24
 dce_port,excepted_endpoints,700
 dce_port,exceptions,29
-dce_port,hold_slack_ns,-0.000176
+dce_port,hold_slack_ns,0.003009
 dce_port,max_delays_ns,0.6
 dce_port,period_ns,0.94117
 dce_port,power_mw,13.1046

@@ -13,10 +13,11 @@ per-copy completion and the AHB-Lite registers.
 ## Status
 
 **Neither level is signed off.** The figures below come from commit
-`4d0a057` (RTL, partition layout port-route-6 and its sign-off), commit
-`15d5ef0` (bench, coverage and mutants, `make test`), commit `3858395`
-(the top's tree trial top-cts-8) and, for rows marked so, top-route-6 on
-the RTL before the port repairs.
+`4d0a057` (RTL, partition layout port-route-6), commit `45b0513` (the
+partition's hold ECO and its second sign-off run), commit `15d5ef0`
+(bench, coverage and mutants, `make test`), commit `3858395` (the top's
+tree stages top-cts-8 and top-route-7) and, for rows marked so,
+top-route-6 on the RTL before the port repairs.
 
 RTL. The port's alignment, lost-flit and credit faults were repaired (run
 rtl-repairs-1), and a further deskew fault was found and repaired: the
@@ -31,23 +32,28 @@ cycles. The reported throughput fault of unevenly split pairs was not
 reproduced (every port at 106.035 Gb/s or more, no slot-credit wait).
 
 Partition (run port-route-6). Laid out on the frozen outline (138.294 x
-70.2 um, 58.8% utilized), routed clean, signed off with `--record`. Two
-items fail, both listed in `signoff/pending`: hold in shift mode at FF
-by 0.18 ps on one endpoint (`core_rst_n` into `u_loop.flit_release`),
-which the hold ECO could not swap, and clock pin slew of 61.7 ps at TT
-against 60 on 4 pins of one wide leaf. The project's clock check also
-reads core_clk skew 110.5 ps over 100 at SS, from the leaf split that
-mended port-route-5's slew. The ECO's swap rule, the split's feed and its
-threshold are mended in the flow for the next layout; none of them has
-been judged on a layout.
+70.2 um, 58.8% utilized), routed clean, signed off with `--record`, once
+before and once after a hold ECO swap. After the swap every slack item
+passes (func setup +15.7 ps at SS, worst hold +3.0 ps in shift mode at
+FF), and one item is open in `signoff/pending`: clock pin slew of 61.7
+ps at TT against 60 on 4 pins of one wide leaf. The last run still reads
+FAIL, only because the pending row written for the hold miss of the first
+run had nothing left to fail under; the row is removed, and no run has
+been made since. The project's clock check also reads core_clk skew
+110.5 ps over 100 at SS, from the leaf split that mended port-route-5's
+slew. The split's feed and threshold are mended in the flow for the next
+layout and have not been judged on one.
 
-Top (run top-cts-8). Placed on the partition's views after its tree, and
-its tree stage tried again: the SRAM clocks now reach their target
-(550.1 to 568.8 ps for 559.7) and setup after the tree's repair is
-−31.2 ps at SS on 30 endpoints (top-cts-7: −203.3 ps on 272), hold +5.0
-ps at FF. The tree stage on the partition's final views was running at
-this commit. No routed top of the present RTL exists; the top rows of
-the table are those of top-route-6 and no longer describe the design.
+Top (runs top-cts-8 and top-route-7). Placed on the partition's views
+after its tree. The SRAM clock step now reaches its target (550.1 to
+568.8 ps for 559.7 in the trial on those views) and the tree stage's
+setup was −31.2 ps at SS on 30 endpoints (top-cts-7: −203.3 ps on 272).
+On the partition's final views the same stage needed 1,365 hold buffers
+against 756 and ended at −80.4 ps on 167 endpoints, on the row-valid
+logic of staging unit 0; the cause is not found, and the top was not
+taken to global route. No routed top of the present RTL exists; the top
+rows of the table are those of top-route-6 and no longer describe the
+design.
 
 Checks of the project's own changed in this work: `make check-clocks` at
 the top now walks the clock across partition pins in a linked hierarchy
@@ -78,13 +84,13 @@ Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the
 |---|---|---|---|
 | Throughput, lowest port, sustained and uneven-pair workloads | at least 106.0 Gb/s | 106.14 Gb/s | bench `workload,uneven_pairs` (commit `15d5ef0`, `make test`) |
 | Last lane word to staging write | at most 22 cycles | 15.55 cycles | bench `latency` (commit `15d5ef0`) |
-| Setup, dce_port, func, SS | slack at least 0 | +15.7 ps (sign-off, extracted) | port-route-6 sign-off |
-| Hold, dce_port, func, FF | slack at least 0 | +6.2 ps (ECO report on sign-off's parasitics); sign-off's func hold items pass | port-route-6 |
-| Setup / hold, dce_port, shift | slack at least 0 | setup +564.6 ps at SS (ECO report), hold **−0.18 ps** at FF on 1 of 30,834 endpoints (`core_rst_n` into `u_loop.flit_release`) | port-route-6 sign-off |
+| Setup, dce_port, func, SS / TT / FF | slack at least 0 | +15.7 / +70.2 / +102.0 ps (sign-off, extracted) | port-route-6 sign-off after the ECO |
+| Hold, dce_port, func, SS / TT / FF | slack at least 0 | +35.3 / +20.3 / +6.2 ps | port-route-6 sign-off after the ECO |
+| Setup / hold, dce_port, shift | slack at least 0 | setup +564.6 ps at SS, hold +35.3 / +18.8 / +3.0 ps at SS / TT / FF (before the ECO's one swap: −0.18 ps at FF on 1 of 30,834 endpoints) | port-route-6 sign-off after the ECO |
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass; clock pin slew at TT **61.7 ps** against 60 on 4 pins (port-route-5: 67.2 ps) | port-route-6 sign-off |
 | Slew, capacitance, dce_top | Liberty and SDC limits | **3** pins over the slew limit at SS (worst 0.342 ns against 0.32, channel 0's output skids), none at TT and FF, none over capacitance (top-route-4: 83 pins, worst 0.485 ns, and 1 over capacitance) | top-route-6 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views; top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-place-6, top-route-6 |
-| Setup / hold, dce_top, func, after the tree | slack at least 0 | setup **−31.2 ps** at SS (30 endpoints, staging unit 0's row-valid logic and port 0's credit output), hold +5.0 ps at FF, placement parasitics, on the final RTL (top-cts-8, a trial on the partition's views after its tree); top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-cts-8, top-route-6 |
+| Setup / hold, dce_top, func, after the tree | slack at least 0 | on the final RTL: setup **−80.4 ps** at SS (167 endpoints, staging unit 0's row-valid logic), hold +4.1 ps at FF, on the partition's final views (top-route-7); **−31.2 ps** (30) and +5.0 ps on its views after the tree (top-cts-8); placement parasitics. top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-route-7, top-cts-8, top-route-6 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-6, top-route-4 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−10.8 ps** at SS (1 endpoint, `fab0_ready` into channel 0's `older`), +118.6 / +179.7 ps at TT / FF; hold +23.8 / +15.6 / **−4.1 ps** at SS / TT / FF (0 / 0 / 4 endpoints) | top-route-6 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
