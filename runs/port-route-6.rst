@@ -112,8 +112,12 @@ is removed. The one item left is clocks (open): clock pin slew 61.7 ps at
 TT against 60 on 4 pins (``u_block_path.u_window.next_step[31]`` the
 worst), all on the 30-sink leaf
 ``clknet_leaf_15_u_block_path.u_window.next_clk``, whose sinks span 88.9
-um. The split leaf of port-route-5 passes. No run with the slack row
-removed has been made.
+um. The split leaf of port-route-5 passes. With the slack row removed,
+``signoff run signoff/dce_port.toml -j 4 --only slack,clocks`` (output
+``build/signoff/port-slack-check``)::
+
+    PASS  slack        39 of 39 items passed, 200 s
+    OPEN  clocks       14 of 16 items passed, 413 s
 
 ==========================  ==================  ==================
 Partition, sign-off         port-route-5        port-route-6

@@ -36,10 +36,11 @@ Partition (run port-route-6). Laid out on the frozen outline (138.294 x
 before and once after a hold ECO swap. After the swap every slack item
 passes (func setup +15.7 ps at SS, worst hold +3.0 ps in shift mode at
 FF), and one item is open in `signoff/pending`: clock pin slew of 61.7
-ps at TT against 60 on 4 pins of one wide leaf. The last run still reads
+ps at TT against 60 on 4 pins of one wide leaf. The last full run still read
 FAIL, only because the pending row written for the hold miss of the first
-run had nothing left to fail under; the row is removed, and no run has
-been made since. The project's clock check also reads core_clk skew
+run had nothing left to fail under; with the row removed, `signoff run
+--only slack,clocks` reads slack PASS (39 of 39) and clocks OPEN, and the
+full run has not been repeated. The project's clock check also reads core_clk skew
 110.5 ps over 100 at SS, from the leaf split that mended port-route-5's
 slew. The split's feed and threshold are mended in the flow for the next
 layout and have not been judged on one.
