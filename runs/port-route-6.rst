@@ -130,3 +130,20 @@ core_clk skew / insertion   87.2 / 280.0 ps     110.5 / 295.0 ps
 synthesized cells           27,091              27,039
 power                       13.187 mW           13.105 mW
 ==========================  ==================  ==================
+
+5 The tree mends at the tree stage
+==================================
+
+The partition's tree stage was run again with the split fed from the
+leaf's parent net at 75 um (``make port-early-views``, 8 threads). It
+split two leaves::
+
+    split_leaves: clknet_leaf_9_core_clock_regs spans 121.3 um over 25 sinks; 11 moved to clknet_leaf_9_core_clock_regs_split_buf2877 at (112.2, 40.7)
+    split_leaves: clknet_leaf_15_u_block_path.u_window.next_clk spans 88.9 um over 30 sinks; 7 moved to clknet_leaf_15_u_block_path.u_window.next_clk_split_buf2878 at (120.2, 5.4)
+
+``make check-clocks LEVEL=dce_port`` on that tree database, on placement
+parasitics, reads core_clk at SS from 200.1 to 301.0 ps with a skew of
+100.9 ps (the latest sink ``u_block_path.u_window.next_step[36]``), and
+the lanes 49.6 and 52.9 ps. No reading of port-route-6's own tree
+database on placement parasitics was taken, so the figures do not yet
+show whether the mend helps; the layout was not taken further.
