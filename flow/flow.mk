@@ -386,6 +386,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_BACKEND_FILES) \
   $(PROJECT_ROOT)/flow/dce_top/backend.mk \
   $(PROJECT_ROOT)/flow/dce_top/pre_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_top/post_cts.tcl \
+  $(PROJECT_ROOT)/flow/dce_top/leaf_feeds.tcl \
   $(PROJECT_ROOT)/flow/dce_top/sram_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/partition_clocks.tcl \
   $(PROJECT_ROOT)/flow/dce_top/view_latency.tcl \

@@ -29,6 +29,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/pre_cts.tcl
 
+# Leaves that the builder hung on a far branch are fed from the nearest
+# branch of the tree's last level (leaf_feeds.tcl): over 60 um (x plus y)
+# from their driver, to a branch at least 20 um nearer with fewer than 40
+# loads. In top-route-7, 44 leaves stood 60 to 131 um from their drivers.
+export LEAF_FEED_MAX_UM     = 60
+export LEAF_FEED_GAIN_UM    = 20
+export LEAF_FEED_MAX_FANOUT = 40
+
 # The partitions' registers follow their clock pin by the mean register
 # arrival that the partition's views record at the slow corner, and the
 # branch to the pins is balanced to it (view_latency.tcl).

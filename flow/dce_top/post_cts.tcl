@@ -7,6 +7,9 @@
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 
+# Leaves hung on a far branch fed from a near one
+source [file join [file dirname [info script]] leaf_feeds.tcl]
+
 # Constraints against the tree, then the partition branch balanced to it
 set ::clock_tree_built 1
 source $::env(TOP_TREE_SDC)
