@@ -398,10 +398,13 @@ partition register that writes it at each corner, and fails where the SRAM
 is later. The top routes each lane clock from its
 pin to the partition pin without more delay than the shortest lane data wire.
 
-The top's tree is built in three steps. The tree builder clocks the top's
+The top's tree is built in four steps. The tree builder clocks the top's
 registers and clock gates (as plain sinks) in functional mode, with the
 partition and SRAM clock pins taken off, because it spread the partition pins
-over 100 ps and balanced ``scan_clk`` inside the functional tree. The eight
+over 100 ps and balanced ``scan_clk`` inside the functional tree. Its H-tree
+gives each branch the same number of sink clusters, which on the L hangs some
+leaves on a branch far from them, so each leaf more than 60 um from its
+driver is then fed from the nearest branch of the tree's last level. The eight
 partition pins are then driven by a branch of their own, a binary tree of
 equal arms along the east edge of the stack, and buffers are added ahead of
 the branch or ahead of the top's tree until the partitions' registers meet the
@@ -412,9 +415,15 @@ and parasitics. The views' own clock tree paths are not used, because they
 read up to 80 ps under the register arrivals. Last, each
 SRAM gets a clock buffer beside its pins, fed from the net of the top's tree
 whose arrival brings the SRAM 50 ps ahead of the partitions' registers at
-the slow corner. With a lead of 20 ps the SRAM clock came 64 ps after those
-registers at the fast corner, and the write data missed the SRAM's 55 ps
-hold.
+the slow corner, with small pad buffers to make up the rest. With a lead of
+20 ps the SRAM clock came 64 ps after those registers at the fast corner, and
+the write data missed the SRAM's 55 ps hold. The SRAMs are the top's own
+sinks and stay below its clock mux: beside the stack a binary branch from
+the mux's net gives one tap to each staging unit, since the register tree's
+nets near the north end of the stack come too late. The partition branch is
+never a feed, because it leaves the ``core_clk`` pin ahead of the top's mux,
+and an SRAM on it would take the functional pin's clock in shift mode while
+the drain registers that read it take ``scan_clk``.
 
 5.3 Crossings
 -------------

@@ -52,6 +52,8 @@ export SRAM_CLOCK_LEAD = 50
 # SRAM clocks are padded with this cell up to the target less the tolerance
 # (ps), so they land within it of the target (sram_clocks.tcl)
 export SRAM_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_L
+# Cell of the SRAM branch beside the stack, below the top's clock mux
+export SRAM_BRANCH_CELL        = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_TOLERANCE_PS = 10
 
 # Port registers within 5% of the period of the mean register arrival

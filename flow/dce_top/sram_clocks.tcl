@@ -10,48 +10,15 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Buffered nets of the tree that grew from one clock net, walked through
-# buffers only, never through a clock gate
-proc tree_nets {root_name} {
-  set root [[ord::get_db_block] findNet $root_name]
-  if {$root eq "NULL"} {
-    error "sram_clocks.tcl: no clock net $root_name"
-  }
-  set found {}
-  set pending [list $root]
-  while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-          lassign [$inst getLocation] x y
-          lappend found [list $net [$iterm getName] [um $x] [um $y]]
-        }
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Feed net within reach of the SRAM whose arrival plus the buffer's own
-# delay comes nearest the target without passing it. The pad buffers that
-# follow make up the rest, so a late feed is never taken.
+# Feed net, of the SRAM's own path up the SRAM branch, whose arrival plus
+# the buffer's own delay comes nearest the target without passing it. The
+# pad buffers that follow make up the rest, so a late feed is never taken.
 proc best_feed {candidates x y own_delay target} {
   set best ""
   set best_cost 0
   foreach candidate $candidates {
     lassign $candidate net pin net_x net_y
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance > 120.0} {
-      continue
-    }
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     set early [expr {$target - ($arrival + $own_delay)}]
     if {$early < 0.0} {
@@ -64,7 +31,7 @@ proc best_feed {candidates x y own_delay target} {
     }
   }
   if {$best eq ""} {
-    error "sram_clocks.tcl: no clock net within 120 um of $x $y early enough for $target ps"
+    error "sram_clocks.tcl: no net of the SRAM branch early enough for $target ps at $x $y"
   }
   return $best
 }
@@ -104,24 +71,108 @@ while {[gets $sram_clock_file line] >= 0} {
 }
 close $sram_clock_file
 
-# Feeds come from the top's register tree and from the partition branch,
-# which runs beside the SRAM columns. After the balance has put buffers
-# ahead of the register tree, its nets near the stack can all be later than
-# the target (run top-cts-7: SRAMs at 536 to 650 ps for 576).
-set branch_nets [tree_nets [[[[$block findInst partition_clock_repeater] findITerm Y] getNet] getName]]
+# Feeds come from the top's own tree, below its clock mux, and from a
+# branch of its own beside the SRAM stack. The partition branch, which
+# earlier fed SRAMs too, leaves the core_clk port ahead of that mux, since
+# each partition muxes its own clock: an SRAM fed from it took the core_clk
+# port's clock in shift mode instead of scan_clk through the top's mux,
+# about 300 ps ahead of the drain registers that its read data reaches at
+# FF. In run top-route-8 four SRAMs were fed so, the shift-mode hold repair
+# put 764 buffers on their read data, and the func setup of drain 3's read
+# path fell to -177.6 ps. Without a branch, the register tree's nets near
+# the north end of the stack were all later than the target, and feeds
+# from its first levels 250 um off left 21 SRAMs late by up to 360 ps
+# (first trial of run top-route-9).
+#
+# The SRAM branch is a binary tree of equal halves from the net of the
+# clock mux, in the partition branch's column, down to one tap for each
+# staging unit's four SRAMs at their mean height. An SRAM is fed from its
+# unit's tap or, if that is late, from the tap's ancestors, and pads below
+# it make up the rest. Feeds from the register tree or from other units'
+# taps, tried first, loaded the register tree and, taken at any distance,
+# left 11 SRAMs late by up to 333 ps (second trial of run top-route-9).
+set ::sram_branch_master [[ord::get_db] findMaster $::env(SRAM_BRANCH_CELL)]
+set sram_branch_x [um [lindex [[$block findInst partition_clock] getLocation] 0]]
+
+proc sram_branch_build {units x in_net name} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  foreach unit $units {
+    set sum [expr {$sum + $unit}]
+  }
+  set y [expr {$sum / [llength $units]}]
+  set inst [odb::dbInst_create $block $::sram_branch_master $name]
+  set out  [odb::dbNet_create $block ${name}_clk]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  if {[llength $units] > 1} {
+    set half [expr {[llength $units] / 2}]
+    sram_branch_build [lrange $units 0 [expr {$half - 1}]] $x $out ${name}_0
+    sram_branch_build [lrange $units $half end] $x $out ${name}_1
+  }
+}
+
+set unit_ys {}
+foreach unit [lsort -unique [lmap name [dict keys $sram_pins] {regsub {^u_staging(\d+)\..*$} $name {\1}}]] {
+  set sum 0.0
+  set count 0
+  dict for {inst_name pins} $sram_pins {
+    if {[string match u_staging${unit}.* $inst_name]} {
+      lassign [[[$block findInst $inst_name] findITerm [lindex $pins 0 0]] getAvgXY] found x y
+      set sum [expr {$sum + [um $y]}]
+      incr count
+    }
+  }
+  lappend unit_ys [expr {$sum / $count}]
+}
+if {[llength $unit_ys] != 8} {
+  error "sram_clocks.tcl: [llength $unit_ys] staging units, 8 expected"
+}
+set root_names [lsort -unique [lmap pins [dict values $sram_pins] {lindex $pins 0 1}]]
+if {[llength $root_names] != 1} {
+  error "sram_clocks.tcl: SRAM clock pins on [llength $root_names] nets, one expected"
+}
+sram_branch_build [lsort -real $unit_ys] $sram_branch_x [$block findNet [lindex $root_names 0]] sram_clock_branch
+estimate_parasitics -placement
+
+# Each staging unit's path up the branch, tap first: the unit of rank k
+# from the south has the tap sram_clock_branch_<k's three bits>
+proc branch_entry {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "sram_clocks.tcl: no SRAM branch buffer $name"
+  }
+  set output [$inst findITerm Y]
+  lassign [$inst getLocation] x y
+  return [list [$output getNet] [$output getName] [um $x] [um $y]]
+}
+set sorted_ys [lsort -real $unit_ys]
+array set path_of {}
+foreach unit [lsort -unique [lmap name [dict keys $sram_pins] {regsub {^u_staging(\d+)\..*$} $name {\1}}]] unit_y $unit_ys {
+  set rank [lsearch -exact -real $sorted_ys $unit_y]
+  set bits [list [expr {($rank >> 2) & 1}] [expr {($rank >> 1) & 1}] [expr {$rank & 1}]]
+  set path {}
+  for {set depth 3} {$depth >= 0} {incr depth -1} {
+    set name [join [concat sram_clock_branch [lrange $bits 0 [expr {$depth - 1}]]] _]
+    lappend path [branch_entry $name]
+  }
+  set path_of($unit) $path
+}
+proc sram_unit {inst_name} {
+  return [regsub {^u_staging(\d+)\..*$} $inst_name {\1}]
+}
 
 # One BUFx12 beside the pins of each SRAM, first fed on an estimate of its
 # own delay
-array set candidates_of {}
 set joined 0
 dict for {inst_name pins} $sram_pins {
   set inst [$block findInst $inst_name]
-  set root_name [lindex $pins 0 1]
-  if {![info exists candidates_of($root_name)]} {
-    set candidates_of($root_name) [concat [tree_nets $root_name] $branch_nets]
-  }
   lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
-  set feed [best_feed $candidates_of($root_name) [um $x] [um $y] 40.0 $target]
+  set feed [best_feed $path_of([sram_unit $inst_name]) [um $x] [um $y] 40.0 $target]
 
   set buffer [odb::dbInst_create $block $buffer_master ${inst_name}_clock_buffer]
   set clock_net [odb::dbNet_create $block ${inst_name}_clock]
@@ -189,7 +240,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     lassign [[[$block findInst $inst_name] findITerm [lindex $pins 0 0]] getAvgXY] found x y
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [best_feed $candidates_of([lindex $pins 0 1]) [um $x] [um $y] $own_delay $target]
+    $input connect [best_feed $path_of([sram_unit $inst_name]) [um $x] [um $y] $own_delay $target]
     incr refed
   }
   if {$refed == 0} {

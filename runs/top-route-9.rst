@@ -1,0 +1,74 @@
+=====================================================================
+top-route-9: the SRAMs on a branch of their own below the clock mux
+=====================================================================
+
+The top's tree stage ran again from the placement of top-cts-8, on the
+final views of port-route-6 after its hold ECO (``make -o top-place
+top-cts``, 8 threads), with the leaf feeds of top-route-8 and a new SRAM
+clock step. Two trials of the step before it were stopped during the
+stage; their figures are below.
+
+1 SRAM clock step
+=================
+
+top-route-8 fed four SRAMs from the partition branch, which leaves the
+core_clk pin ahead of the top's clock mux, and the shift-mode hold repair
+then cost the drain's func setup (record top-route-8). Feeds are now the
+top's own clock, below the mux.
+
+- Trial a, feeds from the register tree alone: the tree's nets near the
+  north end of the stack were all later than the target; with feeds taken
+  from its first levels at any distance, 21 SRAMs ended late, up to 911.9
+  ps for 551.5.
+- Trial b, a binary branch from the mux's net in the partition branch's
+  column, one tap for each staging unit, its nets added to the register
+  tree's as candidates: feeds from other units' taps and the register
+  tree, at any distance, left 11 SRAMs late, up to 884.2 ps.
+- The run: each SRAM is fed from its own unit's tap, or from the tap's
+  ancestors if that is late, and padded. Every tap came at 481.1 to 481.2
+  ps and no SRAM needed a pad::
+
+    sram_clocks: u_staging0.u_ram0.u_ram at 545.1 ps, target 551.5 ps, fed from sram_clock_branch_0_0_0_clk at 481.1 ps through 0 pads
+    sram_clocks: u_staging7.u_ram3.u_ram at 545.7 ps, target 551.5 ps, fed from sram_clock_branch_1_1_1_clk at 481.2 ps through 0 pads
+    sram_clocks: 0 SRAMs later than 561.538614375 ps
+
+  The 32 SRAMs came at 545.1 to 545.7 ps for 551.5 (top-route-8: 544.8
+  to 559.6 ps, four of them on the partition branch).
+
+The partition branch and the top's tree were balanced as in top-route-8
+(partition registers 20.5 ps ahead of the top's mean of 622.1 ps, after
+one buffer ahead of the top's tree).
+
+2 Repair after the tree
+=======================
+
+The flow's report of the tree stage (func mode, placement parasitics;
+``build/dce_top/timing/4_cts.rpt``)::
+
+    setup repair: -218.7 ps on 112 endpoints before, +0.4 ps after
+    [INFO RSZ-0046] Found 2191 endpoints with hold violations.
+    hold repair, final: +5.0 ps, 1,044 buffers
+    shift hold (shift_hold.tcl): 59 endpoints, 60 buffers
+    slow setup, core_clk: worst -0.2 ps, 5000 endpoints, 1 failing
+          -0.2   7 levels  u_port5/stg_wr_copy[0] -> u_staging5.u_slots.gen_tag[0].u_tag.u_gate.u_icg/ENA
+    slow setup, lanes +165.7 ps, hclk +231.5 ps
+    fast hold, core_clk: worst 4.8 ps (fab0_ready -> u_drain0.u_output/fab_valid)
+
+==================================  ==================  ==================  ==================
+Tree stage, SS                      top-route-7         top-route-8         top-route-9
+==================================  ==================  ==================  ==================
+leaves fed from a near branch       none                31                  31
+SRAMs on the partition branch       none                4                   none
+SRAM clocks (target)                546.7 to 578.9      544.8 to 559.6      545.1 to 545.7
+                                    (555.0)             (551.5)             (551.5)
+setup after the setup repair        −24.9 ps            −4.5 ps             +0.4 ps
+hold buffers, func / shift          2,294 in all        1,492 / 764         1,044 / 60
+setup at the end of the stage       −80.4 ps (167)      −177.6 ps (63)      −0.2 ps (1)
+hold at FF at the end               +4.1 ps             −6.3 ps             +4.8 ps
+==================================  ==================  ==================  ==================
+
+Global route was started from this database at the end of the stage; its
+figures are not part of this record.
+
+.. image:: img/top-route-9.png
+   :width: 300
