@@ -8,16 +8,17 @@ return credits to the link transmitter. The top (`dce_top`) holds the eight
 partitions, 32 staging SRAMs, the drain to four 256-bit fabric write channels,
 per-copy completion and the AHB-Lite registers.
 
-![dce_top on the L after its tree trial on the final RTL, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-cts-8)](runs/img/top-cts-8.png)
+![dce_top on the L after its tree stage on the final RTL, partitions blue, SRAMs grey, drain green, register file violet, completion red (run top-route-9)](runs/img/top-route-9.png)
 
 ## Status
 
 **Neither level is signed off.** The figures below come from commit
 `4d0a057` (RTL, partition layout port-route-6), commit `45b0513` (the
-partition's hold ECO and its second sign-off run), commit `15d5ef0`
-(bench, coverage and mutants, `make test`), commit `3858395` (the top's
-tree stages top-cts-8 and top-route-7) and, for rows marked so,
-top-route-6 on the RTL before the port repairs.
+partition's hold ECO and its second sign-off run, and port-route-7),
+commit `15d5ef0` (bench, coverage and mutants, `make test`), commit
+`3858395` (the top's tree stages top-cts-8 and top-route-7), commit
+`b82f068` (top-route-8), commit `15b1e0f` (top-route-9) and, for rows
+marked so, top-route-6 on the RTL before the port repairs.
 
 RTL. The port's alignment, lost-flit and credit faults were repaired (run
 rtl-repairs-1), and a further deskew fault was found and repaired: the
@@ -43,18 +44,32 @@ run had nothing left to fail under; with the row removed, `signoff run
 full run has not been repeated. The project's clock check also reads core_clk skew
 110.5 ps over 100 at SS, from the leaf split that mended port-route-5's
 slew. The split's feed and threshold are mended in the flow for the next
-layout and have not been judged on one.
+layout and have not been judged on one. Taken to global route with them
+(port-route-7, stopped there), the partition still read 68.5 ps of clock
+pin slew at SS on the same pin, and its insertion is set by five delay
+buffers that the tree builder puts ahead of the register tree to match the
+gated branches; port-route-6 stays the partition of record, and closing
+the partition's clock items needs a new tree stage.
 
-Top (runs top-cts-8 and top-route-7). Placed on the partition's views
-after its tree. The SRAM clock step now reaches its target (550.1 to
-568.8 ps for 559.7 in the trial on those views) and the tree stage's
-setup was −31.2 ps at SS on 30 endpoints (top-cts-7: −203.3 ps on 272).
-On the partition's final views the same stage needed 1,365 hold buffers
-against 756 and ended at −80.4 ps on 167 endpoints, on the row-valid
-logic of staging unit 0; the cause is not found, and the top was not
-taken to global route. No routed top of the present RTL exists; the top
-rows of the table are those of top-route-6 and no longer describe the
-design.
+Top (runs top-route-8 and top-route-9). Placed on the partition's views
+after its tree (top-cts-8), with its tree stage on the final views. The
+cause of top-route-7's misses was found in the tree: the builder's H-tree
+gives each branch the same number of sink clusters, and on the L it hung
+eleven leaves of staging unit 0 on a branch 230 um away, 256 ps after
+their neighbours. Leaves over 60 um from their driver are now fed from the
+nearest branch of the last level (31 of 44 moved). A second fault showed
+in top-route-8: the SRAM clock step had fed four SRAMs from the partition
+branch, ahead of the top's clock mux, so in shift mode they took the
+functional pin's clock while the drain registers took `scan_clk`, and the
+shift-mode hold repair cost the drain's func setup (−177.6 ps). The SRAMs
+now hang on a branch of their own from the mux's net, one tap for each
+staging unit, and came at 545.1 to 545.7 ps for a target of 551.5 without
+a pad. After the tree stage (top-route-9, placement parasitics) setup
+reads **−0.2 ps** at SS on 1 endpoint (a partition's staging write into a
+slot tag's clock gate) and hold +4.8 ps at FF, with 1,044 hold buffers in
+func mode and 60 in shift mode. Its global route has not been judged, and
+the top has not been routed on the present RTL; rows marked top-route-6
+describe the earlier RTL.
 
 Checks of the project's own changed in this work: `make check-clocks` at
 the top now walks the clock across partition pins in a linked hierarchy
@@ -91,7 +106,7 @@ Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the
 | Slew, capacitance, fanout, dce_port | Liberty and SDC limits | pass; clock pin slew at TT **61.7 ps** against 60 on 4 pins (port-route-5: 67.2 ps) | port-route-6 sign-off |
 | Slew, capacitance, dce_top | Liberty and SDC limits | **3** pins over the slew limit at SS (worst 0.342 ns against 0.32, channel 0's output skids), none at TT and FF, none over capacitance (top-route-4: 83 pins, worst 0.485 ns, and 1 over capacitance) | top-route-6 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views; top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-place-6, top-route-6 |
-| Setup / hold, dce_top, func, after the tree | slack at least 0 | on the final RTL: setup **−80.4 ps** at SS (167 endpoints, staging unit 0's row-valid logic), hold +4.1 ps at FF, on the partition's final views (top-route-7); **−31.2 ps** (30) and +5.0 ps on its views after the tree (top-cts-8); placement parasitics. top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-route-7, top-cts-8, top-route-6 |
+| Setup / hold, dce_top, func, after the tree | slack at least 0 | on the final RTL and the partition's final views: setup **−0.2 ps** (1 endpoint, a partition's staging write into a slot tag's clock gate) at SS, hold +4.8 ps at FF (top-route-9; top-route-7 before the tree mends: **−80.4 ps** on 167 and +4.1 ps); placement parasitics. top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-route-9, top-route-7, top-route-6 |
 | Setup / hold, dce_top, func, global route | slack at least 0 | top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-6, top-route-4 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−10.8 ps** at SS (1 endpoint, `fab0_ready` into channel 0's `older`), +118.6 / +179.7 ps at TT / FF; hold +23.8 / +15.6 / **−4.1 ps** at SS / TT / FF (0 / 0 / 4 endpoints) | top-route-6 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
