@@ -67,8 +67,10 @@ setup at the end of the stage       −80.4 ps (167)      −177.6 ps (63)      
 hold at FF at the end               +4.1 ps             −6.3 ps             +4.8 ps
 ==================================  ==================  ==================  ==================
 
-Global route was started from this database at the end of the stage; its
-figures are not part of this record.
+Global route (``make -o top-place -o top-cts top-grt``) then ended
+without overflow (1,529,102 um; M2 to M7 at 2.6 to 25.7% of their
+resources, GRT-0101's extra iterations cleared it). The repair after it
+and its timing report are not part of this record.
 
 .. image:: img/top-route-9.png
    :width: 300
