@@ -113,7 +113,7 @@ Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **47.8 ps** at SS on 2 of 1,200 (`u_drain3.u_output/skid_live[1]`), TT and FF pass (top-route-4: 102.3 ps, 6 over) | top-route-6 sign-off run |
 | Clock pin slew at TT, dce_top | 60 ps | 53.4 ps (top-route-4: 61.8 ps on 2 pins) | top-route-6 sign-off run |
-| Global route overflow, dce_top | none | 0 in top-route-4, top-route-5 and top-route-6; at the spine's turn 15 of 27,738 gcells at 90% or more (top-route-1) | top-route-4 to top-route-6, top-route-1 (`make top-congestion`) |
+| Global route overflow, dce_top | none | 0 in top-route-4 to top-route-6 and in top-route-9 on the present RTL; at the spine's turn 15 of 27,738 gcells at 90% or more (top-route-1) | top-route-4 to top-route-6, top-route-9, top-route-1 (`make top-congestion`) |
 | Detailed route markers, dce_top | none | 0 after 25 iterations (3 h 37 min on 14 threads); sign-off routing passes | top-route-6 |
 | DRC, dce_top | clean | **90** markers of one judged rule, V6.S.1-2-3, all on V6 cuts at the die's east edge (x 429.9 um) by the fabric ports' M4 and M6 pins, in the 572 of 2,860 windows that the check draws; 444,163 markers in 22 rules that stock blocks break too are not judged | top-route-6 drc run, on the database before the ECO |
 | LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` | top-route-6 sign-off run |
