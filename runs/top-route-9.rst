@@ -69,8 +69,12 @@ hold at FF at the end               +4.1 ps             −6.3 ps             +4
 
 Global route (``make -o top-place -o top-cts top-grt``) then ended
 without overflow (1,529,102 um; M2 to M7 at 2.6 to 25.7% of their
-resources, GRT-0101's extra iterations cleared it). The repair after it
-and its timing report are not part of this record.
+resources, GRT-0101's extra iterations cleared it). On its parasitics the
+flow's setup repair went from −47.3 ps on 47 endpoints (staging unit 0's
+SRAM read address) to +1.3 ps at SS, and grt_hold.tcl started from hold
+−24.3 ps at FF on 2,093 endpoints (``u_drain1.u_sram_stage.u_beat``). The
+end of that hold repair and the stage's timing report are not part of
+this record.
 
 .. image:: img/top-route-9.png
    :width: 300

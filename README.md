@@ -67,8 +67,9 @@ staging unit, and came at 545.1 to 545.7 ps for a target of 551.5 without
 a pad. After the tree stage (top-route-9, placement parasitics) setup
 reads **−0.2 ps** at SS on 1 endpoint (a partition's staging write into a
 slot tag's clock gate) and hold +4.8 ps at FF, with 1,044 hold buffers in
-func mode and 60 in shift mode. Its global route ended without overflow;
-the repair after it had not been read for these figures, and
+func mode and 60 in shift mode. Its global route ended without overflow,
+with setup repaired to +1.3 ps at SS and hold at −24.3 ps at FF before its
+hold repair, whose result is not read here, and
 the top has not been routed on the present RTL; rows marked top-route-6
 describe the earlier RTL.
 
