@@ -873,7 +873,8 @@ starts once every port has taken 64 flits and lasts at least 10 µs. In the
 sustained workload every transmitter sends at the full lane rate whenever it
 holds a flit credit and a slot, ``fab<c>_ready`` stays high and every channel
 pair carries a mean expansion of 1.25, which is 80 decoded bytes per 64-byte
-flit. Every lane clock runs at a fixed offset from 830.08 MHz within ±300 ppm,
+flit. Each transmitter sends the flits of a chunk back to back, and begins a
+chunk only after the last flit of the one before. Every lane clock runs at a fixed offset from 830.08 MHz within ±300 ppm,
 drawn from the seed. The testbench prints the lowest port data rate, in Gb/s,
 as ``FIGURE port_gbps``. The specification's goal is at least 106.0 Gb/s,
 against 106.15 Gb/s of flits that the lanes carry at 830.08 MHz with markers

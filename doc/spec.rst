@@ -589,7 +589,9 @@ expansion bound of one port, decoder 256 / 100       2.56
 ===================================================  ===========================
 
 Because each channel serves one pair of ports, the bound of 1.28 holds for each
-pair's mean and not only for the mean of all eight ports (O5). In the sustained
+pair's mean, for a transmitter that sends its chunks one after another, and
+not only for the mean of all eight ports (O5). One that interleaves chunks
+holds its slots longer and can fall below the goal. In the sustained
 workload a pair at 1.25 (2.5 blocks per flit) needs 0.976 beats per cycle of
 its channel's one, and at 1.28 it needs 0.999.
 

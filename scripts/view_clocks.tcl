@@ -7,10 +7,11 @@
 # their scan_clk pin, and each mode's SDC disables the arcs of the clocks
 # that the partition's own clock muxes do not pass in that mode. Sign-off's
 # crossing search applies the case analysis but not set_disable_timing, so
-# it reads scan_clk on the partitions' outputs in func mode (listed in
-# signoff/pending as a tool item). This check stands in for that one point:
-# in the mode given, no partition output may carry a clock outside the
-# mode's set (func: any clock but scan_clk; shift: scan_clk alone).
+# it reads scan_clk on the partitions' pins in func mode, and the crossing
+# entries of scheme other in signoff/dce_top.toml take those pins on trust.
+# This check covers that trust: in the mode given, no partition output may
+# launch, and no partition input may capture, on a clock outside the mode's
+# set (func: any clock but scan_clk; shift: scan_clk alone).
 #
 # DB      the top's database
 # LIBS    Liberty files, the partition's view among them (one corner)
@@ -56,6 +57,14 @@ if {[llength $partitions] != 8} {
   fail_now "[llength $partitions] partition instances, 8 expected"
 }
 
+proc wrong_clocks {clocks} {
+  if {$::mode eq "func"} {
+    return [expr {"scan_clk" in $clocks}]
+  }
+  return [expr {$clocks ne {scan_clk}}]
+}
+
+# Launching clocks of the outputs
 set checked 0
 set wrong   0
 set unclocked 0
@@ -78,12 +87,7 @@ foreach pin [get_pins -of_objects $partitions -filter "direction == output"] {
     incr unclocked
     continue
   }
-  if {$mode eq "func"} {
-    set bad [expr {"scan_clk" in $clocks}]
-  } else {
-    set bad [expr {$clocks ne {scan_clk}}]
-  }
-  if {$bad} {
+  if {[wrong_clocks $clocks]} {
     incr wrong
     if {$wrong <= 10} {
       puts "wrong: [get_full_name $pin] carries [join $clocks +]"
@@ -91,12 +95,43 @@ foreach pin [get_pins -of_objects $partitions -filter "direction == output"] {
   }
 }
 
-if {$checked == 0} {
-  fail_now "no connected partition output"
+# Capturing clocks of the inputs
+set inputs_checked 0
+set inputs_wrong   0
+set inputs_unclocked 0
+foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+  if {[get_nets -quiet -of_objects $pin] eq ""} continue
+  set clocks {}
+  foreach path [find_timing_paths -to $pin -group_path_count 100 -endpoint_path_count 100 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne ""} {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  incr inputs_checked
+  if {$clocks eq {}} {
+    incr inputs_unclocked
+    continue
+  }
+  if {[wrong_clocks $clocks]} {
+    incr inputs_wrong
+    if {$inputs_wrong <= 10} {
+      puts "wrong: [get_full_name $pin] captures on [join $clocks +]"
+    }
+  }
 }
+
+if {$checked == 0 || $inputs_checked == 0} {
+  fail_now "no connected partition output or input"
+}
+set failed [expr {$wrong + $inputs_wrong}]
 puts [format "%-22s %s" mode $mode]
 puts [format "%-22s %d" outputs_checked $checked]
 puts [format "%-22s %d" outputs_without_clock $unclocked]
 puts [format "%-22s %d" outputs_wrong_clock $wrong]
-puts [expr {$wrong == 0 ? "PASS" : "FAIL"}]
-exit [expr {$wrong == 0 ? 0 : 1}]
+puts [format "%-22s %d" inputs_checked $inputs_checked]
+puts [format "%-22s %d" inputs_without_clock $inputs_unclocked]
+puts [format "%-22s %d" inputs_wrong_clock $inputs_wrong]
+puts [expr {$failed == 0 ? "PASS" : "FAIL"}]
+exit [expr {$failed == 0 ? 0 : 1}]

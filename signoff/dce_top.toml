@@ -92,12 +92,13 @@ reason = "scan flops and chains are inserted in the flow after synthesis"
 # -----------------------------------------------------------------------------
 
 # Scan data is static in func mode, because scan_en is held low. The
-# register that ends each of the top's chains depends on placement: on the
-# placed top of top-route-7 the hclk chain ends on a read data register of
-# the AHB slave and the core chains in the drains.
+# register that ends each of the top's chains follows the stitch by
+# location: on the placed top of top-route-9 the hclk chain ends on a
+# request address register of the AHB slave, and the core chains in two
+# drains and a staging unit's slot tags.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_ahb_slave.hrdata", "u_drain*"]
+from   = ["scan_in", "u_ahb_slave.request_addr_held", "u_drain*", "u_staging*"]
 to     = ["scan_out", "u_port*.scan_in"]
 modes  = ["func"]
 reason = "scan chain data, static in func mode with scan_en low"
@@ -110,6 +111,31 @@ from   = ["u_port*.scan_out"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "partition scan chain data, static in func mode with scan_en low"
+
+# Partition pins that the crossing search misreads. It applies each mode's
+# case analysis but not its set_disable_timing, and sign-off reads a
+# partition through one view for all modes, whose arcs come from the
+# functional clock pins and from scan_clk. func.sdc disables the scan_clk
+# arcs, which the partition's own clock muxes do not pass in func mode, so
+# these pins carry core_clk alone; the search reads core_clk+scan_clk on
+# them. make check-view-clocks checks what these two entries take on trust:
+# every connected partition pin carries no scan_clk in func mode.
+[[crossing]]
+scheme = "other"
+from   = ["u_port*.stg_wr_en", "u_port*.stg_wr_row", "u_port*.stg_wr_data",
+          "u_port*.stg_wr_copy", "u_port*.stg_wr_chunk", "u_port*.crd_link_up",
+          "u_port*.sts_aligned", "u_port*.sts_lane_lock", "u_port*.sts_deskew_err",
+          "u_port*.sts_crc_err", "u_port*.sts_code_err"]
+to     = ["u_staging*"]
+modes  = ["func"]
+reason = "tool: core_clk to core_clk, partition outputs into the staging units, read as core_clk+scan_clk because the search does not apply func.sdc's set_disable_timing on the partition view's scan_clk arcs; checked by make check-view-clocks"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_staging*.u_slots.slot_free", "u_staging*.cfg_enable"]
+to     = ["u_port*.slot_free", "u_port*.cfg_enable"]
+modes  = ["func"]
+reason = "tool: core_clk to core_clk, top registers into partition inputs, read as core_clk+scan_clk because the search does not apply func.sdc's set_disable_timing on the partition view's scan_clk arcs; checked by make check-view-clocks"
 
 [[crossing]]
 scheme = "synchroniser"

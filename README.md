@@ -20,17 +20,11 @@ commit `15d5ef0` (bench, coverage and mutants, `make test`), commit
 `b82f068` (top-route-8), commit `15b1e0f` (top-route-9) and, for rows
 marked so, top-route-6 on the RTL before the port repairs.
 
-RTL. The port's alignment, lost-flit and credit faults were repaired (run
-rtl-repairs-1), and a further deskew fault was found and repaired: the
-read side's overrun dropped the link about six lane words before the
-write side could flag the overflow, so a transmitter that stops at the
-fall left the port down with no deskew error (the `deskew` run failed on
-stimulus seeds 2, 3, 4 and 6). Alignment now holds through the stall,
-and the bench runs `deskew` on seed 2 as well, which fails on the RTL
-before the change. `make test` passes at both levels: 33 of 33 bench
-items at the top and 18 of 18 at the partition, 106.14 Gb/s and 15.55
-cycles. The reported throughput fault of unevenly split pairs was not
-reproduced (every port at 106.035 Gb/s or more, no slot-credit wait).
+RTL. `make test` passes at both levels: 33 of 33 bench items at the top
+and 18 of 18 at the partition, 106.14 Gb/s and 15.55 cycles. The
+throughput goal holds for transmitters that send the flits of each chunk
+back to back (Interface section 15.2); one that interleaves chunks holds
+its slots longer and can fall below it (Specification section 8.1).
 
 Partition (run port-route-6). Laid out on the frozen outline (138.294 x
 70.2 um, 58.8% utilized), routed clean, signed off with `--record`, once
@@ -88,7 +82,7 @@ lane's core reset synchronizer, a code-error status register's reset
 (harmless, as the counter it feeds is still in reset), an SRAM writing
 every cycle, and a slot pointer bit that changes only the read order,
 which Interface section 9.4 leaves open; the first three and the SRAM are
-not proved equivalent. With the deskew repair, a leading lane that stops
+not proved equivalent. A leading lane that stops
 storing words between its overrun and the write side's limit keeps the
 link up with nothing read until markers fill the buffer (about six marker
 intervals); software's restart of Interface section 12.3 applies there.
