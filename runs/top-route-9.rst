@@ -73,8 +73,32 @@ resources, GRT-0101's extra iterations cleared it). On its parasitics the
 flow's setup repair went from −47.3 ps on 47 endpoints (staging unit 0's
 SRAM read address) to +1.3 ps at SS, and grt_hold.tcl started from hold
 −24.3 ps at FF on 2,093 endpoints (``u_drain1.u_sram_stage.u_beat``). The
-end of that hold repair and the stage's timing report are not part of
-this record.
+stage was taken again from the tree database in a later session, since
+the first hold repair stopped with its session; global route repeated
+itself on the same 4 threads (same database hash, 19 min 49 s), and the
+hold repair took 38 min (``5_1_grt_hold.log``)::
+
+    hold repair: before, global-route parasitics: hold at fast -24.31 ps, setup at slow -10.92 ps
+    hold repair: after the setup repair, estimates for changed nets: hold at fast -24.31 ps, setup at slow 1.29 ps
+    [INFO RSZ-0046] Found 2093 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    hold repair: 1627 new or resized cells
+    hold repair: after, global-route parasitics: hold at fast 7.24 ps, setup at slow -20.73 ps
+
+The flow's report of the repaired global route (``5_1_grt.rpt``, func
+mode)::
+
+    slow setup, core_clk: worst -20.7 ps, 5000 endpoints, 21 failing
+         -20.7  10 levels  u_drain1.u_read_tag.q[24]$_DFF_P_/QN -> u_drain1.u_lookup.q[39]$_DFF_P_/D
+    fast hold, core_clk: worst 7.2 ps, 5000 endpoints, 0 failing
+          7.2   3 levels  u_regfile.gen_copy[18].u_base_low.q[12]$_DFF_P_/QN -> u_drain1.u_lookup.q[33]$_DFF_P_/D
+
+The setup misses end on drain 1's lookup register, whose inputs also take
+the short paths from the register file's copy bases; the hold buffers
+for those sit on the lookup's data inputs, which the read tag's 10-level
+path shares. The miss was taken to detailed route with no overflow, as
+top-route-6 was at −28.6 ps (−27.8 ps routed), and the routed ECO's
+threshold-voltage swaps follow it.
 
 .. image:: img/top-route-9.png
    :width: 300
