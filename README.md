@@ -14,11 +14,11 @@ per-copy completion and the AHB-Lite registers.
 
 **Neither level is signed off.** The figures below come from commit
 `4d0a057` (RTL, partition layout port-route-6), commit `45b0513` (the
-partition's hold ECO and its second sign-off run, and port-route-7),
-commit `15d5ef0` (bench, coverage and mutants, `make test`), commit
-`3858395` (the top's tree stages top-cts-8 and top-route-7), commit
-`b82f068` (top-route-8), commit `15b1e0f` (top-route-9) and, for rows
-marked so, top-route-6 on the RTL before the port repairs.
+partition's hold ECO and sign-off, and port-route-7), commit `15d5ef0`
+(bench, coverage and mutants, `make test`), commit `15b1e0f` (the top's
+layout top-route-9, whose later stages have the same inputs at the commits
+that follow) and, for rows marked so, top-route-6 on the RTL before the
+port repairs.
 
 RTL. `make test` passes at both levels: 33 of 33 bench items at the top
 and 18 of 18 at the partition, 106.14 Gb/s and 15.55 cycles. The
@@ -27,54 +27,43 @@ back to back (Interface section 15.2); one that interleaves chunks holds
 its slots longer and can fall below it (Specification section 8.1).
 
 Partition (run port-route-6). Laid out on the frozen outline (138.294 x
-70.2 um, 58.8% utilized), routed clean, signed off with `--record`, once
-before and once after a hold ECO swap. After the swap every slack item
-passes (func setup +15.7 ps at SS, worst hold +3.0 ps in shift mode at
-FF), and one item is open in `signoff/pending`: clock pin slew of 61.7
-ps at TT against 60 on 4 pins of one wide leaf. The last full run still read
-FAIL, only because the pending row written for the hold miss of the first
-run had nothing left to fail under; with the row removed, `signoff run
---only slack,clocks` reads slack PASS (39 of 39) and clocks OPEN, and the
-full run has not been repeated. The project's clock check also reads core_clk skew
-110.5 ps over 100 at SS, from the leaf split that mended port-route-5's
-slew. The split's feed and threshold are mended in the flow for the next
-layout and have not been judged on one. Taken to global route with them
-(port-route-7, stopped there), the partition still read 68.5 ps of clock
-pin slew at SS on the same pin, and its insertion is set by five delay
-buffers that the tree builder puts ahead of the register tree to match the
-gated branches; port-route-6 stays the partition of record, and closing
-the partition's clock items needs a new tree stage.
+70.2 um, 58.8% utilized) and routed clean; its hold ECO swaps one cell.
+The sign-off run with `--record` on the ECO database reads OPEN: 26
+checks pass, every slack item among them (func setup +15.7 ps at SS,
+worst hold +3.0 ps in shift mode at FF), and clocks is open in
+`signoff/pending` on clock pin slew of 61.7 ps at TT against 60, on 4
+pins of one 30-sink leaf that spans 88.9 um. The project's clock check
+reads core_clk insertion 295.0 ps at SS against the partition's 250 ps
+share and skew 110.5 ps against 100: the tree builder puts five delay
+buffers ahead of the ungated registers to match the gated branches, and
+the latest sinks hang on a buffer that splits a wide leaf. The committed
+flow feeds that split from the leaf's parent net and splits leaves above
+75 um; taken to global route with those settings (port-route-7), the
+partition read 68.5 ps of clock pin slew at SS on the same pin. Closing
+the partition's clock items needs a new tree stage, and port-route-6 is
+the partition of record.
 
-Top (runs top-route-8 and top-route-9). Placed on the partition's views
-after its tree (top-cts-8), with its tree stage on the final views. The
-cause of top-route-7's misses was found in the tree: the builder's H-tree
-gives each branch the same number of sink clusters, and on the L it hung
-eleven leaves of staging unit 0 on a branch 230 um away, 256 ps after
-their neighbours. Leaves over 60 um from their driver are now fed from the
-nearest branch of the last level (31 of 44 moved). A second fault showed
-in top-route-8: the SRAM clock step had fed four SRAMs from the partition
-branch, ahead of the top's clock mux, so in shift mode they took the
-functional pin's clock while the drain registers took `scan_clk`, and the
-shift-mode hold repair cost the drain's func setup (−177.6 ps). The SRAMs
-now hang on a branch of their own from the mux's net, one tap for each
-staging unit, and came at 545.1 to 545.7 ps for a target of 551.5 without
-a pad. After the tree stage (top-route-9, placement parasitics) setup
-reads **−0.2 ps** at SS on 1 endpoint (a partition's staging write into a
-slot tag's clock gate) and hold +4.8 ps at FF, with 1,044 hold buffers in
-func mode and 60 in shift mode. Its global route ended without overflow,
-with setup repaired to +1.3 ps at SS and hold at −24.3 ps at FF before its
-hold repair, whose result is not read here, and
-the top has not been routed on the present RTL; rows marked top-route-6
-describe the earlier RTL.
+Top (run top-route-9). Placed on the partition's views after its tree
+(top-cts-8); its tree stage and the stages after it run on the final
+views of port-route-6. Clock leaves over 60 um from their driver are fed
+from the nearest branch of the last level, and the 32 SRAMs hang on a
+branch of their own below the top's clock mux, one tap for each staging
+unit, at 545.1 to 545.7 ps against a target of 551.5. After the tree
+stage (placement parasitics) setup reads −0.2 ps at SS on 1 endpoint and
+hold +4.8 ps at FF. Global route ends without overflow; after its hold
+repair, hold reads +7.2 ps at FF and setup **−20.7 ps** at SS on 21
+endpoints, drain 1's read tag into its lookup register, whose inputs also
+carry the hold buffers of short paths from the register file. The top is
+not yet routed on the present RTL; rows marked top-route-6 describe the
+earlier RTL.
 
-Checks of the project's own changed in this work: `make check-clocks` at
-the top now walks the clock across partition pins in a linked hierarchy
-(run on the tree-trial netlist with the partition's netlist and
-parasitics: 16 lane clocks and core_clk inside each partition measured),
-and `make check-clocks-bad` fails as it must (every SRAM LATE, by up to
-617.1 ps). Neither flat check has run on a routed top. `port-check`
-checks the frozen outline and the utilization ceiling, and fails on a
-wrong outline (139.05 um) and a 55% ceiling.
+At the top, `make check-clocks` walks the clock across partition pins in
+a linked hierarchy (run on the tree-trial netlist with the partition's
+netlist and parasitics: 16 lane clocks and core_clk inside each partition
+measured), and `make check-clocks-bad` fails as it must (every SRAM LATE,
+by up to 617.1 ps). Neither flat check has run on a routed top of the
+present RTL. `port-check` checks the frozen outline and the utilization
+ceiling, and fails on a wrong outline (139.05 um) and a 55% ceiling.
 
 Known weaknesses: mutants at the top are caught 26 of 30, exactly the
 bar; the survivors are a core reset of one lane buffer's read side, one
@@ -103,7 +92,7 @@ Rows on the top (dce_top) give the figures of top-route-6, on the RTL before the
 | Slew, capacitance, dce_top | Liberty and SDC limits | **3** pins over the slew limit at SS (worst 0.342 ns against 0.32, channel 0's output skids), none at TT and FF, none over capacitance (top-route-4: 83 pins, worst 0.485 ns, and 1 over capacitance) | top-route-6 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views; top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-place-6, top-route-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | on the final RTL and the partition's final views: setup **−0.2 ps** (1 endpoint, a partition's staging write into a slot tag's clock gate) at SS, hold +4.8 ps at FF (top-route-9; top-route-7 before the tree mends: **−80.4 ps** on 167 and +4.1 ps); placement parasitics. top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-route-9, top-route-7, top-route-6 |
-| Setup / hold, dce_top, func, global route | slack at least 0 | top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-6, top-route-4 |
+| Setup / hold, dce_top, func, global route | slack at least 0 | after the hold repair on the final RTL: setup **−20.7 ps** at SS (21 endpoints, drain 1's read tag into its lookup register), hold +7.2 ps at FF (top-route-9); top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-9, top-route-6, top-route-4 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−10.8 ps** at SS (1 endpoint, `fab0_ready` into channel 0's `older`), +118.6 / +179.7 ps at TT / FF; hold +23.8 / +15.6 / **−4.1 ps** at SS / TT / FF (0 / 0 / 4 endpoints) | top-route-6 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **47.8 ps** at SS on 2 of 1,200 (`u_drain3.u_output/skid_live[1]`), TT and FF pass (top-route-4: 102.3 ps, 6 over) | top-route-6 sign-off run |
