@@ -104,6 +104,7 @@ PORT_CTS_INPUTS = $(PORT_STAMPS)/place \
   $(PROJECT_ROOT)/flow/dce_port/pre_cts.tcl \
   $(PROJECT_ROOT)/flow/dce_port/post_cts.tcl \
   $(PROJECT_ROOT)/flow/common/split_leaves.tcl \
+  $(PROJECT_ROOT)/flow/common/clone_clock_gates.tcl \
   $(PROJECT_ROOT)/flow/common/shift_hold.tcl \
   $(PROJECT_ROOT)/flow/dce_port/shift.sdc
 

@@ -64,7 +64,8 @@ means that the stage did not produce the figure.
    top-route-7        dce_top   cts        −80.4           −           +4.1       −            −      −          top-route-7.rst
    port-route-7       dce_port  grt        +6.2            0           +12.8      0            −      −          port-route-7.rst
    top-route-8        dce_top   cts        −177.6          −4,312      −6.3       −            −      −          top-route-8.rst
-   top-route-9        dce_top   cts        −0.2            −0.2        +4.8       −            −      −          top-route-9.rst
+   top-route-9        dce_top   grt        −20.7           −           +7.2       0            −      −          top-route-9.rst
+   port-tree-1        dce_port  grt        +14.1           0           +14.8      0            −      −          port-tree-1.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described
@@ -120,7 +121,8 @@ and settings by their core_clk insertion; it has no slack figure.
 
 The port-route-5 and port-route-6 figures are those of their sign-off
 runs, with the hold figure at the fast corner (shift mode in port-route-6) and the cell area as sign-off counts it. The
-top-cts-7, top-cts-8 and top-route-7 to top-route-9 figures are those of the flow's report of their tree stages on
+top-cts-7, top-cts-8, top-route-7 and top-route-8 figures are those of the flow's report of their tree stages on
 placement parasitics, with the hold figure at the fast corner. The
-port-route-7 figures are those of the flow's report after global route,
+port-route-7 and port-tree-1 (trial b) figures, and those of top-route-9
+after its hold repair, are those of the flow's report after global route,
 on its parasitics, with the hold figure at the fast corner.

@@ -26,6 +26,16 @@ export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL  = $(PORT_FLOW_DIR)/pre_cts.tcl
 
+# Each core clock gate drives its registers through clones placed among
+# them, one for every group of at most this many registers within this span
+# (x plus y, um), in place of the tree builder's three levels below the gate.
+# With the gates' H-trees the core tree read 301 ps of insertion and 101 ps
+# of skew at SS (run port-route-7), with the clones 250.7 and 74.3 ps (run
+# port-tree-1, trial b).
+export CLOCK_GATE_GROUP_SIZE = 20
+export CLOCK_GATE_GROUP_SPAN = 40
+export CLOCK_GATE_CELL       = ICGx8DC_ASAP7_75t_SL
+
 # A leaf whose sinks span more than this (x plus y, um) is split by
 # post_cts.tcl: of 30-sink leaves, one of 132.6 um read 67.2 ps of clock slew
 # at TT against 60 (run port-route-5), and one of 88.9 um 61.7 ps (run

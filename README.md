@@ -37,11 +37,13 @@ reads core_clk insertion 295.0 ps at SS against the partition's 250 ps
 share and skew 110.5 ps against 100: the tree builder puts five delay
 buffers ahead of the ungated registers to match the gated branches, and
 the latest sinks hang on a buffer that splits a wide leaf. The committed
-flow feeds that split from the leaf's parent net and splits leaves above
-75 um; taken to global route with those settings (port-route-7), the
-partition read 68.5 ps of clock pin slew at SS on the same pin. Closing
-the partition's clock items needs a new tree stage, and port-route-6 is
-the partition of record.
+flow clones each core clock gate as the leaf driver of up to 20 of its
+registers, which takes out most of those delay buffers; taken through the
+tree stage and global route on port-route-6's placement (run port-tree-1,
+trial b), the check reads insertion 250.7 ps and skew 74.3 ps at SS at
+the tree stage, and clock pin slew reads 42.5 ps at TT on global-route
+parasitics. That partition has not been routed, and port-route-6 is the
+partition of record.
 
 Top (run top-route-9). Placed on the partition's views after its tree
 (top-cts-8); its tree stage and the stages after it run on the final
