@@ -100,5 +100,37 @@ path shares. The miss was taken to detailed route with no overflow, as
 top-route-6 was at −28.6 ps (−27.8 ps routed), and the routed ECO's
 threshold-voltage swaps follow it.
 
+3 Detailed route
+================
+
+Detailed route (``make -o top-place -o top-cts top-route``, 14 threads)
+started from the stamped global route. A first start stopped with its
+session in iteration 8; the second started again from the same database
+and repeated its marker counts exactly, iteration for iteration. The
+second start's iterations, with the partition trial port-tree-1 running on
+2 threads beside it from iteration 2:
+
+==========  ================  =========  ========
+Iteration   Kind              Markers    Time
+==========  ================  =========  ========
+0           optimization      16,585     47.6 min
+1           optimization      3,026      66.5 min
+2           optimization      1,947      38.9 min
+3           optimization      278        34.2 min
+4           optimization      183        24.7 min
+5           optimization      147        22.0 min
+6           optimization      127        15.9 min
+7           optimization      100        16.1 min
+==========  ================  =========  ========
+
+Iterations 0 to 7 took 4 h 26 min (top-route-6: 2 h 27 min, 66 markers
+after its iteration 7).
+
+Iterations 8 to 13 (guides and stubborn tiles) brought the markers to
+100, 67, 67, 55, 55 and 51 (iteration 9 took 40.5 min, iterations 11 to
+13 about 4 min each). The route was still running at iteration 14 when
+this record was written; its end, the final stage, the ECO and sign-off
+are not read here.
+
 .. image:: img/top-route-9.png
    :width: 300

@@ -55,9 +55,10 @@ stage (placement parasitics) setup reads −0.2 ps at SS on 1 endpoint and
 hold +4.8 ps at FF. Global route ends without overflow; after its hold
 repair, hold reads +7.2 ps at FF and setup **−20.7 ps** at SS on 21
 endpoints, drain 1's read tag into its lookup register, whose inputs also
-carry the hold buffers of short paths from the register file. The top is
-not yet routed on the present RTL; rows marked top-route-6 describe the
-earlier RTL.
+carry the hold buffers of short paths from the register file. Detailed
+route had 51 markers after 13 iterations and was still running when
+these figures were taken, so the top is not yet routed on the present
+RTL; rows marked top-route-6 describe the earlier RTL.
 
 At the top, `make check-clocks` walks the clock across partition pins in
 a linked hierarchy (run on the tree-trial netlist with the partition's
