@@ -475,12 +475,18 @@ TOP_GRT_HOLD_THREADS       := 4
 # route figure (top-route-4: -14.6 ps at global route, -33.7 ps routed), so
 # the repair aims 15 ps above zero.
 TOP_GRT_HOLD_REPAIR_MARGIN ?= 15
+# The hold repair judges setup on placement estimates of the nets it
+# changes. In top-route-9 it ended at +1.3 ps on those estimates and at
+# -20.7 ps once the changed nets were routed globally (21 endpoints on
+# drain 1's lookup register, whose inputs took the hold buffers), so it
+# keeps this much setup slack (ps) at the slow corner.
+TOP_GRT_HOLD_SETUP_GUARD   ?= 25
 
 # The repair's settings are part of the stage's inputs
 .PHONY: $(TOP_GRT_SETTINGS)
 $(TOP_GRT_SETTINGS):
 	@mkdir -p $(dir $@)
-	@echo "hold margin $(TOP_GRT_HOLD_MARGIN) repair margin $(TOP_GRT_HOLD_REPAIR_MARGIN) threads $(TOP_GRT_HOLD_THREADS)" > $@.new
+	@echo "hold margin $(TOP_GRT_HOLD_MARGIN) repair margin $(TOP_GRT_HOLD_REPAIR_MARGIN) setup guard $(TOP_GRT_HOLD_SETUP_GUARD) threads $(TOP_GRT_HOLD_THREADS)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 top-grt: top-cts $(TOP_GRT_SETTINGS)
@@ -488,7 +494,7 @@ top-grt: top-cts $(TOP_GRT_SETTINGS)
 	  $(TOP_BACKEND) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt && \
 	  $(TOP_BACKEND) NUM_CORES=$(TOP_GRT_HOLD_THREADS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/dce_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
-	    TOP_GRT_HOLD_REPAIR_MARGIN=$(TOP_GRT_HOLD_REPAIR_MARGIN))
+	    TOP_GRT_HOLD_REPAIR_MARGIN=$(TOP_GRT_HOLD_REPAIR_MARGIN) TOP_GRT_HOLD_SETUP_GUARD=$(TOP_GRT_HOLD_SETUP_GUARD))
 	$(call top_timing,5_1_grt)
 
 .PHONY: $(TOP_ROUTE_SETTINGS)

@@ -74,7 +74,10 @@ repair_timing -setup -max_buffer_percent 5
 hold_figures "after the setup repair, estimates for changed nets"
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_REPAIR_MARGIN) -max_buffer_percent 5
+# The hold repair keeps TOP_GRT_HOLD_SETUP_GUARD of setup slack, since it
+# reads the nets it changes on placement estimates (flow.mk)
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_REPAIR_MARGIN) \
+  -setup_margin $::env(TOP_GRT_HOLD_SETUP_GUARD) -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set changed [changed_cells $masters_before]
