@@ -258,7 +258,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
       set input [$buffer findITerm A]
       set feed [$input getNet]
       set pad [odb::dbInst_create $block $pad_master ${inst_name}_clock_pad_$pad_serial]
-      set pad_net [odb::dbNet_create $block ${inst_name}_clock_pad_$pad_serial]
+      # The net takes a name of its own: a net and a cell of one name stop
+      # Yosys reading the written netlist (run top-route-10, whose SRAMs got
+      # one pad each)
+      set pad_net [odb::dbNet_create $block ${inst_name}_clock_pad_${pad_serial}_clk]
       incr pad_serial
       $pad_net setSigType CLOCK
       $input disconnect
