@@ -91,3 +91,25 @@ setup at SS after hold repair   -20.7 ps (21)       -14.8 ps (14)
 hold at FF after hold repair    +7.2 ps             -18.2 ps (14)
 overflow                        none                none
 ==============================  ==================  ==================
+
+5 Crossings on the global route
+===============================
+
+The sign-off crossing search was run alone on the global-route database
+(``--only crossings``, from a copy of ``signoff/dce_top.toml`` in the
+build folder that names ``5_1_grt.odb`` as the layout). It first
+stopped in Yosys: every SRAM had taken one clock pad in the tree stage,
+and ``sram_clocks.tcl`` gave each pad and its output net one name
+(``u_staging0.u_ram0.u_ram_clock_pad_0``). The flow now names the net
+with a ``_clk`` suffix; for this run the 32 nets were renamed in a copy
+of the database. The search then read 10 of 13 items::
+
+    fail static/scan_in: u_ahb_slave.request_addr_held: matches no crossing
+    fail static/u_port*.scan_out: u_port*.scan_out, scan_out: matches no crossing
+    fail qualified/u_ahb_slave.request_write_held: scan_out[35] takes u_ahb_slave.request_wdata_held ...
+
+The hclk chain, stitched by location, now ends on a request write data
+register, so the static entry names the AHB slave's held request
+registers by pattern (``u_ahb_slave.request_*_held``). Run again, 12 of
+13 items pass; the one left is the tool row of ``signoff/pending``
+(``static/u_port*.scan_out``), unchanged with signoff 1.6d.

@@ -93,12 +93,13 @@ reason = "scan flops and chains are inserted in the flow after synthesis"
 
 # Scan data is static in func mode, because scan_en is held low. The
 # register that ends each of the top's chains follows the stitch by
-# location: on the placed top of top-route-9 the hclk chain ends on a
-# request address register of the AHB slave, and the core chains in two
-# drains and a staging unit's slot tags.
+# location: the hclk chain ends on a request address register of the AHB
+# slave on the placed top of top-route-9 and on a request write data
+# register on top-route-10, and the core chains in the drains and the
+# staging units.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_ahb_slave.request_addr_held", "u_drain*", "u_staging*"]
+from   = ["scan_in", "u_ahb_slave.request_*_held", "u_drain*", "u_staging*"]
 to     = ["scan_out", "u_port*.scan_in"]
 modes  = ["func"]
 reason = "scan chain data, static in func mode with scan_en low"
