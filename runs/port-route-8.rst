@@ -119,7 +119,14 @@ each listed cut, routes the five nets again from an incremental global
 route, and lists again. Its trial on the ECO database stopped in the
 router's first iteration at DRT-1231 (no access point) on a pin that it
 had not touched, ``u_flit_fifo.g_entry[6].word[308]$_DFF_P_/SE``, also
-with the obstructions cut down to the cut's own size. The step is not
+with the obstructions cut down to the cut's own size. A second trial
+(a scratch script, not committed) caught the error, destroyed the wire
+of that pin's net as well and called the router again: the router then
+routed the whole block again from the guides, with the five
+obstructions, and ended clean after 8 iterations in 33 min on 8 threads
+(12,491, 1,919, 1,288, 54, 5, 2 and 0 markers; 192,758 um), and
+``via_spacing.py`` on its DEF lists 0 of 87,993 router V1 cuts. That
+database was neither made by the flow nor signed off. The step is not
 part of ``make port-eco`` yet, and the rule is open in
 ``signoff/pending``; the second sign-off run below reads it there.
 

@@ -12,7 +12,10 @@
 #
 # Not yet called by make port-eco: its trial on port-route-8's ECO database
 # stopped in the router's first iteration at DRT-1231 (no access point) on
-# a pin that it had not touched (run port-route-8, section 3).
+# a pin that it had not touched. A second trial that also destroyed that
+# pin's net and called the router again routed the whole block from the
+# guides, clean and with no cut left (run port-route-8, section 3); that
+# retry is not written here yet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -37,7 +37,9 @@ drc rule V1.S.2: 3 markers where the router reaches a clock gate clone's
 CLK pin through a V1 20.6 nm corner to corner from the cell's own V1
 (the deck's 23 nm), 5 such cuts in the whole die. The routing ECO written
 for them (`flow/dce_port/eco_vias.tcl`) stopped at the router's
-DRT-1231 in its trial and is not part of the flow. The project's clock
+DRT-1231 in its trial; a retry that also freed the failing pin's net
+routed the whole block again, clean and with none of these cuts left,
+but it is not yet part of the flow and its database is not signed off. The project's clock
 check reads core_clk 162.5 to 227.8 ps at SS against the partition's 250
 ps share, skew 65.3 ps.
 
