@@ -158,6 +158,26 @@ module dce_drain (
     .q       ({read_port, read_slot, read_copy, read_chunk, read_row})
   );
 
+  // The copy ID is also held decoded, one bit per copy, for the copy table
+  // lookup below. Each port's copy ID is decoded before the pick, so that the
+  // lookup's select comes straight from a register and its paths are as
+  // short as the copy table's own into the same register.
+  logic [1:0][31:0] pick_hot;
+  logic [31:0]      read_hot;
+
+  for (genvar side = 0; side < 2; side++) begin : gen_pick_hot
+    assign pick_hot[side] = 32'd1 << pick_copy[side];
+  end
+
+  dce_gated_register #(.WIDTH(32)) u_read_hot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (|issue),
+    .d       (choose_odd ? pick_hot[1] : pick_hot[0]),
+    .q       (read_hot)
+  );
+
   // ---------------------------------------------------------------------------
   // SRAM output register and copy table lookup
   // ---------------------------------------------------------------------------
@@ -192,14 +212,14 @@ module dce_drain (
     .out_data     (sram_data)
   );
 
-  // The table is read as an AND-OR of a decoded copy ID, which maps to fewer
-  // cells than a mux tree of this width.
+  // The table is read as an AND-OR of the decoded copy ID, which maps to
+  // fewer cells than a mux tree of this width.
   logic [32:0] lookup_base;
 
   always_comb begin
     lookup_base = '0;
     for (int i = 0; i < 32; i++) begin
-      lookup_base = lookup_base | (copy_base[i] & {33{read_copy == 5'(i)}});
+      lookup_base = lookup_base | (copy_base[i] & {33{read_hot[i]}});
     end
   end
 
