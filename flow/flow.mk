@@ -165,12 +165,22 @@ PORT_ECO_THREADS := 4
 
 PORT_ECO_INPUTS = $(PORT_STAMPS)/final \
   $(PROJECT_ROOT)/flow/dce_port/eco.tcl \
-  $(PROJECT_ROOT)/flow/dce_port/eco_swap.tcl
+  $(PROJECT_ROOT)/flow/dce_port/eco_swap.tcl \
+  $(PROJECT_ROOT)/flow/common/eco_vias.tcl \
+  $(PROJECT_ROOT)/flow/common/via_spacing.py
 
 PORT_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
   WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=eco \
   DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+# The V1 repair may route the whole block again, so it runs on the
+# partition's thread count (eco_vias.tcl)
+PORT_ECO_VIAS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) FLOW_VARIANT=eco \
+  DONT_USE_CELLS='$(PORT_DONT_USE)' SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_vias.tcl RUN_LOG_NAME_STEM=eco_vias
 
 # $(1) step, $(2) mode, $(3) database, $(4) further settings
 define port_eco_run
@@ -181,7 +191,8 @@ $(PORT_ECO) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 endef
 
 # The variant takes the synthesis netlist and the final SDC from base,
-# which the ECO leaves as they are.
+# which the ECO leaves as they are. The V1 repair may route nets again, so
+# the checks read the ECO database's own extracted wires.
 port-eco: port-final
 	$(call run_stage,$(PORT_STAMPS)/eco,$(PORT_ECO_INPUTS),$(PORT_ECO_RESULTS)/6_final.gds,\
 	  mkdir -p $(PORT_ECO_RESULTS) && \
@@ -191,9 +202,10 @@ port-eco: port-final
 	  $(call port_eco_run,fix,func,$(PORT_RESULTS)/6_final.odb,ECO_OUT=$(PORT_ECO_RESULTS)/6_eco_func.odb) && \
 	  $(call port_eco_run,fix,shift,$(PORT_ECO_RESULTS)/6_eco_func.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb \
 	    ECO_OUT=$(PORT_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(PORT_ECO_RESULTS)/6_1_fill.sdc) && \
+	  $(PORT_ECO_VIAS) && \
 	  QT_QPA_PLATFORM=offscreen $(PORT_ECO) do-6_report do-gds && \
-	  $(call port_eco_run,check,func,$(PORT_ECO_RESULTS)/6_final.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb) && \
-	  $(call port_eco_run,check,shift,$(PORT_ECO_RESULTS)/6_final.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb))
+	  $(call port_eco_run,check,func,$(PORT_ECO_RESULTS)/6_final.odb) && \
+	  $(call port_eco_run,check,shift,$(PORT_ECO_RESULTS)/6_final.odb))
 
 .PHONY: port-eco
 
@@ -524,7 +536,9 @@ top-final: top-route
 # Like the partition's, the ECO is the ORFS variant eco beside base: nets
 # named apart from their instances and extracted again, then
 # threshold-voltage swaps on the final database for setup, then for hold,
-# with no new wiring, then the final report and GDS of the variant (the
+# with no new wiring, then the V1 repair (eco_vias.tcl, which reroutes only
+# where a router cut stands too near a cell's own V1), then the final
+# report and GDS of the variant (the
 # report on TOP_ECO_THREADS). top-eco-check fails while hold misses at the
 # fast corner or setup at the slow corner is under TOP_ECO_SETUP_FLOOR (ps).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dce_top/eco
@@ -532,12 +546,19 @@ TOP_ECO_THREADS := 8
 TOP_ECO_SETUP_FLOOR ?= 0
 
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final \
-  $(PROJECT_ROOT)/flow/dce_top/eco.tcl $(PROJECT_ROOT)/scripts/macro_gds.py
+  $(PROJECT_ROOT)/flow/dce_top/eco.tcl $(PROJECT_ROOT)/scripts/macro_gds.py \
+  $(PROJECT_ROOT)/flow/common/eco_vias.tcl $(PROJECT_ROOT)/flow/common/via_spacing.py
 
 TOP_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=eco \
   DONT_USE_CELLS='$(TOP_DONT_USE)' PORT_VIEWS=$(TOP_BACKEND_VIEWS)
+
+# The V1 repair of the partition's ECO (eco_vias.tcl), on the router's
+# thread count, since a retry routes the whole top again
+TOP_ECO_VIAS = $(TOP_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+  SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_vias.tcl RUN_LOG_NAME_STEM=eco_vias
 
 # $(1) step, $(2) database, $(3) parasitics, $(4) further settings
 define top_eco_run
@@ -558,6 +579,7 @@ top-eco: top-final
 	  $(call top_eco_run,fix,$(TOP_ECO_RESULTS)/6_0_names.odb,$(TOP_ECO_RESULTS)/6_0_names.spef,\
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_FLOW_SDC=$(TOP_RESULTS)/6_final.sdc) && \
+	  $(TOP_ECO_VIAS) && \
 	  mkdir -p $(dir $(TOP_PORT_MACRO_GDS)) && $(top_port_macro_gds) && \
 	  QT_QPA_PLATFORM=offscreen $(TOP_ECO) ADDITIONAL_GDS=$(TOP_PORT_MACRO_GDS) do-6_report do-gds)
 
