@@ -45,17 +45,11 @@ proc list_cuts {label} {
   return [lsearch -all -inline -not $rows {}]
 }
 
-# The net of the pin named in a router error: "No access point for
-# INST/PIN (...)" or "Pin INST/PIN of net NET ..."
+# The net of the pin named in a router error line, "[ERROR DRT-1231] Pin
+# INST/PIN does not have access point"
 proc error_net {message} {
   global block
-  if {[regexp {of net (\S+)} $message -> net_name]} {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  if {[regexp {(?:for|Pin) (\S+)/([^/\s(]+)} $message -> inst_name pin_name]} {
+  if {[regexp {Pin (\S+)/([^/\s(]+) does not} $message -> inst_name pin_name]} {
     foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
       set inst [$block findInst $name]
       if {$inst ne "NULL"} {
@@ -118,14 +112,29 @@ foreach {var option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
   }
 }
 
+# The router's error carries only its code, so its lines are also written
+# to a file, from which the failing pin is read.
+set route_log $::env(REPORTS_DIR)/eco_vias_route.txt
 set tries 0
-while {[catch {detailed_route {*}$route_args} message]} {
+while {1} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
   incr tries
   puts "eco_vias: router stopped (try $tries): $message"
   if {![string match {*DRT-1231*} $message] || $tries > $max_retries} {
     error "eco_vias.tcl: detailed route failed: $message"
   }
-  set net [error_net $message]
+  set channel [open $route_log]
+  set lines [lsearch -all -inline [split [read $channel] "\n"] {*DRT-1231*}]
+  close $channel
+  if {[llength $lines] == 0} {
+    error "eco_vias.tcl: no DRT-1231 line in $route_log"
+  }
+  set net [error_net [lindex $lines end]]
   puts "eco_vias: unrouting [$net getName] and routing again"
   unroute $net
 }
