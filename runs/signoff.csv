@@ -9,8 +9,8 @@ dce_port,exceptions,29
 dce_port,hold_slack_ns,0.007986
 dce_port,max_delays_ns,0.6
 dce_port,period_ns,0.94117
-dce_port,power_mw,15.1764
-dce_port,setup_slack_ns,0.026712
+dce_port,power_mw,15.1784
+dce_port,setup_slack_ns,0.026722
 dce_port,synth_cells,27039
 dce_port,timed_endpoints,53274
-dce_port,wire_length_um,192751
+dce_port,wire_length_um,192777
