@@ -96,3 +96,17 @@ IR drop VDD / VSS           0.49 / 0.50%        0.49 / 0.50%
 power                       15.176 mW           15.178 mW
 router V1 cuts under 23 nm  5                   0
 ==========================  ==================  ==================
+
+3 The project's own checks
+==========================
+
+``make checks LEVEL=dce_port`` on the ECO database (four-state reset,
+Gray buses, clocks, threshold-voltage share, scan), every part PASS::
+
+    slow   core_clk     8305   162.6   227.9   65.3   100   250   ok
+    slow   lane_a_clk    979   144.8   192.6   47.7    80   350   ok
+    slow   lane_b_clk    979   144.2   194.3   50.2    80   350   ok
+    slow   u_lane_a_buffer.u_wr_gray_sync   5   204.0   7.1   ok   (limit 600.0 / 150.0)
+    slow   u_lane_b_buffer.u_rd_gray_sync   5   107.5   7.5   ok
+    fast   u_lane_b_buffer.u_rd_gray_sync   5    55.4   5.9   ok
+    dce_port  SLVT 7.07%  ok (limit 28%)
