@@ -14,8 +14,8 @@ per-copy completion and the AHB-Lite registers.
 
 **The partition is signed off; the top is not.** The figures below come
 from commit `1d0aec2` (RTL), commit `d4353a7` (the partition's layout
-port-route-9 and its sign-off), the commit that adds run top-route-11
-(the top through global route) and, for rows marked so, top-route-6: the
+port-route-9 and its sign-off), commit `69bcf81` (run top-route-11,
+the top through global route) and, for rows marked so, top-route-6: the
 last top that was routed, laid out with the flow of commit `a2b2472` on
 the RTL of commit `f5ef0b4`, from before the port repairs, with its
 records in commit `a7abf51`.
