@@ -235,6 +235,13 @@ The row-valid bit is set three cycles after the write because narrow delay
 stages there cost less than wide stages in the spine, and a delayed set is
 dropped when its slot was freed in the meantime.
 
+At the pick, each port's copy ID is decoded and the picked one is held
+one-hot beside the read tag, so that the copy table lookup of the next
+stage, an AND-OR of the 32 copy bases, takes its select straight from a
+register. The register file's copy bases reach the same AND-OR in a few
+levels, and with the decode behind the read tag the hold buffers that those
+short paths need cost the long ones their setup slack (run top-route-10).
+
 The output register advances on ``fab<c>_ready`` taken from the pin into its
 clock gate enable, which is high when the register is empty or the fabric is
 ready. The register has a clock gate for every 38 bits, eight in all, so that
