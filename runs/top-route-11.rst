@@ -103,3 +103,27 @@ setup at SS after hold repair   -14.8 ps (14)       -1.7 ps (3)
 hold at FF after hold repair    -18.2 ps (14)       +0.7 ps
 overflow                        none                none
 ==============================  ==================  ==================
+
+5 Detailed route
+================
+
+``make -o top-place -o top-cts -o top-grt top-route`` on 14 threads,
+started 10:26 UTC, ended clean after 61 iterations in 3 h 14 min (peak
+25.8 GB)::
+
+    markers by iteration: 15,911, 3,204, 1,889, 244, 105, ... 28 (iteration 32),
+    232 (33), ... 127 (41), ... 12 (46), 7 (48 to 52), 3 (53 to 59), 0 (60)
+    Total wire length = 1393557 um.  Total number of vias = 795274.
+
+The flow's report of the routed database (``5_route.rpt``, estimated
+parasitics of the route stage, before the final stage and the ECO)::
+
+    slow setup, core_clk: worst -53.4 ps, 19 failing
+        -53.4   7 levels  u_port6/stg_wr_copy[4] -> u_staging6.u_slots.gen_tag[0].u_tag.u_gate.u_icg/ENA
+    fast hold, core_clk: worst -65.2 ps, 100 failing
+        -65.2   1 levels  u_staging7.u_slots.slot_free[2] -> u_port7/slot_free[2]
+
+These misses are on partition pins (staging writes into slot tag clock
+gates, slot frees into the partitions), not on the lookup registers. They
+were read at the end of the session and not yet diagnosed; the final
+stage, the ECO, sign-off and the flat checks did not run.

@@ -44,10 +44,12 @@ its tree stage and global route ran on port-route-9's final views. After
 the tree stage setup reads +2.9 ps and hold +4.9 ps (placement
 parasitics). Global route ends without overflow; after its hold repair
 setup reads **−1.7 ps** at SS (3 endpoints, fabric ready inputs into the
-output stages' clock gates) and hold +0.7 ps at FF. Its detailed route,
-the final stage, the ECO, sign-off and the top's flat checks have not
-run to the end on the present RTL; top-route-6 remains the last routed
-top. Placed, the pick's path into the new one-hot copy register reads
+output stages' clock gates) and hold +0.7 ps at FF. Its detailed route
+ended clean (0 markers after 61 iterations, 3 h 14 min on 14 threads), but
+the route stage's report reads setup **−53.4 ps** (19) and hold
+**−65.2 ps** (100) on partition pins, not yet diagnosed; the final stage,
+the ECO, sign-off and the top's flat checks have not run on the present
+RTL, so top-route-6 remains the last top taken through sign-off. Placed, the pick's path into the new one-hot copy register reads
 −75.7 ps, over the placement target of 5% of the period.
 
 At the top, `make check-clocks` walks the clock across partition pins in
