@@ -568,7 +568,10 @@ top        35      ``scan_in[35]``, ``scan_out[35]``    ``hclk``          89
 
 SDFHx1 has only QN, so each stage inverts and the shift simulation expects
 that. The flops of ``dce_reset_sync`` have asynchronous resets and stay off the
-chains, and no chain ends on the first stage of a synchronizer. Clock gates
+chains, and no chain ends on the first stage of a synchronizer. The top's
+``core_clk`` chains end on a staging register and its ``hclk`` chain on a held
+request register of the AHB slave, so the clock-domain crossings into
+``scan_out`` in ``func`` are the same in every layout. Clock gates
 take ``scan_en`` as their test enable. In ``shift`` the scan ports are timed
 with 2000 ps of input and output delay against ``scan_clk``.
 

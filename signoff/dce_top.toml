@@ -91,15 +91,13 @@ reason = "scan flops and chains are inserted in the flow after synthesis"
 # Crossings
 # -----------------------------------------------------------------------------
 
-# Scan data is static in func mode, because scan_en is held low. The
-# register that ends each of the top's chains follows the stitch by
-# location: the hclk chain ends on a request address register of the AHB
-# slave on the placed top of top-route-9 and on a request write data
-# register on top-route-10, and the core chains in the drains and the
-# staging units.
+# Scan data is static in func mode, because scan_en is held low. The stitch
+# ends each of the top's core_clk chains on a staging register and its hclk
+# chain on a held request register of the AHB slave (SCAN_CHAIN_END_PREFER),
+# so these are the crossings into scan_out whatever the placement.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_ahb_slave.request_*_held", "u_drain*", "u_staging*"]
+from   = ["scan_in", "u_ahb_slave.request_*_held", "u_staging*"]
 to     = ["scan_out", "u_port*.scan_in"]
 modes  = ["func"]
 reason = "scan chain data, static in func mode with scan_en low"

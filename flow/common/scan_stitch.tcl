@@ -6,6 +6,13 @@
 set block        [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set end_avoid    $::env(SCAN_CHAIN_END_AVOID)
+set end_prefer   {}
+if {[info exists ::env(SCAN_CHAIN_END_PREFER)]} {
+  set end_prefer $::env(SCAN_CHAIN_END_PREFER)
+}
+if {[llength $end_prefer] > 0 && [llength $end_prefer] != [llength $chain_clocks]} {
+  error "scan_stitch.tcl: SCAN_CHAIN_END_PREFER needs one pattern for each chain in SCAN_CHAIN_CLOCKS"
+}
 
 # Chain k runs from scan_in[first + k] to scan_out[first + k]
 set first_port 0
@@ -153,6 +160,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bands [expr {2 * (round(sqrt([llength $branch($name)]) / 8.0)) + 1}]
     lappend order {*}[serpentine $branch($name) $bands $westward]
     incr position
+  }
+
+  # Where a level names the registers that may end each chain, the last of
+  # them in the walk is moved to the end. The chain's last register is a
+  # crossing into scan_clk in func mode that sign-off's crossing list must
+  # name, and the walk alone ends each chain wherever placement left it.
+  if {[llength $end_prefer] > 0} {
+    set pattern [lindex $end_prefer $chain]
+    set index [llength $order]
+    while {[incr index -1] >= 0} {
+      if {[string match $pattern [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan_stitch.tcl: chain $chain has no flop matching $pattern to end on"
+    }
+    set moved [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $moved
   }
 
   # A chain must not end on a synchronizer's first stage, so such a flop is

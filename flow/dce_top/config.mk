@@ -103,6 +103,10 @@ export SCAN_CHAIN_FIRST      = 32
 export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk hclk
 export SCAN_CHAIN_END_AVOID  = *_sync.meta*
 
+# Each chain ends on a register of a fixed group, which the static scan
+# crossing of the sign-off configuration names
+export SCAN_CHAIN_END_PREFER = u_staging* u_staging* u_staging* u_ahb_slave.request_*_held*
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

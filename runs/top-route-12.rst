@@ -1,0 +1,57 @@
+===============================================================================
+top-route-12: the top with fixed scan chain ends
+===============================================================================
+
+The top was laid out again from synthesis on a new machine whose build
+folder started empty, on the RTL of commit ``1d0aec2`` and the flow with
+the scan chain ends fixed by the stitch (``SCAN_CHAIN_END_PREFER``):
+synthesis, floorplan and placement on the partition's views after its
+tree (``make top-place``, 7 threads beside the partition's run).
+
+1 Scan chain ends and crossings
+===============================
+
+A whole sign-off run of the flow of commit ``a7ba74a`` from a clean
+checkout failed the crossing check at the top on two items. The stitch by
+location had ended chain 35 on the AHB slave's interrupt synchronizer and
+chain 32 on a copy base register of the register file, neither of which
+the static scan entry named, and the entry's name
+``u_ahb_slave.request_*_held`` then matched no chain end::
+
+    unlisted/func: u_ahb_slave.u_irq_sync.q (hclk) to scan_out[35] (scan_clk),
+                   u_regfile.gen_copy[3].u_base_high.q[8] (core_clk) to scan_out[32] (scan_clk)
+    static/scan_in: u_ahb_slave.request_*_held: matches no crossing that an earlier entry has not taken
+
+Each layout had ended the chains elsewhere (top-route-9 and top-route-10
+on other AHB slave registers, in the drains and in the staging units), so
+the entry had followed each one. The stitch now moves the last register
+of a named group to the end of each chain: a staging register for the
+three ``core_clk`` chains and a held request register for the ``hclk``
+chain. The stitch report of this run (``3_scan_chains.txt``)::
+
+    chain 0 core_clk 4000 flops, 80 branch changes, ... to u_staging1.u_slots.gen_tag[2].u_tag.q[20]
+    chain 1 core_clk 4000 flops, 126 branch changes, ... to u_staging2.u_slots.row_valid[52]
+    chain 2 core_clk 3998 flops, 81 branch changes, ... to u_staging7.u_slots.gen_tag[0].u_tag.q[11]
+    chain 3 hclk 89 flops, 0 branch changes, ... to u_ahb_slave.request_addr_held[4]
+
+The static entry now names ``scan_in``, ``u_ahb_slave.request_*_held``
+and ``u_staging*``. The crossing check, run alone on the placed database
+(``--only crossings``, from a copy of ``signoff/dce_top.toml`` in the
+build folder that names ``3_place.odb`` and the partition's views after
+its tree), passes 12 of 13 items::
+
+    fail static/u_port*.scan_out: u_port*.scan_out, scan_out: matches no crossing ...
+
+The one left is the tool row of ``signoff/pending``. The check was not run
+on a routed top of this flow.
+
+2 Placement
+===========
+
+``make top-report`` on the placed database, SS::
+
+    cells 56,181 (taps left out), SLVT 12.0%
+    core_clk worst setup -75.9 ps  17 levels  u_staging6.u_slots.row_valid[74] -> u_drain3.u_read_tag.q[24]
+    lanes +56.7 ps
+
+The figures equal top-route-11's within 0.2 ps and 17 cells.
