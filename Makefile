@@ -15,7 +15,7 @@ export NUM_CORES := $(THREADS)
 .PHONY: help test bench mutants early ci model signoff views clean checks-dce_port checks-dce_top
 
 help:
-	@echo "make test      lock, design, bench, coverage and mutants at both levels (CI)"
+	@echo "make test      lock, design, bench, coverage, mutants and faults at both levels (CI)"
 	@echo "make ci        the whole CI sequence of .ci/run"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make signoff   every level from RTL to GDS, then sign-off"
@@ -25,7 +25,7 @@ help:
 # Function checks
 # -----------------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 test:
 	for level in $(LEVELS); do \

@@ -829,7 +829,9 @@ Run                 What it shows                                               
 ``lane_reset``      one lane reset alone in mid-traffic, relock, an access      E2, R2, R5
                     right after
 ``core_reset``      core reset with fabric ready low, AHB during and right      E3, E5, S9
-                    after, transmitter credits restarted
+                    after, a register write with the core reset swept over
+                    each of its cycles (bounded end, ERROR form, reset value
+                    after the release), transmitter credits restarted
 ``hclk_reset``      ``hresetn`` alone in mid-traffic, copies continue,          none
                     access right after
 ``reset_min``       every reset at its minimum length, alone and together,      E2, E3

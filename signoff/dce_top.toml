@@ -187,3 +187,13 @@ reason = "fabric write addresses are 32-byte aligned, so their five low bits are
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "only htrans[1] tells an active transfer from IDLE or BUSY; NONSEQ and SEQ are handled alike"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The slave's ERROR state left out where the core reset reaches it between
+# the write data and the request: the core_reset run must fail
+[[fault]]
+patch = "tests/faults/ahb_issue_error.patch"
+fails = "bench"

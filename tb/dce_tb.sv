@@ -1576,6 +1576,9 @@ module dce_tb;
       fail("bench: beat counts differ");
     end
 
+    // Register write caught by a core reset, with the transmitters still held
+    write_reset_sweep();
+
     // Transmitters restart, copies again, with no error and no link loss
     bring_up('1);
     for (int p = 0; p < PORTS; p++) begin
@@ -1594,6 +1597,141 @@ module dce_tb;
                        p, senders[p].link_falls - falls[p]));
       end
     end
+  endtask
+
+  // Rising edges of hclk strictly after a given time
+  task automatic hclk_edges_after(real since, int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge hclk);
+      if ($realtime > since) begin
+        seen++;
+      end
+    end
+  endtask
+
+  // Write sweep settings
+  localparam logic [11:0] SWEEP_REGISTER  = 12'h1F0;
+  localparam logic [31:0] SWEEP_MASK      = 32'hFFFFFC00;
+  localparam logic [31:0] SWEEP_WRITTEN   = 32'hFFFFFC00;
+  localparam logic [31:0] SWEEP_LATER     = 32'hA5A5A400;
+  localparam int          SWEEP_LEAD      = 4;
+  localparam int          SWEEP_TAIL      = 4;
+  localparam real         SWEEP_DRIVE_NS  = 0.2;
+
+  // The slave acts on its hclk view of the core reset by the sixth hclk edge
+  // after the fall, because an address phase at the fifth may still raise its
+  // request. The view takes 2 core edges through the root and leaf stages,
+  // 941 ps of crossing and the 2 edges of the hclk synchronizer, 6.0 ns in
+  // all. A waiting write then drops its request and takes the two-cycle
+  // ERROR, so its data phase ends by the eighth edge.
+  localparam int VIEW_EDGES = 5;
+  localparam int END_EDGES  = VIEW_EDGES + 3;
+
+  // Transfers from the eighth edge after the rise get OKAY
+  localparam int READY_EDGES = 8;
+
+  // One write to COPY_BASE_LO of copy 31 with core_rst_n falling the given
+  // number of core cycles after the sweep's start edge. The address phase is
+  // at the fifth hclk edge after that start, so the lowest offsets put the
+  // fall ahead of the whole access. The reset is held four times its minimum,
+  // far beyond the 16 cycles that a transfer may wait.
+  task automatic write_at_reset(int offset, output bit error, output int cycles);
+    logic [31:0] value;
+    bit          response;
+    bit          ended;
+    real         fall;
+    real         rise;
+    string       label;
+
+    label = $sformatf("core_reset: write at reset offset %0d", offset);
+    ended = 0;
+    @(posedge hclk);
+    u_ahb.monitor_label = label;
+    fork
+      begin
+        repeat (SWEEP_LEAD) @(posedge hclk);
+        u_ahb.transfer(1, SWEEP_REGISTER, 3'd2, SWEEP_WRITTEN, value, error);
+        cycles = u_ahb.last_cycles;
+        ended  = 1;
+      end
+      begin
+        repeat (offset + 1) @(posedge core_clk);
+        #(SWEEP_DRIVE_NS);
+        core_rst_n = 1'b0;
+        fall = $realtime;
+        core_resets++;
+        model_core_reset();
+        fork
+          begin
+            hclk_edges_after(fall, END_EDGES);
+            #(SWEEP_DRIVE_NS);
+            if (!ended) begin
+              fail($sformatf("%s: data phase still open %0d hclk edges after the fall", label, END_EDGES));
+            end
+          end
+          repeat (4 * RESET_CYCLES) @(posedge core_clk);
+        join
+        #(SWEEP_DRIVE_NS);
+        core_rst_n = 1'b1;
+        rise = $realtime;
+        arm_rises('1, CORE_GUARD_WORDS);
+      end
+    join
+
+    // First access with OKAY assured reads the reset value
+    hclk_edges_after(rise, READY_EDGES - 1);
+    u_ahb.transfer(0, SWEEP_REGISTER, 3'd2, '0, value, response);
+    if (response) begin
+      fail($sformatf("%s: read at hclk edge %0d after the release got ERROR", label, READY_EDGES));
+    end
+    if ((value & SWEEP_MASK) !== '0) begin
+      fail($sformatf("%s: register reads %h after the release, expected its reset value 0", label, value));
+    end
+
+    // Normal write and read back
+    u_ahb.transfer(1, SWEEP_REGISTER, 3'd2, SWEEP_LATER, value, response);
+    if (response) begin
+      fail($sformatf("%s: write after the release got ERROR", label));
+    end
+    u_ahb.transfer(0, SWEEP_REGISTER, 3'd2, '0, value, response);
+    if (response || (value & SWEEP_MASK) !== (SWEEP_LATER & SWEEP_MASK)) begin
+      fail($sformatf("%s: read back %h (ERROR %b) after the release, expected %h",
+                     label, value, response, SWEEP_LATER & SWEEP_MASK));
+    end
+    u_ahb.monitor_label = "";
+  endtask
+
+  // Offsets run from ahead of the address phase to SWEEP_TAIL core cycles
+  // past the end of an undisturbed write, one core cycle apart, so that the
+  // hclk view of the reset lands in every cycle of the access
+  task automatic write_reset_sweep();
+    logic [31:0] value;
+    bit          error;
+    int          cycles;
+    int          offsets;
+    int          errors;
+    int          longest;
+
+    @(posedge hclk);
+    u_ahb.transfer(1, SWEEP_REGISTER, 3'd2, SWEEP_WRITTEN, value, error);
+    if (error) begin
+      fail("core_reset: undisturbed write before the sweep got ERROR");
+    end
+    offsets = int'($ceil(real'(SWEEP_LEAD + 1 + u_ahb.last_cycles) * HCLK_NS / core_period_ns)) + SWEEP_TAIL;
+    step($sformatf("core reset over a register write, %0d offsets, data phase of %0d cycles",
+                   offsets, u_ahb.last_cycles));
+
+    errors  = 0;
+    longest = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      write_at_reset(offset, error, cycles);
+      errors += error;
+      longest = (cycles > longest) ? cycles : longest;
+    end
+    step($sformatf("core reset over a register write: %0d ERROR, %0d OKAY, longest data phase %0d cycles",
+                   errors, offsets - errors, longest));
   endtask
 
   // Each sender sends its flits up to its next marker, and after it only as

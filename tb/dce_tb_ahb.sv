@@ -46,7 +46,9 @@ module dce_tb_ahb (
   // edges, hreadyout low at the first.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                           input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
-    bit first_error;
+    bit    first_error;
+    string source;
+    source = (monitor_label != "") ? monitor_label : "AHB";
     #(DRIVE_NS);
     hsel   = 1'b1;
     htrans = NONSEQ;
@@ -68,13 +70,13 @@ module dce_tb_ahb (
         first_error = 1;
       end
       if (hresp && hreadyout && !first_error) begin
-        fail($sformatf("AHB: ERROR at %h without its first cycle", address));
+        fail($sformatf("%s: ERROR at %h without its first cycle", source, address));
       end
       if (!hresp && hreadyout && first_error) begin
-        fail($sformatf("AHB: ERROR at %h ended with OKAY", address));
+        fail($sformatf("%s: ERROR at %h ended with OKAY", source, address));
       end
       if (last_cycles > STALL) begin
-        fail($sformatf("AHB: transfer at %h waits over %0d cycles", address, STALL));
+        fail($sformatf("%s: transfer at %h waits over %0d cycles", source, address, STALL));
       end
     end while (!hreadyout);
     rdata = hrdata;
@@ -84,5 +86,40 @@ module dce_tb_ahb (
   task automatic idle_cycles(int count);
     repeat (count) @(posedge hclk);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Response monitor
+  // ---------------------------------------------------------------------------
+
+  // While a label is set, hresp is checked at every edge. It may be high with
+  // hreadyout low only in a data phase, and the next edge must then see it
+  // high with hreadyout high. Any other cycle with hresp high fails, so hresp
+  // is low again by the data phase of the next transfer.
+  string monitor_label = "";
+  bit    data_phase    = 0;
+  bit    error_first   = 0;
+
+  always @(posedge hclk) begin
+    if (monitor_label != "") begin
+      if (error_first && !(hresp && hreadyout)) begin
+        fail($sformatf("%s: first ERROR cycle followed by hresp %b, hreadyout %b", monitor_label, hresp, hreadyout));
+      end
+      if (hresp && hreadyout && !error_first) begin
+        fail($sformatf("%s: hresp high with hreadyout high, not after a first ERROR cycle", monitor_label));
+      end
+      if (hresp && !hreadyout && !data_phase) begin
+        fail($sformatf("%s: hresp high outside a data phase", monitor_label));
+      end
+    end
+
+    // Data phase tracking
+    error_first = hresp && !hreadyout;
+    if (hreadyout) begin
+      data_phase = 0;
+    end
+    if (hsel && htrans[1] && hreadyout) begin
+      data_phase = 1;
+    end
+  end
 
 endmodule
