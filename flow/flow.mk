@@ -167,6 +167,8 @@ PORT_ECO_INPUTS = $(PORT_STAMPS)/final \
   $(PROJECT_ROOT)/flow/dce_port/eco.tcl \
   $(PROJECT_ROOT)/flow/dce_port/eco_swap.tcl \
   $(PROJECT_ROOT)/flow/common/eco_vias.tcl \
+  $(PROJECT_ROOT)/flow/common/eco_route.tcl \
+  $(PROJECT_ROOT)/flow/common/route_repair.tcl \
   $(PROJECT_ROOT)/flow/common/via_spacing.py
 
 PORT_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -181,6 +183,24 @@ PORT_ECO_VIAS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) FLOW_VARIANT=eco \
   DONT_USE_CELLS='$(PORT_DONT_USE)' SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_vias.tcl RUN_LOG_NAME_STEM=eco_vias
+
+# The routing repair after it (route_repair.tcl): two rounds, then a check.
+# $(1) is the variant's make command on the router's thread count.
+define route_repair
+$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_1 \
+  ROUTE_REPAIR_STEP=repair ROUTE_REPAIR_ROUND=1 && \
+$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_2 \
+  ROUTE_REPAIR_STEP=repair ROUTE_REPAIR_ROUND=2 && \
+$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_3 \
+  ROUTE_REPAIR_STEP=check ROUTE_REPAIR_ROUND=3
+endef
+PORT_ROUTE_REPAIR = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) FLOW_VARIANT=eco \
+  DONT_USE_CELLS='$(PORT_DONT_USE)'
 
 # $(1) step, $(2) mode, $(3) database, $(4) further settings
 define port_eco_run
@@ -203,11 +223,31 @@ port-eco: port-final
 	  $(call port_eco_run,fix,shift,$(PORT_ECO_RESULTS)/6_eco_func.odb,ECO_WIRES_DB=$(PORT_RESULTS)/6_final.odb \
 	    ECO_OUT=$(PORT_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(PORT_ECO_RESULTS)/6_1_fill.sdc) && \
 	  $(PORT_ECO_VIAS) && \
+	  $(call route_repair,$(PORT_ROUTE_REPAIR)) && \
 	  QT_QPA_PLATFORM=offscreen $(PORT_ECO) do-6_report do-gds && \
 	  $(call port_eco_run,check,func,$(PORT_ECO_RESULTS)/6_final.odb) && \
 	  $(call port_eco_run,check,shift,$(PORT_ECO_RESULTS)/6_final.odb))
 
 .PHONY: port-eco
+
+# The bad input of the routing repair's check: the partition's ECO database
+# with one M2 wire copied onto another net must fail it
+PORT_SHORT_RESULTS := $(PORT_WORK)/results/asap7/dce_port/short
+
+.PHONY: route-repair-bad
+route-repair-bad:
+	@test -f $(PORT_ECO_RESULTS)/6_final.odb || { echo "route-repair-bad: no ECO database under $(PORT_ECO_RESULTS)"; exit 1; }
+	mkdir -p $(PORT_SHORT_RESULTS)
+	cp $(PORT_ECO_RESULTS)/6_final.odb $(PORT_SHORT_RESULTS)/6_1_fill.odb
+	$(PORT_ROUTE_REPAIR) FLOW_VARIANT=short SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/tests/faults/plant_short.tcl RUN_LOG_NAME_STEM=plant_short
+	@if $(PORT_ROUTE_REPAIR) FLOW_VARIANT=short SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_bad \
+	    ROUTE_REPAIR_STEP=check ROUTE_REPAIR_ROUND=bad > $(PORT_WORK)/route_repair_bad.log 2>&1; then \
+	  echo "route-repair-bad: the check passed on the bad input"; exit 1; \
+	elif grep -q "route_repair_bad: Short on M2" $(PORT_WORK)/route_repair_bad.log; then \
+	  echo "route-repair-bad: the planted short fails the check, as it must"; \
+	else echo "route-repair-bad: the check failed without the planted short, see $(PORT_WORK)/route_repair_bad.log"; exit 1; fi
 
 # Abstract for the top, one corner per session, from the latest database,
 # the hold ECO's where it exists. CI places the partition only through
@@ -547,7 +587,8 @@ TOP_ECO_SETUP_FLOOR ?= 0
 
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final \
   $(PROJECT_ROOT)/flow/dce_top/eco.tcl $(PROJECT_ROOT)/scripts/macro_gds.py \
-  $(PROJECT_ROOT)/flow/common/eco_vias.tcl $(PROJECT_ROOT)/flow/common/via_spacing.py
+  $(PROJECT_ROOT)/flow/common/eco_vias.tcl $(PROJECT_ROOT)/flow/common/via_spacing.py \
+  $(PROJECT_ROOT)/flow/common/eco_route.tcl $(PROJECT_ROOT)/flow/common/route_repair.tcl
 
 TOP_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_top/backend.mk \
@@ -580,6 +621,7 @@ top-eco: top-final
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_FLOW_SDC=$(TOP_RESULTS)/6_final.sdc) && \
 	  $(TOP_ECO_VIAS) && \
+	  $(call route_repair,$(TOP_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)) && \
 	  mkdir -p $(dir $(TOP_PORT_MACRO_GDS)) && $(top_port_macro_gds) && \
 	  QT_QPA_PLATFORM=offscreen $(TOP_ECO) ADDITIONAL_GDS=$(TOP_PORT_MACRO_GDS) do-6_report do-gds)
 

@@ -21,7 +21,11 @@ the RTL of commit `f5ef0b4`, from before the port repairs, with its
 records in commit `a7abf51`.
 
 RTL. `make test` passes at both levels: 33 of 33 bench items at the top
-and 18 of 18 at the partition, 106.14 Gb/s and 15.55 cycles. The
+and 18 of 18 at the partition, 106.14 Gb/s and 15.55 cycles. The top's
+`core_reset` run sweeps the core reset over every cycle of a register
+write, and the planted fault `tests/faults/ahb_issue_error.patch` (the
+AHB slave left in its issue state when the core reset reaches it there)
+fails it, as the `faults` check requires. The
 throughput goal holds for transmitters that send the flits of each chunk
 back to back (Interface section 15.2); one that interleaves chunks holds
 its slots longer and can fall below it (Specification section 8.1).
@@ -51,6 +55,20 @@ the route stage's report reads setup **−53.4 ps** (19) and hold
 the ECO, sign-off and the top's flat checks have not run on the present
 RTL, so top-route-6 remains the last top taken through sign-off. Placed, the pick's path into the new one-hot copy register reads
 −75.7 ps, over the placement target of 5% of the period.
+
+Routing and LVS of the top are open (`signoff/pending`). The ECO
+database that the flow of commit `a7ba74a` built from a clean checkout
+had 4 shorts and 1 spacing marker on M6 over the SRAM of
+`u_staging4.u_ram0`, which sign-off's routing and LVS checks found. The
+ECO now ends with a routing repair (`flow/common/route_repair.tcl`): the
+router's checker reads the written database in a session of its own, the
+nets at each marker are routed again, and a last check fails on any
+marker left. It fails on a planted short (`make route-repair-bad`) and
+has not yet run on a routed top. The same run found two scan chain ends
+that the crossing list did not name; the stitch now ends every chain of
+the top on a fixed register group, and on the placed top of run
+top-route-12 the crossing check passes 12 of 13 items, the one left
+being the tool row.
 
 At the top, `make check-clocks` walks the clock across partition pins in
 a linked hierarchy (run on the tree-trial netlist with the partition's
@@ -96,10 +114,10 @@ Rows on the top (dce_top) that name only top-route-6 give the figures of the las
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **47.8 ps** at SS on 2 of 1,200 (`u_drain3.u_output/skid_live[1]`), TT and FF pass (top-route-4: 102.3 ps, 6 over) | top-route-6 sign-off run |
 | Clock pin slew at TT, dce_top | 60 ps | 53.4 ps (top-route-4: 61.8 ps on 2 pins) | top-route-6 sign-off run |
 | Global route overflow, dce_top | none | 0 in top-route-4 to top-route-6 and in top-route-9 to top-route-11 on the present RTL; at the spine's turn 15 of 27,738 gcells at 90% or more (top-route-1) | top-route-4 to top-route-6, top-route-9 to top-route-11, top-route-1 (`make top-congestion`) |
-| Detailed route markers, dce_top | none | 0 after 25 iterations (3 h 37 min on 14 threads); sign-off routing passes | top-route-6 |
+| Detailed route markers, dce_top | none | 0 after 25 iterations (3 h 37 min on 14 threads); sign-off routing passes (top-route-6). The ECO database of the flow of commit `a7ba74a`, from a clean checkout: **4 shorts** and **1** spacing marker on M6 in sign-off routing | top-route-6, commit `a7ba74a` from a clean checkout |
 | DRC, dce_port | clean | passes, 0 markers of a judged rule in the 36 of 112 windows that the check draws, after the ECO's V1 repair (port-route-8 before it: **3** markers of rule V1.S.2); 16,517 markers in rules that stock blocks break too are not judged | port-route-9 sign-off |
 | DRC, dce_top | clean | **90** markers of one judged rule, V6.S.1-2-3, all on V6 cuts at the die's east edge (x 429.9 um) by the fabric ports' M4 and M6 pins, in the 572 of 2,860 windows that the check draws; 444,163 markers in 22 rules that stock blocks break too are not judged | top-route-6 drc run, on the database before the ECO |
-| LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` | top-route-6 sign-off run |
+| LVS, dce_top | clean | passes, 7 of 7 items, on the GDS merged with the partition copy of `scripts/macro_gds.py` (top-route-6); **3 shorts**, those of the routing row, on the ECO database of the flow of commit `a7ba74a` | top-route-6 sign-off run, commit `a7ba74a` from a clean checkout |
 | Partition outline, starting utilization | frozen 138.294 x 70.2 um (9,708.2 um2) | 138.294 x 70.2 um, 58.8% utilized | port-route-6 (`make port-check`) |
 | Starting utilization, dce_top over the L | 52% | 52.5% | top-place-6 |
 | Channels between partitions | at most 12 um | 11.64 um | top-place-6 |
@@ -138,21 +156,21 @@ Verilator, Icarus Verilog 13, KLayout and, for `make model` only, Debian's
 
 | Command | What it does |
 |---|---|
-| `make test` | lock, design, bench, coverage and mutant checks at both levels (CI's test command) |
+| `make test` | lock, design, bench, coverage, mutant and fault checks at both levels (CI's test command) |
 | `bash .ci/run` | the whole CI sequence |
 | `make port-place`, `make top-place` | each level through detailed placement |
 | `make port-final`, `make top-final` | each level through clock tree, routing and GDS |
 | `make port-views` | the partition's final abstract and timing views, one corner a session, which the top's tree and later stages read: run it before them whenever the partition or `flow/dce_port/views.sdc` changes (`make views` and `make signoff` do) |
 | `make port-early-views` | the partition's views after its tree, which the top's synthesis and placement read (`make top-synth` runs it); the top's tree stage fails if their LEF differs from the final one |
-| `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps), then the V1 repair (`flow/common/eco_vias.tcl`: router V1 cuts under 23 nm corner to corner from a cell's own V1 are blocked and their nets routed again) |
-| `make top-eco`, `make top-eco-check` | the top's ECO on its routed database (nets named apart from their instances, then threshold-voltage swaps for setup and for hold, then the V1 repair of `make port-eco`), and its check, which fails on any hold miss at the fast corner or setup miss at the slow corner |
+| `make port-eco` | the partition's fast-corner hold ECO on its routed database (threshold-voltage swaps), then the V1 repair (`flow/common/eco_vias.tcl`: router V1 cuts under 23 nm corner to corner from a cell's own V1 are blocked and their nets routed again) and the routing repair (`flow/common/route_repair.tcl`: two rounds in which the router's checker reads the database afresh and the nets at its markers are routed again, then a check that fails on any marker) |
+| `make top-eco`, `make top-eco-check` | the top's ECO on its routed database (nets named apart from their instances, then threshold-voltage swaps for setup and for hold, then the V1 and routing repairs of `make port-eco`), and its check, which fails on any hold miss at the fast corner or setup miss at the slow corner |
 | `make top-congestion` | the top's global-route congestion map after the tree, with figures at the spine's turn |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) under `build/views` |
 | `make signoff` | both levels from RTL to GDS, `signoff` with `--record`, then the project's own checks |
 | `make flat-timing` | flat timing of the top with its eight partitions (own script) |
 | `make port-gpl`, `make early` | the partition through global placement, and `signoff --early` on both levels |
 | `make port-check` | floorplan and scan targets of the placed partition |
-| `make check-gray`, `check-vt`, `check-scan`, `check-four-state`, `check-clocks`, `check-view-clocks` | the project's own checks (at the top, check-gray and check-clocks need `make flat-timing` first); `check-clocks-bad` and `check-view-clocks-bad` run them on a bad input, which must fail |
+| `make check-gray`, `check-vt`, `check-scan`, `check-four-state`, `check-clocks`, `check-view-clocks` | the project's own checks (at the top, check-gray and check-clocks need `make flat-timing` first); `check-clocks-bad` and `check-view-clocks-bad` run them on a bad input, which must fail; `route-repair-bad` runs the routing repair's check on the partition's ECO database with a planted short |
 | `make model` | the Murphi protocol models |
 
 `build/` is the working folder of every stage. A stage runs again only when
