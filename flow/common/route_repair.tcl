@@ -87,22 +87,35 @@ foreach marker $markers {
     puts "$stem: left to sign-off, on a tile edge: $kind on $layer at $x1 $y1 um: $sources"
     continue
   }
-  incr kept
-  puts "$stem: $kind on $layer at $x1 $y1 um: $sources"
+
+  # Names in the report keep their escapes
+  set signal_nets {}
   foreach source $sources {
     if {![regexp {^net:(.+)$} $source -> name]} {
       continue
     }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
       error "route_repair.tcl: no net $name"
     }
     if {[$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
+      lappend signal_nets $net
     }
   }
+
+  # Supply wires alone cannot be routed again
+  if {[llength $signal_nets] == 0} {
+    puts "$stem: left to sign-off, no signal net: $kind on $layer at $x1 $y1 um: $sources"
+    continue
+  }
+  incr kept
+  lappend nets {*}$signal_nets
+  puts "$stem: $kind on $layer at $x1 $y1 um: $sources"
 }
-puts "$stem: [llength $markers] markers, $kept away from tile edges or shorts"
+puts "$stem: [llength $markers] markers, $kept on signal nets away from tile edges or shorts"
 
 if {$kept == 0} {
   exit
@@ -111,9 +124,6 @@ if {$step eq "check"} {
   error "route_repair.tcl: $kept markers left, see [file tail $report]"
 }
 set nets [lsort -unique $nets]
-if {[llength $nets] == 0} {
-  error "route_repair.tcl: no signal net at the $kept markers"
-}
 
 # Repair
 puts "$stem: routing [llength $nets] nets again"
