@@ -13,9 +13,13 @@ per-copy completion and the AHB-Lite registers.
 ## Status
 
 **The partition is signed off; the top is not.** The figures below come
-from commit `1d0aec2` (RTL), commit `d4353a7` (the partition's layout
-port-route-9 and its sign-off), commit `69bcf81` (run top-route-11,
-the top through global route) and, for rows marked so, top-route-6: the
+from commit `1d0aec2` (RTL; the bench's core reset sweep and the `faults`
+check from commit `4d828cc`), commit `d4353a7` (the partition's layout
+port-route-9 and its sign-off, which port-route-10 repeated figure for
+figure with the routing repair of commit `638bdfb`), commit `69bcf81`
+(run top-route-11, the top through global route), commit `39db922` (run
+top-route-12, the top placed with fixed scan chain ends) and, for rows
+marked so, top-route-6: the
 last top that was routed, laid out with the flow of commit `a2b2472` on
 the RTL of commit `f5ef0b4`, from before the port repairs, with its
 records in commit `a7abf51`.
@@ -30,8 +34,8 @@ throughput goal holds for transmitters that send the flits of each chunk
 back to back (Interface section 15.2); one that interleaves chunks holds
 its slots longer and can fall below it (Specification section 8.1).
 
-Partition (run port-route-9): **SIGNOFF PASS**, 27 checks, with
-`--record`, on the database of `make port-eco`. Laid out on the frozen
+Partition (runs port-route-9 and port-route-10): **SIGNOFF PASS**, 27
+checks, with `--record`, on the database of `make port-eco`. Laid out on the frozen
 outline (138.294 x 70.2 um, 58.8% utilized), with each core clock gate
 cloned as the leaf driver of up to 20 of its registers, and routed clean;
 the hold ECO has nothing to mend. The ECO's V1 repair
