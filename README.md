@@ -97,7 +97,10 @@ marker. The bench takes 54 to 78 s against the 40 s that `signoff`
 advises. `make signoff` has not run end to end from a clean checkout.
 The V1 cuts of rule V1.S.2 are found by `flow/common/via_spacing.py`, a
 repair aid that reads the router's cuts against the cells' own; the deck
-judges them only in the windows it draws (36 of the partition's 112).
+judges them only in the windows it draws (36 of the partition's 112). The routing repair leaves to sign-off every
+marker other than a short that lies within 0.1 um of an edge of the
+checker's tiles, where the checker also reports false ones, so a real
+spacing error there is found only by sign-off.
 
 Rows on the top (dce_top) that name only top-route-6 give the figures of the last routed top, on the RTL before the repairs; top-route-9 to top-route-11 are on the present RTL and reach global route.
 
