@@ -55,3 +55,22 @@ on a routed top of this flow.
     lanes +56.7 ps
 
 The figures equal top-route-11's within 0.2 ps and 17 cells.
+
+3 Tree stage
+============
+
+On the partition's final views of port-route-10 (``make -o top-place
+top-cts``, 8 threads)::
+
+    partition_clocks: pins 398.9 ps, registers 596.7 ps, partition registers off by -9.8 ps
+    port_clocks: core_clk round 7: mean 604.4 ps, 1287 port registers, 0 early, 0 late, worst +27.6 ps
+
+The flow's report of the tree stage (``4_cts.rpt``, placement
+parasitics)::
+
+    slow setup, core_clk: worst 0.6 ps, 0 failing
+         0.6  12 levels  u_staging5.u_slots.row_valid[64] -> clone_1_u_drain2.u_read_tag.u_gate.u_icg/ENA
+    fast hold, core_clk: worst 5.0 ps, 0 failing
+
+(top-route-11: setup +2.9 ps, hold +4.9 ps.) Global and detailed route
+followed; their figures are not part of this record.
