@@ -72,5 +72,26 @@ parasitics)::
          0.6  12 levels  u_staging5.u_slots.row_valid[64] -> clone_1_u_drain2.u_read_tag.u_gate.u_icg/ENA
     fast hold, core_clk: worst 5.0 ps, 0 failing
 
-(top-route-11: setup +2.9 ps, hold +4.9 ps.) Global and detailed route
-followed; their figures are not part of this record.
+(top-route-11: setup +2.9 ps, hold +4.9 ps.)
+
+4 Global route
+==============
+
+Global route ended without overflow (1,540,695 um, 16.97% of the
+resources). The hold repair after it (``5_1_grt_hold.log``)::
+
+    hold repair: before, global-route parasitics: hold at fast -42.97 ps, setup at slow -1.62 ps
+    hold repair: 1865 new or resized cells
+    hold repair: after, global-route parasitics: hold at fast -0.00 ps, setup at slow -3.79 ps
+
+The flow's report of the repaired global route (``5_1_grt.rpt``)::
+
+    slow setup, core_clk: worst -3.8 ps, 7 failing
+        -3.8   9 levels  fab2_ready -> u_drain2.u_output/older/D
+    fast hold, core_clk: worst -0.0 ps, 1 failing
+        -0.0   5 levels  fab0_ready -> u_drain0.u_output/fab_valid/D
+
+(top-route-11: -1.7 ps on 3 and +0.7 ps.) The misses are again the
+fabric ready inputs into the output stages, against their input budget.
+Detailed route was started on 14 threads at about 16:35 UTC; at that
+rate it ends after this record was written.

@@ -72,7 +72,10 @@ has not yet run on a routed top. The same run found two scan chain ends
 that the crossing list did not name; the stitch now ends every chain of
 the top on a fixed register group, and on the placed top of run
 top-route-12 the crossing check passes 12 of 13 items, the one left
-being the tool row.
+being the tool row. That run's tree stage reads setup +0.6 ps and hold
++5.0 ps, and after the hold repair at global route (no overflow) setup
+reads **−3.8 ps** at SS (7 endpoints, fabric ready inputs into the
+output stages) and hold **−0.0 ps** at FF (1).
 
 At the top, `make check-clocks` walks the clock across partition pins in
 a linked hierarchy (run on the tree-trial netlist with the partition's
