@@ -118,7 +118,7 @@ Rows on the top (dce_top) that name only top-route-6 give the figures of the las
 | Slew, capacitance, dce_top | Liberty and SDC limits | **3** pins over the slew limit at SS (worst 0.342 ns against 0.32, channel 0's output skids), none at TT and FF, none over capacitance (top-route-4: 83 pins, worst 0.485 ns, and 1 over capacitance) | top-route-6 sign-off run (`--only`) |
 | Setup, dce_top, slow, placed (5% of the period: 47 ps core, 60 ps lanes) | slack at least 0 | present RTL: core_clk **−75.7 ps** (8.0%, the pick into drain 3's one-hot copy register), lanes +56.7 ps (top-route-11); before the one-hot copy register, core_clk −26.2 ps (2.8%), lanes +36.9 ps, on the routed partition's views (top-place-6); top-route-6: core_clk −46.1 ps (4.9%), lanes +21.6 ps, on the views after the partition's tree | top-route-11, top-place-6, top-route-6 |
 | Setup / hold, dce_top, func, after the tree | slack at least 0 | on port-route-9's views with the one-hot copy register: setup +2.9 ps at SS, hold +4.9 ps at FF (top-route-11); on port-route-8's views: setup **−284.8 ps** (15 endpoints, drain 3's read tag into its lookup register) at SS, hold +5.0 ps at FF (top-route-10); on port-route-6's views: setup **−0.2 ps** (1 endpoint, a partition's staging write into a slot tag's clock gate) at SS, hold +4.8 ps at FF (top-route-9; top-route-7 before the tree mends: **−80.4 ps** on 167 and +4.1 ps); placement parasitics. top-route-6: **−25.1 ps** on 29 and +5.0 ps | top-route-11, top-route-10, top-route-9, top-route-7, top-route-6 |
-| Setup / hold, dce_top, func, global route | slack at least 0 | after the hold repair on the present RTL and port-route-9's views: setup **−1.7 ps** at SS (3 endpoints, fabric ready inputs into the output stages' clock gates), hold +0.7 ps at FF (top-route-11); before the one-hot copy register, on port-route-8's views: setup **−14.8 ps** at SS, hold **−18.2 ps** at FF (14 endpoints each, the drains' lookup registers; top-route-10); on port-route-6's views: setup **−20.7 ps** at SS (21 endpoints, drain 1's read tag into its lookup register), hold +7.2 ps at FF (top-route-9); top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-11, top-route-10, top-route-9, top-route-6, top-route-4 |
+| Setup / hold, dce_top, func, global route | slack at least 0 | after the hold repair on the present RTL and port-route-9's views: setup **−1.7 ps** at SS (3 endpoints, fabric ready inputs into the output stages' clock gates), hold +0.7 ps at FF (top-route-11); with fixed scan chain ends on port-route-10's views: setup **−3.8 ps** (7, fabric ready inputs), hold **−0.0 ps** (1) (top-route-12); before the one-hot copy register, on port-route-8's views: setup **−14.8 ps** at SS, hold **−18.2 ps** at FF (14 endpoints each, the drains' lookup registers; top-route-10); on port-route-6's views: setup **−20.7 ps** at SS (21 endpoints, drain 1's read tag into its lookup register), hold +7.2 ps at FF (top-route-9); top-route-6: setup **−28.6 ps** at SS (16 endpoints, row valid into SRAM read addresses), hold **−4.9 ps** at FF (1); top-route-4: setup **−45.2 ps** (34), hold **−14.6 ps** (35) | top-route-12, top-route-11, top-route-10, top-route-9, top-route-6, top-route-4 |
 | Setup / hold, dce_top, func, routed (sign-off) | slack at least 0 | setup **−10.8 ps** at SS (1 endpoint, `fab0_ready` into channel 0's `older`), +118.6 / +179.7 ps at TT / FF; hold +23.8 / +15.6 / **−4.1 ps** at SS / TT / FF (0 / 0 / 4 endpoints) | top-route-6 sign-off run (`--only`) |
 | Hold, dce_top, shift | slack at least 0 | +23.8 / +7.4 / **−10.6 ps** at SS / TT / FF (4 endpoints at FF, `fab0_ready` into `fab_valid`); `scan_out` output hold passes; setup +545.3 ps at SS (top-route-4: hold −155.8 ps at FF on func-mode views) | top-route-6 sign-off run |
 | Port registers from the clock's mean arrival, dce_top | 47.1 ps at every corner | **47.8 ps** at SS on 2 of 1,200 (`u_drain3.u_output/skid_live[1]`), TT and FF pass (top-route-4: 102.3 ps, 6 over) | top-route-6 sign-off run |
