@@ -97,7 +97,9 @@ link up with nothing read until markers fill the buffer (about six marker
 intervals); software's restart of Interface section 12.3 applies there.
 A flit lost whole, four beats on both lanes, is found only at the next
 marker. The bench takes 54 to 78 s against the 40 s that `signoff`
-advises. `make signoff` has not run end to end from a clean checkout.
+advises. `make signoff` from a clean checkout of commit `a7ba74a` failed at the
+top on crossings, routing and LVS beyond the pending rows (the Status
+section); it has not run end to end on the present flow.
 The V1 cuts of rule V1.S.2 are found by `flow/common/via_spacing.py`, a
 repair aid that reads the router's cuts against the cells' own; the deck
 judges them only in the windows it draws (36 of the partition's 112). The routing repair leaves to sign-off every
