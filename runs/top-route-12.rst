@@ -93,5 +93,32 @@ The flow's report of the repaired global route (``5_1_grt.rpt``)::
 
 (top-route-11: -1.7 ps on 3 and +0.7 ps.) The misses are again the
 fabric ready inputs into the output stages, against their input budget.
-Detailed route was started on 14 threads at about 16:35 UTC; at that
-rate it ends after this record was written.
+
+5 Detailed route
+================
+
+``make -o top-place -o top-cts -o top-grt top-route`` on 14 threads
+ended after 2 h 18 min (1,399,499 um, 808,325 vias) with one marker of
+its own left, which the flow let through (``5_route_drc.rpt``)::
+
+    markers by iteration: 22,896, 4,164, 2,465, 153, 53, ... 10 (16th to 28th), ... 129 (38th), ... 2, then 1 in the last 7 of 55
+    violation type: Short
+        srcs: net:net29062 net:net33541
+        bbox = (156.6610, 350.8480) - (156.8030, 350.8800) on Layer M6
+
+It lies over the SRAM of ``u_staging4.u_ram0`` (x 150.2 to 158.5 um, y
+330.8 to 364.4 um), within 2 um of the four M6 shorts that sign-off found
+on the flow of commit ``a7ba74a``. The check of the routing repair, run
+alone on a copy of ``5_route.odb`` (``ROUTE_REPAIR_STEP=check``), finds
+exactly it::
+
+    route_repair_probe: Short on M6 at 156.6610 350.8480 um:  net:net29062 net:net33541
+    route_repair_probe: 720 markers, 1 on signal nets away from tile edges or shorts
+
+The router then ends at its iteration limit with a short in this spot,
+and the stage did not fail; the antenna check found nothing to repair, so
+no further router call followed. The flow's report of the route stage
+(``5_route.rpt``, estimated parasitics) reads setup -35.9 ps at SS (10)
+and hold -28.9 ps at FF (116, the worst a staging slot register into
+``u_staging4.u_ram0``'s read address). The final stage and the ECO, with
+the routing repair, were running when this record was written.

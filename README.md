@@ -68,7 +68,10 @@ ECO now ends with a routing repair (`flow/common/route_repair.tcl`): the
 router's checker reads the written database in a session of its own, the
 nets at each marker are routed again, and a last check fails on any
 marker left. It fails on a planted short (`make route-repair-bad`) and
-has not yet run on a routed top. The same run found two scan chain ends
+has not yet run in a top's ECO. In run top-route-12 the router itself
+ended detailed route at its iteration limit with 1 short on M6 over the
+same SRAM, which the flow let through, and the repair's check, run alone
+on that routed database, found exactly that short. The same run found two scan chain ends
 that the crossing list did not name; the stitch now ends every chain of
 the top on a fixed register group, and on the placed top of run
 top-route-12 the crossing check passes 12 of 13 items, the one left
