@@ -120,5 +120,25 @@ and the stage did not fail; the antenna check found nothing to repair, so
 no further router call followed. The flow's report of the route stage
 (``5_route.rpt``, estimated parasitics) reads setup -35.9 ps at SS (10)
 and hold -28.9 ps at FF (116, the worst a staging slot register into
-``u_staging4.u_ram0``'s read address). The final stage and the ECO, with
-the routing repair, were running when this record was written.
+``u_staging4.u_ram0``'s read address). 
+6 ECO
+=====
+
+``make top-eco`` on the final database (``eco_fix.log``,
+``eco_vias.log``, ``route_repair_1.log``)::
+
+    eco: hold at fast -28.87 to -28.22 ps, setup at slow -35.94 to -5.25 ps, 340 swaps
+    via_spacing: 179636 router V1 cuts, 42483 cells, 0 cuts under 23 nm corner to corner from a cell's V1
+    route_repair_1: Short on M6 at 156.6610 350.8480 um:  net:net29062 net:net33541
+    route_repair_1: routing 2 nets again
+    route_repair_1: router stopped (try 1): DRT-1231
+    route_repair_1: unrouting net23424 and routing again
+
+The V1 repair found nothing to move at the top, so in the run of commit
+``a7ba74a`` too the shorts can only have come from detailed route. The
+swaps leave 48 hold endpoints under 0 at FF (worst -28.2 ps, SRAM read
+addresses) and 1 setup endpoint at SS (-5.3 ps), on the final stage's
+extraction. The repair's router stopped at DRT-1231 on a pin of a net it
+had not touched, and its second call routes the whole top again from the
+guides; that call was still running when this record was written, so the
+repair's result, the GDS and sign-off of this run are not known.
