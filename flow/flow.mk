@@ -184,18 +184,18 @@ PORT_ECO_VIAS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(PORT_DONT_USE)' SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_vias.tcl RUN_LOG_NAME_STEM=eco_vias
 
-# The routing repair after it (route_repair.tcl): two rounds, then a check.
-# $(1) is the variant's make command on the router's thread count.
+# The routing repair after it (route_repair.tcl): two rounds of find and
+# route, each step in a session of its own, then a check. Nets with a wire
+# within ROUTE_REPAIR_REACH um of a marker are routed again with the nets
+# at it. $(1) is the variant's make command on the router's thread count.
+ROUTE_REPAIR_REACH ?= 2.0
+route_repair_step = $(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_$(3)_$(2) \
+  ROUTE_REPAIR_STEP=$(2) ROUTE_REPAIR_ROUND=$(3) ROUTE_REPAIR_REACH=$(ROUTE_REPAIR_REACH)
 define route_repair
-$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_1 \
-  ROUTE_REPAIR_STEP=repair ROUTE_REPAIR_ROUND=1 && \
-$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_2 \
-  ROUTE_REPAIR_STEP=repair ROUTE_REPAIR_ROUND=2 && \
-$(1) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_3 \
-  ROUTE_REPAIR_STEP=check ROUTE_REPAIR_ROUND=3
+$(call route_repair_step,$(1),find,1) && $(call route_repair_step,$(1),route,1) && \
+$(call route_repair_step,$(1),find,2) && $(call route_repair_step,$(1),route,2) && \
+$(call route_repair_step,$(1),check,3)
 endef
 PORT_ROUTE_REPAIR = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dce_port/backend.mk \
