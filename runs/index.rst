@@ -71,7 +71,7 @@ means that the stage did not produce the figure.
    port-route-9       dce_port  eco        +26.7           0           +8.0       0            0      6,236      port-route-9.rst
    top-route-11       dce_top   grt        −1.7            −           +0.7       0            −      −          top-route-11.rst
    port-route-10      dce_port  eco        +26.7           0           +8.0       0            0      6,236      port-route-10.rst
-   top-route-12       dce_top   route      −3.8            −           −0.0       0            1      −          top-route-12.rst
+   top-route-12       dce_top   eco        −5.9            −5.9        −28.2      0            1      10,363     top-route-12.rst
    =================  ========  =========  ==============  ==========  =========  ===========  =====  =========  ================================
 
 The top-place-2 figures are those after the constraint correction described
@@ -133,10 +133,11 @@ sign-off run (SIGNOFF PASS), with the hold figure at the fast corner. The top-ro
 flow's report after the hold repair at global route, with the hold figure
 at the fast corner.
 The port-route-10 figures are those of its sign-off run (SIGNOFF PASS),
-with the hold figure at the fast corner. The top-route-12 slack figures are
-those of the flow's report after the hold repair at global route, with
-the hold figure at the fast corner, and its DRC figure is the router's
-one marker left after detailed route (a short).
+with the hold figure at the fast corner. The top-route-12 figures are
+those of its sign-off run on the ECO database with the routing repair left
+out (it did not end), with the hold figure at the fast corner; its DRC
+figure is the one M6 short that sign-off's routing check found, and its
+area is the cell area as sign-off counts it.
 The port-route-5 and port-route-6 figures are those of their sign-off
 runs, with the hold figure at the fast corner (shift mode in port-route-6) and the cell area as sign-off counts it. The
 top-cts-7, top-cts-8, top-route-7 and top-route-8 figures are those of the flow's report of their tree stages on

@@ -138,7 +138,142 @@ The V1 repair found nothing to move at the top, so in the run of commit
 ``a7ba74a`` too the shorts can only have come from detailed route. The
 swaps leave 48 hold endpoints under 0 at FF (worst -28.2 ps, SRAM read
 addresses) and 1 setup endpoint at SS (-5.3 ps), on the final stage's
-extraction. The repair's router stopped at DRT-1231 on a pin of a net it
-had not touched, and its second call routes the whole top again from the
-guides; that call was still running when this record was written, so the
-repair's result, the GDS and sign-off of this run are not known.
+extraction. The hold misses into the SRAMs are a clock matter: the worst
+path's register is clocked at 247.1 ps, the SRAM at 332.8 ps, and the
+SRAM asks 55 ps of hold, against 111 ps of data path::
+
+    u_staging5.u_slots.row_valid[0] -> u_staging5.u_ram1.u_ram/raddr_in[0]
+    sram_clock_branch_1/Y   97.9 ps (33.3 fF)   ...   u_ram1.u_ram/rclk 332.8
+    slack -28.2 ps (fast)
+
+7 Routing repair
+================
+
+The ECO's routing repair of commit ``16867d7`` was run again on the
+swapped database (``make top-eco``, 14 threads for the router). Its check
+found the router's short again (720 markers, 1 kept). Its router, called
+in the same session as the checker, did not route the two nets alone: it
+assigned tracks to every net (333,586 vertical wires, as in the route
+stage) and swept the whole die::
+
+    iteration 0: 1,543 markers, 17 min; iteration 1: 1,536, 15 min
+    [ERROR DRT-1231] Pin u_drain3.u_spine_stage.u_beat.gen_inverted.q_n[145]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_drain0.gen_command[0].u_command/q[2]$_SDFF_PN0_/SE does not have access point
+    third call, iteration 0: 2,675 markers
+
+It was stopped after 75 minutes. Cause: the router keeps the block that
+its checker read for the rest of the session. The repair now checks in
+one session (``ROUTE_REPAIR_STEP=find``, which lists the nets and the
+markers and writes the access points of every cell) and routes in
+another (``route``). There every other signal net is made special: a net
+whose pins reach into a window 10 um around the routed nets keeps its
+wires as special wires, which the router takes as fixed shapes, the rest
+are left out, and all get their own wires back afterwards. Trials on a
+copy of the swapped database (variant ``held``):
+
+=====  =========================================  ==============================================
+Trial  Setting                                    Result
+=====  =========================================  ==============================================
+a      the 2 nets, router's pin access            0 markers in 47 s, then signal 11 writing the
+                                                  access points (``io::Writer::updateDbAccessPoints``)
+b      ``-no_pin_access``, wires left on the nets  the router destroyed the wires of every special net
+c      wires detached while routing                5 shorts on M6 between net29062 and its neighbours
+                                                  (net29551, net29142, net29163, net29167, net29545)
+d      nets within 2 um of the marker (76)        DRT-0218 on nets of swapped cells, which had no
+                                                  access points; hence ``pin_access`` in the find step
+e      as d, with access points                   109 markers, then 20 to 26 after 25 iterations
+                                                  (1 min each); stopped
+f      nets within 5 um (313)                     410 markers, then 34 to 47 after 25 iterations;
+                                                  stopped
+=====  =========================================  ==============================================
+
+None cleared the spot. With every other wire held, the M6 tracks between
+the SRAM grid's straps over ``u_staging4.u_ram0`` do not hold the nets
+that cross there, and the router, given the whole top, also ended with a
+short there (section 5). The congestion has to be removed in the
+floorplan or the global route, for instance by turning the SRAM pair's
+pins towards ``u_port4``; that is a new layout from the floorplan, which
+did not fit in this session.
+
+The flow now runs two rounds of find and route and then the check, so
+on this layout ``make top-eco`` fails at the check, as it must. The route
+step of trials e and f took about 1 minute an iteration, against 15 for
+the sweep above.
+
+8 Sign-off of the ECO database
+==============================
+
+To measure the layout, the variant's final report and GDS were run by
+hand on the swapped database, with the routing repair left out
+(``do-6_report do-gds`` of variant ``eco``, 6 threads). The IR drop there
+reads 0.60% in the flow's report. ``signoff run signoff/dce_top.toml -j 6`` (1 h 12 min,
+without ``--record``)::
+
+    SIGNOFF FAIL dce_top: 23 passed; failed: drc, electrical, record;
+      open: crossings, routing, lvs, slack, clocks
+    OPEN  crossings  12 of 13 items passed (the tool row static/u_port*.scan_out)
+    FAIL  electrical nothing fails under the pending row dce_top:electrical: remove the row
+    FAIL  drc        nothing fails under the pending row dce_top:drc: remove the row
+                     (572 of 2,860 windows; 457,975 markers in 20 rules that stock blocks break too)
+    OPEN  routing    1 short: net29062 to net33541 on M6 at 156.732 350.864 um
+    OPEN  lvs        1 short: net29062 to net33541
+    OPEN  slack      setup func SS -5.9 ps (1, fab3_ready to u_drain3.u_output/older)
+                     hold func FF -28.2 ps (48), TT -0.9 ps (1); shift FF -28.2 ps (57)
+                     output hold shift crd4_flit -16.1 / -19.7 / -21.0 ps at SS / TT / FF
+    OPEN  clocks     port skew core_clk 56.1 / 50.6 / 47.7 ps at SS / TT / FF over 47.1
+                     (114 / 67 / 10 of 1,200); clock pin slew at TT 68.7 ps over 60 (7 pins)
+    FAIL  record     runs/signoff.csv has no row for dce_top (the run was not recorded)
+    PASS  bench 33/33, mutants 2/2, faults 1/1, gatesim 24/24, equiv, rtl, power, ir, macros, grid
+
+The rows ``dce_top:drc`` and ``dce_top:electrical`` came out of the
+pending list; the others were measured again.
+
+9 The top's own checks
+======================
+
+On the same database, with the partition's final netlist and parasitics:
+
+* ``make flat-timing`` (8 min): fails. Func setup -22.1 ps at SS
+  (``u_drain3.u_output/older``), hold -28.2 ps at FF, -25.5 ps at FF into
+  the partitions (``slot_free[3]`` into ``u_port6``); shift hold
+  -46.7 ps at SS and -62.9 ps at FF. core_clk from the top pin over both
+  levels: insertion 717.4 ps and skew 343.2 ps at SS (472.5 and 245.3 ps
+  at FF), over 600 and 100; the 16 lane clocks pass (185.5 ps and
+  48.8 ps at most at SS).
+* ``make check-gray LEVEL=dce_top``: passes, all 32 Gray buses at both
+  corners (worst at SS: 204.0 ps of delay, 7.5 ps of spread, against 600
+  and 150).
+* ``make check-clocks LEVEL=dce_top``: fails on core_clk insertion and
+  skew (as above). The SRAM lead rows pass: every SRAM's clock leads the
+  earliest partition register by 2.0 to 18.2 ps at SS and 6.5 to 19.9 ps
+  at FF, none late. Inside each partition core_clk spreads 100.8 ps at
+  most at SS, within its 250 ps share.
+* ``make check-view-clocks``: passes (1,200 partition inputs checked).
+
+10 The split repair on the partition's planted short
+====================================================
+
+``make route-repair-bad`` passes: the check fails on the short that
+``tests/faults/plant_short.tcl`` draws on a copy of the partition's ECO
+database (365 markers, 4 kept), as it must. (Two earlier starts were
+killed by the kernel for memory beside the top's sign-off run: the
+check's session grew to 29 and 33 GB.) The repair's rounds were then run
+on that copy (variant ``short``, 4 threads, reach 2 um)::
+
+    route_repair_1: 365 markers, 4 on signal nets away from tile edges or shorts
+    route_repair_1: 82 nets routed again, 2 of them at markers      (router: 0 markers, 1 min 21 s)
+    route_repair_2: 373 markers, 8 on signal nets away from tile edges or shorts
+    route_repair_2: 418 nets routed again, 12 of them at markers    (router: 0 markers)
+    route_repair_3: 401 markers: 76 corner spacing, 231 end-of-line keep-out, 60 spacing, 24 end of line, 10 min width
+    Error: route_repair.tcl: no net lane_a_wr_entry[35]
+
+The held route cleared the planted short, but the router, which reported
+no marker, left corner spacing markers between the nets it routed and the
+held ones, which its checker finds on the written database: it does not
+hold its new wires to corner spacing against special wires. The repair
+then spreads them (8, then 76). The last check stopped on a net name that
+it could not find (``lane_a_wr_entry\[35\]`` in the report), so it fails,
+but for that reason and not for its markers. The find step's access
+points took 6 min and 35 GB at the partition. So the held route is not
+yet a repair at either level: the flow fails wherever a marker is left,
+and a level without markers (the partition as built) is not touched.
