@@ -18,9 +18,9 @@ check from commit `4d828cc`), commit `d4353a7` (the partition's layout
 port-route-9 and its sign-off, which port-route-10 repeated figure for
 figure with the routing repair of commit `638bdfb`) and run top-route-12
 (the top on the present RTL with fixed scan chain ends, laid out with the
-flow of commit `39db922` through its final stage; its ECO, sign-off and
-flat checks are recorded in the commit that adds section 7 of its run
-record). Rows marked top-route-6 or top-route-11 name earlier runs.
+flow of commit `39db922` through its final stage; its ECO with the
+routing repair of commit `315ae13`, its sign-off run and the flat checks
+are recorded in commit `32b6b85`). Rows marked top-route-6 or top-route-11 name earlier runs.
 
 RTL. `make test` passes at both levels: 33 of 33 bench items at the top
 and 18 of 18 at the partition, 106.14 Gb/s and 15.55 cycles. The top's
