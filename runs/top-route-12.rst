@@ -266,14 +266,19 @@ on that copy (variant ``short``, 4 threads, reach 2 um)::
     route_repair_2: 418 nets routed again, 12 of them at markers    (router: 0 markers)
     route_repair_3: 401 markers: 76 corner spacing, 231 end-of-line keep-out, 60 spacing, 24 end of line, 10 min width
     Error: route_repair.tcl: no net lane_a_wr_entry[35]
+    (after the name mend, the check alone again)
+    route_repair_3: 401 markers, 39 on signal nets away from tile edges or shorts   (all corner spacing)
+    Error: route_repair.tcl: 39 markers left, see route_repair_3_check.rpt
 
 The held route cleared the planted short, but the router, which reported
 no marker, left corner spacing markers between the nets it routed and the
 held ones, which its checker finds on the written database: it does not
 hold its new wires to corner spacing against special wires. The repair
-then spreads them (8, then 76). The last check stopped on a net name that
-it could not find (``lane_a_wr_entry\[35\]`` in the report), so it fails,
-but for that reason and not for its markers. The find step's access
+then spreads them (8, then 76). The last check first stopped on a net name that
+it could not find: reading the report's sources as a list drops their
+escapes, and this net keeps them in its name (``lane_a_wr_entry\[35\]``).
+The lookup now tries the name with its brackets escaped too, and the
+check, run again alone, fails on its 39 corner spacing markers. The find step's access
 points took 6 min and 35 GB at the partition. So the held route is not
 yet a repair at either level: the flow fails wherever a marker is left,
 and a level without markers (the partition as built) is not touched.

@@ -142,6 +142,11 @@ foreach marker $markers {
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
     }
+    # The list reading drops the report's escapes, and some nets keep them
+    # in their names (lane_a_wr_entry\[35\] at the partition)
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} {
       error "route_repair.tcl: no net $name"
     }

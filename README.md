@@ -99,9 +99,8 @@ checker's tiles, where the checker also reports false ones, so a real
 spacing error there is found only by sign-off. The split repair's held
 route clears the planted short of `make route-repair-bad` at the
 partition, but leaves corner spacing markers against the held wires,
-which its next round spreads (8, then 76), and its last check there stops
-on a net name it cannot find (`lane_a_wr_entry[35]`); so it is not yet a
-repair at either level (run record top-route-12, section 10). A level
+which its next round spreads (8, then 76 markers, 39 of them kept by the
+last check, which fails); so it is not yet a repair at either level (run record top-route-12, section 10). A level
 without markers, such as the partition as built, is not touched by it.
 
 Rows on the top (dce_top) that name top-route-12 give its sign-off run on the ECO database without the routing repair; rows that name only top-route-6 give the last top routed on the RTL before the port repairs.
